@@ -1,0 +1,103 @@
+==========================
+Bridgton-ESS design review
+==========================
+
+The architecture was reviewed against the requirements before design work, by
+reviewers who had no part in it and worked concrete cases through it. A second
+set of cases came from a later reading of the plan and the requirements. Each
+fault below was shown with a failing case, and the fix is part of the
+Bridgton-ESS specification and interface description. No requirement was
+eased. The last column names the test or run that covers the fault, with its
+state at the commit that carries this file.
+
+1 Findings
+==========
+
+The findings are listed below. Bench runs are named by their ``+test=``
+argument, and layout runs by their record under runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 29 29 29
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - high
+     - Thresholds held as mantissa and exponent per slot need a data-dependent shift of the 208-bit residual inside the one-cycle carry loop, about 1.3 to 1.6 ns at SS and about 11,000 extra cells.
+     - Every threshold of window k is a 31-bit integer in units of 2^F_k, so compare and subtract use one field chosen by the window number. Subtract borrows are the compares, the next residual is an 8:1 select of pre-shifted differences, and the four macros sit around the loop logic.
+     - Model capacity check (2^208.38). Placed setup timing of the carry loop and residual update at SS (runs/). Signed-off timing is planned for the routed run. The bench's window_rate_pct.
+   * - R2
+     - high
+     - Stage tables built from exact counts and rounded afterwards do not invert. One class 2 window at r = 18 reaches r = -5, and about 8 of 40,000 random blocks fail.
+     - Tables are built backwards from rounded totals only, and the thresholds from the next e window's stored totals.
+     - Model self-test (100,000 random blocks and the xtremes, with the energy bound). The bench compares every label with the model.
+   * - R3
+     - medium
+     - A two-cycle stage (read, shift, subtract, select) is about 183 ps over the period in RVT, and SLVT to close it would exceed the 32% cap.
+     - Three cycles per stage with the read data registered. The latency budget becomes 68 cycles.
+     - Placed timing of the stage paths at SS (runs/). The SLVT share script, planned for the routed run. The bench's block_latency_cycles.
+   * - R4
+     - medium
+     - The 32-bit label stream carries 16 labels per cycle, so n = 18 or 20 cannot deliver one window per cycle, and odd n starts a block in mid-word.
+     - n is 12, 14 or 16, chosen by cell count. For n below 16 the formatter packs windows into 16-label words, each block starting a word.
+     - Trial synthesis record (runs/). The bench at the chosen n.
+   * - R5
+     - medium
+     - With all 144 pins of a 64x64 macro on one   R edge, sixteen macros need about 364 um of row, against about 180 um available.
+     - ead and write pins on opposite macro edges,   F four rows of four around two channels in stage order, clear of the keep-out.
+     - loorplan and placement run, the floorplan check script, the placement picture and the congestion map (runs/).
+   * - R6
+     - high
+     - out_ready low freezes windows behind closed clock gates. A core reset then gives the gated registers no edge, and old windows leave after the reset with out_sob misplaced.
+     - During the core reset the stall is held off and every clock-gate enable is forced on.
+     - Bench runs core_reset (reset during back-pressure and mid-traffic). A four-state reset simulation is planned with the sign-off scripts.
+   * - R7
+     - medium
+     - Gating in_ready with the asynchronously asserted reset changes it on an untimed path, and gating it through a register accepts a word on the edge at which the packer is reset.
+     - One clock-aligned reset per domain serves all its registers and ports. A port stops accepting on the edge from which its logic is in reset.
+     - Bench runs core_reset and reg_reset (reset in each phase of a transfer, access in the first cycle after each reset).
+   * - R8
+     - medium
+     - With traffic frozen by back-pressure, a pause lets a stage table write land under windows in flight, so blocks match neither table set.
+     - Pause stops at a block boundary. A drained flag crosses back after the last label. Table writes are accepted only while drained and otherwise dropped with a sticky status bit.
+     - Bench run table_writes (writes during traffic, back-pressure and draining, with the status bit and unchanged labels). Interface description, section 5.
+   * - R9
+     - medium
+     - At about 51 mW the 3% static drop closes only with feed points no more than about 40 um apart. A coarser or unstated feed pitch fails or reads too well.
+     - Feed points form a regular array no coarser than 40 um on the M7 straps, stated as an integration requirement.
+     - Sign-off IR check with power sources at that array, planned for the routed run. Integration notes.
+   * - R10
+     - high
+     - The stall followed out_ready alone. A receiver that raises out_ready only after it sees out_valid never sees it: deadlock.
+     - The stall follows the skid buffer's occupancy, so an empty pipeline runs while out_ready is 0.
+     - Bench run ready_after_valid.
+   * - R11
+     - medium
+     - A pause with a partial block in the packer either never drains, when the framer is idle, or lets the block start later during table writes.
+     - Pause blocks the hand-over from packer to allocator. Complete and partial blocks wait in the packer. Drained needs only the blocks handed over to have left.
+     - Bench run pause (partial block and idle framer, then the rest sent during table writes).
+   * - R12
+     - medium
+     - Pause had no reset value. With 0, traffic starts on unloaded tables, a register reset in mid-load restarts the core on mixed tables, and a core reset while paused lets the packer run.
+     - Pause resets to 1 in the register domain and reads 1 in the core domain during a core reset. A register reset alone pauses the shaper, and a core reset alone keeps pause.
+     - Bench runs pause (no traffic before the pause write), reg_reset (reset during a table load) and core_reset (core reset while paused).
+   * - R13
+     - medium
+     - Idle stage macros kept reading during table loads, so reads met writes on the asynchronous clock and counted false parity errors.
+     - A macro is read only for a valid window, so no read happens during a reset or while drained.
+     - Bench run parity (no count while idle or drained). Parity errors count once per valid window and table.
+
+2 Checked and found sound
+=========================
+
+The reviewers also worked these cases and found them sound: the class table
+(e_lo = 16, m_j from 22 to 25, S_0 = 29, E = 157), the capacity of 2^208.38
+after rounding, the 4-bit count exponent, the 119 threshold words, the extreme
+block indices, the hand-over from window 7 to the next block's window 0, the
+6.5-word packing with two block buffers, the port budgets with registers at
+the pins, the pin counts per edge, the area at 52% utilization, and the stall
+fanout.

@@ -1,0 +1,277 @@
+==================================
+Bridgton-ESS interface description
+==================================
+
+Bridgton-ESS is one slice of an enumerative sphere shaper. It takes information
+bits from the framer on a 32-bit stream, shapes each block of 13n bits into 8n
+amplitude labels, and delivers them on a 32-bit stream to the FEC encoder and
+mapper. Tables are loaded through a register port on its own clock. This
+document gives what is seen at the ports and in the registers, with the
+outcome wherever two requests can meet on one address or resource. The
+function itself is given in the Bridgton-ESS specification, section 2. All
+figures are for the window length n = 16 unless stated.
+
+1 Ports
+=======
+
+The ports of the block ``bridgton_ess`` are listed below. Every input is
+sampled and every output is launched on the rising edge of the clock named.
+
+============== ===== ===== ========== =====================================================
+Port           Dir   Width Clock      Function
+============== ===== ===== ========== =====================================================
+core_clk       in    1     .          Core clock, 1.016 GHz
+reg_clk        in    1     .          Register port clock, 250 MHz, asynchronous to core_clk
+core_rst_n     in    1     async      Core domain reset, active low
+reg_rst_n      in    1     async      Register domain reset, active low
+in_data        in    32    core_clk   Framer word
+in_valid       in    1     core_clk   Framer word valid
+in_ready       out   1     core_clk   Block can take a framer word
+out_data       out   32    core_clk   Label word, 16 labels of 2 bits
+out_sob        out   1     core_clk   First label word of a block
+out_valid      out   1     core_clk   Label word valid
+out_ready      in    1     core_clk   Receiver can take a label word
+cfg_req        in    1     reg_clk    Register request
+cfg_we         in    1     reg_clk    Write (1) or read (0)
+cfg_addr       in    8     reg_clk    Register word address
+cfg_wdata      in    32    reg_clk    Write data
+cfg_ack        out   1     reg_clk    Register acknowledge
+cfg_rdata      out   32    reg_clk    Read data, valid while cfg_ack is 1
+scan_en        in    1     .          Scan shift enable, 0 in functional operation
+test_mode      in    1     .          Scan test mode, 0 in functional operation
+scan_in        in    8     .          Scan chain inputs
+scan_out       out   8     .          Scan chain outputs
+============== ===== ===== ========== =====================================================
+
+scan_en and test_mode must be held at 0 in functional operation. The scan
+chains are stitched after placement; section 7 gives their use.
+
+2 Streams
+=========
+
+2.1 Transfers
+-------------
+
+Both streams use the same valid and ready rule. A word is transferred at a
+rising edge of core_clk at which valid and ready are both 1. The block raises
+in_ready whether or not in_valid is 1. Once out_valid is 1 it stays 1, with
+out_data and out_sob unchanged, until the word is transferred. The receiver
+may wait for out_valid before it raises out_ready. The framer may change or
+withdraw in_data and in_valid at any edge at which no transfer happens.
+
+2.2 Framer stream
+-----------------
+
+The framer stream is a sequence of bits. Bit i of the w-th word transferred
+since the end of the last core reset is stream bit 32w + i. Block b is stream
+bits 208b to 208b + 207, and stream bit 208b + i is bit i of the block index
+of block b. A block therefore takes 6.5 words, and every second block starts
+in bit 16 of a word. For window length n the block length is 13n bits.
+
+A core reset discards every bit that has been accepted but not yet shaped,
+including a partial block, and the first word after the reset starts a new
+block.
+
+2.3 Label stream
+----------------
+
+Each label word carries one window of 16 amplitudes, and the eight windows of a
+block leave in order. The label of window position p is in out_data[2p+1:2p].
+out_sob is 1 on the first word of a block, window 0, and 0 on the other seven.
+The labels code the amplitudes as follows.
+
+========= =========== =====
+Amplitude Energy cost Label
+========= =========== =====
+1         0           0
+3         1           1
+5         3           2
+7         6           3
+========= =========== =====
+
+For n = 12 or 14, the 8n labels of a block are packed in order (window 0
+position 0 first) into n/2 words of 16 labels, two bits each with the first
+label in bits [1:0], and every block starts a new word.
+
+2.4 Throughput and latency
+--------------------------
+
+With in_valid and out_ready held at 1, one label word leaves in every core_clk
+cycle, so one window of n amplitudes is delivered per cycle. The framer is
+then held off by in_ready for part of the time, because a block needs 6.5
+framer words and 8 label words. The latency from the edge that transfers a
+block's last framer word to the edge that transfers its last label word is at
+most 96 core_clk cycles when out_ready is held at 1.
+
+2.5 Back-pressure
+-----------------
+
+The block holds every label word that it cannot deliver. A low out_ready
+freezes the shaping pipeline only when the output buffer is nearly full, so
+an empty pipeline keeps running and delivers its first word while out_ready
+is 0. No label word is lost or repeated under any pattern of out_ready.
+
+3 Register port
+===============
+
+3.1 Handshake
+-------------
+
+The register port uses a four-phase handshake on reg_clk.
+
+1. The requester raises cfg_req with cfg_we, cfg_addr and cfg_wdata, and holds
+   all four until it sees cfg_ack.
+2. The block performs the access and raises cfg_ack. For a read, cfg_rdata is
+   valid while cfg_ack is 1.
+3. The requester drops cfg_req. cfg_we, cfg_addr and cfg_wdata may then change.
+4. The block drops cfg_ack after it has seen cfg_req at 0. The requester must
+   not raise cfg_req again before cfg_ack is 0.
+
+Accesses to registers held in reg_clk are acknowledged within a few reg_clk
+cycles. Accesses that reach the core domain (a threshold table write and the
+error counters) cross to core_clk and back, and take about ten reg_clk
+cycles. Every address is acknowledged, including unmapped ones.
+
+3.2 Register map
+----------------
+
+The registers are 32 bits wide and addressed by word. Reserved bits read 0,
+and unmapped addresses read 0 and ignore writes.
+
+======== =============== ======== ======== ==========================================================
+Address  Name            Access   Reset    Fields
+======== =============== ======== ======== ==========================================================
+0x00     CONTROL         RW       0x1      [0] pause
+0x01     STATUS          RO, W1C  0x0      [0] drained (RO), [1] write_dropped (sticky, write 1 clears)
+0x02     TABLE_SELECT    RW       0x0      [4:0] table, [14:8] word address
+0x03     TABLE_DATA_LOW  RW       0x0      Table word bits [31:0]
+0x04     TABLE_DATA_HIGH RW       0x0      Table word bits [63:32]; a write performs the table write
+0x05     INFO            RO       n        [7:0] window length n
+0x20     ERROR_COUNT0    R, WC    0x0      [15:0] parity errors of table 0; a write clears the counter
+...      ...             ...      ...      ...
+0x33     ERROR_COUNT19   R, WC    0x0      [15:0] parity errors of table 19
+======== =============== ======== ======== ==========================================================
+
+The table numbers are as follows. Tables 20 to 31 select nothing.
+
+========== ================================================ ===== ============
+Table      Contents                                         Words Write clock
+========== ================================================ ===== ============
+0 to 15    Unranking stage p, p = table                     64    reg_clk
+16 to 19   Threshold word bits [64q+63:64q], q = table - 16 128   core_clk
+========== ================================================ ===== ============
+
+3.3 Table writes
+----------------
+
+A write of TABLE_DATA_HIGH writes the 64-bit word {TABLE_DATA_HIGH,
+TABLE_DATA_LOW} to the table and word address that TABLE_SELECT holds, and
+then increments the word address in TABLE_SELECT by one, wrapping at 128. The
+address increments whether the table write is accepted or dropped, so a table
+can be loaded by one TABLE_SELECT write followed by pairs of data writes. The
+stage tables use word address bits [5:0] and ignore bit 6. A write with table
+number 20 to 31 writes nothing.
+
+A table write is accepted only while the shaper is drained (section 4). At
+any other time it is dropped, STATUS.write_dropped is set, and no table
+changes. The table contents are not readable through the register port.
+
+3.4 Error counters
+------------------
+
+Every read of a table for a valid window is checked for parity, and each of
+the 20 tables has a 16-bit error counter. The counter of a table is
+incremented by one for each valid window whose read of that table has a
+parity error in any count field or threshold slot, and it saturates at
+0xFFFF. A word read with a parity error is still used, and the window's labels
+follow from the data as read. A write of any value to ERROR_COUNTn clears
+counter n. If a clear and an increment of the same counter fall in the same
+core_clk cycle, the clear wins and the counter reads 0. A core reset clears
+all counters.
+
+4 Pause, drain and table loading
+================================
+
+CONTROL.pause is 1 after a register reset, so the shaper starts paused and
+only a register write starts traffic. The tables must be loaded before pause
+is cleared, because the macros' contents are undefined at power-up.
+
+While pause is 1, the input packer accepts framer words while it has room (two
+blocks), and hands no block to the allocator. Complete and partial blocks stay
+in the packer until pause is cleared, so pausing loses no bits whatever the
+framer does. Blocks already handed over are shaped and delivered.
+STATUS.drained becomes 1 when the core domain has seen pause and the last
+label word of every block handed over has been transferred. It becomes 0 when
+the core domain sees pause cleared, and is 0 while the core domain is in
+reset.
+
+A table write is accepted when all three of the following hold, as seen in
+reg_clk: CONTROL.pause is 1, STATUS.drained is 1, and no resume is pending. A
+resume is pending from the write that clears CONTROL.pause until STATUS.drained
+has been seen at 0. A threshold table write is also checked against drained in
+core_clk, where it is written, and dropped if that is 0.
+
+The loading sequence is therefore:
+
+1. Write CONTROL.pause = 1 (it is already 1 after a register reset).
+2. Poll STATUS until drained is 1.
+3. Write TABLE_SELECT, then TABLE_DATA_LOW and TABLE_DATA_HIGH for each word.
+4. Read STATUS and check that write_dropped is 0.
+5. Write CONTROL.pause = 0.
+
+5 Requests that meet
+====================
+
+The outcome of each case in which two requests meet on one address or
+resource is given below.
+
+=============================================== =========================================================================
+Case                                            Outcome
+=============================================== =========================================================================
+Table write while blocks are shaped             Dropped, write_dropped set, labels unchanged
+Table write during back-pressure                Dropped (blocks are in flight, so drained is 0)
+Table write while draining (pause 1, drained 0) Dropped
+Table write just after pause is cleared         Dropped, because a resume is pending or pause is 0
+Table write while the core domain is in reset   Dropped, because drained is 0
+Pause set in the middle of a block              The block in the allocator completes, later blocks wait in the packer
+Pause cleared while blocks wait in the packer   They are handed over in order, with no bit lost
+ERROR_COUNT access while the core is in reset   Acknowledged after the core reset ends; a read then returns 0
+Clear and increment of one counter in one cycle Clear wins
+Register access while the register domain is    No acknowledge; a request still raised when the reset ends is served
+in reset
+Parity error on a read                          Counter incremented once per window and table, window still shaped
+=============================================== =========================================================================
+
+6 Resets
+========
+
+Each domain has its own active-low reset port. Assertion takes effect
+asynchronously at a synchronizer, and release is synchronized to the domain's
+clock. The synchronized reset is registered once more, and that clock-aligned
+reset clears every other register of the domain on the clock edge.
+
+============ ============== ======================= =================================================================
+Reset        Minimum length Ports held off          What it does alone
+============ ============== ======================= =================================================================
+core_rst_n   4 core_clk     in_ready 0, out_valid 0 Clears the packer, allocator, pipeline, output buffer and error
+                                                    counters. Every label word not yet transferred is lost. Pause
+                                                    and the tables are kept.
+reg_rst_n    4 reg_clk      cfg_ack 0               Sets CONTROL.pause to 1 and clears the other registers. Blocks
+                                                    already handed over are shaped and delivered, later blocks wait.
+============ ============== ======================= =================================================================
+
+Both clocks must run during a reset. From the first core_clk edge at which the
+clock-aligned core reset is asserted, in_ready and out_valid are 0, so no
+transfer is made with logic in reset. in_ready rises within a few cycles after
+the reset ends. Likewise cfg_ack is 0 from the first reg_clk edge at which the
+clock-aligned register reset is asserted. A reset of both domains together
+gives the state after power-up with the tables kept. The tables are never
+cleared by a reset.
+
+7 Scan and test
+===============
+
+The block has eight scan chains, each within one clock domain, from scan_in[i]
+to scan_out[i]. With test_mode at 1 the reset ports act on the registers
+directly, bypassing the synchronizers. With scan_en at 1 the clock gates are
+open and the chains shift at up to 100 MHz on both clocks.

@@ -1,0 +1,447 @@
+===========================
+Bridgton-ESS specification
+===========================
+
+1 Design
+========
+
+Bridgton-ESS is the enumerative sphere shaper slice of a coherent transponder
+DSP. The DSP carries 32 slices to cover 130 GBd dual-polarization,
+probabilistically shaped 64-QAM. Each slice turns information bits from the
+framer into amplitude labels for the FEC encoder and mapper. A block of 13n
+bits becomes 8n amplitudes from {1, 3, 5, 7} in eight windows of n, and the
+block's energy stays within a fixed bound. The window length n is 16, which
+gives 208-bit blocks and 128 amplitudes. Throughput is one window per core
+clock cycle.
+
+The block is built in ASAP7 on a seven-layer metal stack (M1 to M7) at
+1.016 GHz, with about 48,000 standard cells and 20 SRAM macros, as one flat
+level named ``bridgton_ess``. The ports, registers and protocols are given in
+the Bridgton-ESS interface description.
+
+2 Function
+==========
+
+2.1 Energy and labels
+---------------------
+
+The energy cost of amplitude a is c(a) = (a*a - 1)/8, which is 0, 1, 3 and 6
+for 1, 3, 5 and 7, and its label is (a - 1)/2. The energy of a window is the
+sum of its costs. Because a*a = 8c + 1, the sum of squared amplitudes of a
+block is 8 times its energy plus 8n.
+
+2.2 Count format
+----------------
+
+Path counts are held with a 16-bit mantissa and a 4-bit exponent, and stand
+for mantissa * 2^exponent. A value is rounded down to the format as follows.
+A value below 2^16 is kept exactly with exponent 0. A larger value v gets the
+exponent x = bitlength(v) - 16 and the mantissa v >> x. The far-end dematcher
+uses the same format.
+
+2.3 Stage tables
+----------------
+
+Unranking stage p (p = 0 to n-1) has a table of 64 words addressed by the
+remaining window energy r. Let Z(p, r) be the stored total of stage p at
+energy r, with Z(n, 0) = 1, Z(n, r) = 0 for r > 0, and Z(p, r) = 0 for r < 0.
+The table of stage p is built from stage p+1 by rounding every partial sum:
+
+* C1 = Z(p+1, r)
+* C2 = round(C1 + Z(p+1, r-1))
+* C3 = round(C2 + Z(p+1, r-3))
+* Z(p, r) = round(C3 + Z(p+1, r-6))
+
+The tables are built backwards from position n-1 in this way, from rounded
+values only. Every interval is then no larger than the number of completions
+that it leads to, so every sub-index below Z(0, e) maps to exactly one window
+of energy e. Tables built from exact counts and rounded afterwards do not
+invert. The largest count for n = 16 is below 2^28, so exponents stay below 13.
+
+2.4 Window classes
+------------------
+
+Every window falls into one of eight classes. Class j holds the windows of
+energy exactly e_lo + j and carries m_j index bits, where m_j is the largest
+integer with 2^m_j <= Z(0, e_lo + j). The class set and the block bound are
+the smallest that give a capacity of at least 2^(13n) block indices (section
+2.5). The reference model derives them, and the values are given below.
+
+==== ===== ======================= ====== ===== ====================== ========
+n    e_lo  m_0 to m_7              S_0    E     F_0 to F_7             Capacity
+==== ===== ======================= ====== ===== ====================== ========
+16   16    22 22 23 23 23 24 24 25 29     157   178 153 128 102 76     2^208.38
+                                                49 23 0
+14   13    18 18 19 19 20 20 21 21 39     143   152 130 107 84 61      2^182.01
+                                                38 15 0
+12   12    15 16 16 17 17 17 18 18 28     124   126 107 89 69 50       2^156.01
+                                                30 10 0
+==== ===== ======================= ====== ===== ====================== ========
+
+The block bound E = 8 e_lo + S_0 is the largest block energy. For n = 16 it
+is 157, which is a sum of squared amplitudes of at most 1384 per block.
+
+2.5 Thresholds
+--------------
+
+The allocator splits the block index into eight window sub-indices and
+classes. Its state between windows is the slack S_k, the block's budget less
+what windows 0 to k-1 spent, less e_lo for each remaining window, and the
+residual index I_k, with S_0 as above and I_0 the block index. Slack beyond 7
+per remaining window can never be spent, so S_k is clamped to
+Smax_k = min(S_0, 7 (8 - k)).
+
+Let W(8, S) = 1 for every S >= 0. For window k, from 7 down to 0, and every
+slack S, the thresholds T(1) to T(8) are built with T(0) = 0 as
+
+* T(j+1) = floor((T(j) + 2^m_j * W(k+1, S-j)) / 2^F_k) * 2^F_k, for j = 0 to 7,
+  with the term 0 where S-j < 0,
+* W(k, S) = T(8).
+
+F_k is the smallest scale at which every W(k, S) is below 2^(F_k + 31), so
+every threshold of window k is a 31-bit integer in units of 2^F_k. Rounding
+each partial sum down keeps every class interval no larger than the indices
+that it leads to. The capacity is W(0, S_0).
+
+2.6 Threshold words and address map
+-----------------------------------
+
+The thresholds of one window and slack form one 256-bit word of eight 32-bit
+slots. Slot i (i = 0 to 7) holds T(i+1) / 2^F_k in bits [32i+30:32i] and an
+even parity bit in bit 32i+31, so that the 32 bits of a slot have an even
+number of ones. The word is held in four 128x64 macros, and macro q holds bits
+[64q+63:64q].
+
+Window k uses the slacks Smin_k = max(0, S_0 - 7k) to Smax_k, at the word
+address addr(k, S) = offset_k + min(S, Smax_k) - Smin_k, where offset_k is
+the number of words of windows 0 to k-1. The address map for n = 16 is as
+follows.
+
+====== ====== ====== ====== ===== =========
+Window Smin_k Smax_k Words  First Last
+====== ====== ====== ====== ===== =========
+0      29     29     1      0     0
+1      22     29     8      1     8
+2      15     29     15     9     23
+3      8      29     22     24    45
+4      1      28     28     46    73
+5      0      21     22     74    95
+6      0      14     15     96    110
+7      0      7      8      111   118
+====== ====== ====== ====== ===== =========
+
+Words 119 to 127 are not read and are loaded with zero.
+
+2.7 Allocation
+--------------
+
+For window k the allocator reads the threshold word at addr(k, S_k) and
+compares the residual with it.
+
+* The class j_k is the number of thresholds T(1) to T(7) that are not greater
+  than I_k. Because every threshold is a multiple of 2^F_k and I_k is below
+  2^(F_k + 31), the comparison uses only the field I_k[F_k+30:F_k].
+* With D = I_k - T(j_k), the sub-index s_k is the low m_j bits of D, and the
+  next residual is I_(k+1) = D >> m_j.
+* The next slack is S_(k+1) = min(S_k - j_k, Smax_(k+1)).
+
+Window k then enters the unranking pipeline with the remaining energy
+r = e_lo + j_k and the sub-index s_k.
+
+2.8 Unranking
+-------------
+
+Stage p reads the word of its table at address r and holds the cumulative
+counts C1, C2 and C3. With the residual sub-index s it picks the amplitude as
+follows, and passes s and r - c(a) to stage p+1.
+
+============== ========= =========
+Condition      Amplitude New s
+============== ========= =========
+s < C1         1         s
+C1 <= s < C2   3         s - C1
+C2 <= s < C3   5         s - C2
+C3 <= s        7         s - C3
+============== ========= =========
+
+The sub-index is therefore the rank of the window among all windows of its
+energy, in lexicographic order with position 0 most significant and amplitude
+1 lowest.
+
+The stage word holds the three counts as follows. Each count field has even
+parity over its 21 bits.
+
+====== ==============================
+Bits   Field
+====== ==============================
+15:0   C1 mantissa
+19:16  C1 exponent
+20     C1 parity
+36:21  C2 mantissa
+40:37  C2 exponent
+41     C2 parity
+57:42  C3 mantissa
+61:58  C3 exponent
+62     C3 parity
+63     Reserved, written as 0
+====== ==============================
+
+2.9 Decoding
+------------
+
+The far-end dematcher inverts the mapping. From the labels of each window it
+finds the window's energy e_k, so its class j_k = e_k - e_lo, and its rank s_k
+by adding C1, C2 or C3 as each amplitude picks. The slacks follow from the
+classes. The block index is then rebuilt from window 7 back to window 0 as
+I_k = T_k(S_k, j_k) + 2^m_j * I_(k+1) + s_k, with I_8 = 0. The reference
+model decodes in this way, and the testbench uses it to check the energy bound
+and the inverse mapping as well as the labels.
+
+3 Units and pipeline
+====================
+
+The units below each have their own RTL files, one module per file.
+
+=========================== ========= ================================================================
+Unit                        Clock     Function
+=========================== ========= ================================================================
+Input packer                core_clk  Packs 32-bit words into 13n-bit blocks, holds two blocks
+Allocator                   core_clk  Window classes, sub-indices, carry loop, threshold parity
+Unranking stage (n copies)  core_clk  Table read, compare, select, subtract, table parity
+Output formatter            core_clk  Label words, block-start flag, skid buffer
+Stall control               core_clk  Registered stall to the clock gates and macro read enables
+Core access                 core_clk  Threshold table writes, error counters
+Register block              reg_clk   Register port, control and status, stage table writes
+Reset synchronizers         both      Clock-aligned reset of each domain
+=========================== ========= ================================================================
+
+3.1 Allocator
+-------------
+
+The allocator handles one window per cycle and takes the next block from the
+packer in the cycle after window 7, without a bubble. Every comparison and
+subtraction of window k uses the same fixed 31-bit field of I_k, selected by
+the window number in parallel with the macro read, so no shift that depends
+on read data sits in the loop. The seven subtractions I_field - T(j) run in
+parallel and their borrows are the comparisons. The eight candidate next
+addresses addr(k+1, S_k - j) are computed from S_k by 7-bit subtractions in
+parallel with the read. The comparison result selects one candidate address,
+which goes straight to the read address pins of the four threshold macros,
+and one pre-shifted difference, which becomes I_(k+1), because every class
+has its own fixed shift m_j.
+
+The window-to-window carry therefore closes in one cycle: macro clock to
+output, a 31-bit subtraction used as a comparison, an 8:1 select and the
+macro's address setup. This loop may use SLVT cells.
+
+3.2 Unranking stage
+-------------------
+
+A stage takes three cycles. The first carries the address r from the previous
+stage's output register to the stage's macro, the second is the read, whose
+data is registered beside the macro, and the third forms s - C1, s - C2 and
+s - C3 in parallel, picks the amplitude from their borrows and subtracts. The
+remaining energy that a stage computes is the read address of the next
+stage's macro. The labels travel with the window, so the n labels of a window
+leave the last stage together.
+
+3.3 Stall and back-pressure
+---------------------------
+
+Back-pressure freezes the whole core pipeline through the kit's integrated
+clock gates and the macros' read enables. The stall is registered and follows
+the occupancy of the output formatter's skid buffer. It is asserted only when
+the buffer's free entries are just enough for the windows that can still
+arrive during the stall latency, so a low out_ready alone never freezes a
+pipeline whose buffer has room. While the core reset is asserted, the stall is
+held off and every clock-gate enable is forced on, so that every gated
+register sees the reset.
+
+A macro is read only for a valid window in a cycle that is not frozen. No read
+is made during a reset or while the shaper is drained, so table writes on the
+asynchronous reg_clk can never meet a read.
+
+3.4 Latency
+-----------
+
+The latency budget below is counted from a block's last input word to its last
+label, without back-pressure. The limit is 96 core cycles.
+
+============================================ ======
+Step                                         Cycles
+============================================ ======
+Input packer, block complete and handed over 2
+Wait while the allocator finishes a block    8
+Allocator, eight windows                     8
+Unranking pipeline, n stages of 3 cycles     48
+Output formatter                             2
+Total, planned                               68
+============================================ ======
+
+The framer stream carries 32 bits per cycle and a block needs 6.5 words, so
+the input can run ahead of the output, and the packer holds two blocks.
+
+4 Memories
+==========
+
+Every macro sits behind a wrapper. The kit has no 1R1W macro of these sizes,
+so a project script generates their views (LEF for the seven-layer stack,
+Liberty at SS, TT and FF, and a behavioural model). The timing figures are
+derived from the kit's fakeram7 views and scaled to each corner by the ratio
+of the kit's flip-flop delays, so every figure that rests on these views is
+an estimate.
+
+==================== ===== ============= ===== ========== ===========
+Macro cell           Count Words x bits  Ports Read clock Write clock
+==================== ===== ============= ===== ========== ===========
+sram_1r1w_64x64_2clk 16    64 x 64       1R1W  core_clk   reg_clk
+sram_1r1w_128x64     4     128 x 64      1R1W  core_clk   core_clk
+==================== ===== ============= ===== ========== ===========
+
+A macro's read data holds while its read enable is 0. The read pins lie on
+the south edge of the macro and the write pins on the north edge, so that each
+pin edge is about 11 um long at the 0.144 um pin pitch. Every read of a valid
+window is checked for parity, and each macro has its own saturating error
+counter (interface description, section 3.4).
+
+5 Clocks, resets and modes
+==========================
+
+The two clocks are asynchronous. The constraints have two modes, ``func`` and
+``shift``, with the same clock names in both.
+
+========= ========= ===================== ================= =================
+Clock     Port      Period, func          Period, shift     Uncertainty,
+                                                            setup and hold
+========= ========= ===================== ================= =================
+core_clk  core_clk  0.984 ns (1.016 GHz)  10 ns             30 and 10 ps
+reg_clk   reg_clk   4.0 ns (250 MHz)      10 ns             120 and 10 ps
+========= ========= ===================== ================= =================
+
+The core clock is the symbol rate of 130 GBd over the DSP's 128-symbol bus.
+Timing is closed at SS, 0.63 V, 100 C with 5% on-chip variation, and hold also
+at FF. Port delays are 390 ps on the framer stream, 440 ps on the label stream
+and 2.0 ns on the register port, in and out, each counted from the mean clock
+arrival at the registers. Every input is driven by BUFx4_ASAP7_75t_R and
+every output has a 5 fF load.
+
+Each domain has an active-low reset port with a synchronizer that asserts
+asynchronously and releases synchronously. Its output is registered once
+more, and that clock-aligned reset serves every other register and port of the
+domain synchronously, because no ASAP7 scan flip-flop has an asynchronous
+reset. A port therefore stops accepting transfers on the clock edge from which
+its logic is in reset. The minimum reset length is 4 cycles of the domain's
+clock, with both clocks running. That covers the synchronizer, the registered
+reset and one edge of every gated clock, which the forced-open clock gates
+pass. What each reset does alone is given in the interface description,
+section 6.
+
+Single bits cross between the domains through two-flop synchronizers (pause,
+drained, and the request and acknowledge of the core access handshake).
+Multi-bit data crosses only as held data that a synchronized request or
+acknowledge qualifies. Full scan uses the kit's scan flip-flops, with chains
+kept within one clock domain. Clock gates are the kit's integrated clock gates
+behind a wrapper, with the test enable driven by scan_en. test_mode selects
+the reset ports directly, bypassing the synchronizers.
+
+6 Technology setup
+==================
+
+The product's stack drops M8 and M9 for mask cost. A build script derives the
+seven-layer setup from the installed ASAP7 platform. It removes M8, M9, V7
+and V8 from the technology LEF, the RC data and the routing layers, and
+changes nothing else, so the kit's decks apply. Signals and the power grid
+share M1 to M7. The layer directions are M1 vertical, M2 horizontal and so on
+up to M7 vertical.
+
+7 Floorplan
+===========
+
+The outline has an aspect ratio of 1.6:1, wide, and is sized for 52%
+utilization at the first synthesis (standard cells and macros over the core
+area less the keep-out). For about 48,000 cells (about 4,500 um2) and 20
+macros (about 4,600 um2) that is a die of about 176 x 110 um. A process and
+thermal monitor takes the north-east corner, 10% of the outline, with no
+cells and no M1 to M5 routing, power rails included. M6 and M7 may cross it.
+
+Data flows from west to east.
+
+1. The framer pins and the input packer are at the west edge.
+2. The allocator sits west of the centre between its four threshold macros,
+   which face it with their read pins. The 256 read bits and the candidate
+   addresses stay within a few tens of microns, because they form the
+   one-cycle carry loop.
+3. The stage macros run west to east in stage order, in four rows of four
+   around two channels. The read pins face the channel where the stage logic
+   sits, and the write pins face outwards to the table write bus. The rows stop
+   short of the keep-out.
+4. The output formatter and the label pins are at the east edge, below the
+   keep-out.
+5. The register block is at the south edge beside its pins and the clock pins.
+
+8 Power grid
+============
+
+M1 and M2 carry the rails. Straps run on M5 (vertical), M6 (horizontal) and M7
+(vertical), and power is fed at points on the M7 straps. The feed points form
+a regular array no coarser than 40 um, which chip integration must provide.
+The block draws about 51 mW, or 81 mA per rail at 0.63 V. The static drop
+limit is 3% of 0.63 V, 18.9 mV per rail, so the M7 and M6 straps are sized
+from that budget and take about 20% of each layer per rail. The macros'
+supply pins on M4 connect to M5 straps over the macros, and the grid leaves
+M1 to M5 out of the keep-out. The power assumed for the drop analysis is
+1.5 mW for each 64x64 macro and 2.5 mW for each 128x64 macro at full read
+rate.
+
+9 Clock structure
+=================
+
+Both clock pins sit near the middle of the south edge. The core_clk tree
+drives the macros' read clocks on the same tree as the stage flip-flops, so
+each macro is clocked close to its own stage's registers. The reg_clk tree
+drives the register block, the synchronizers of its domain and the stage
+macros' write clocks. The pipeline's clock gates sit at the root of each
+stage's branch.
+
+10 Timing budget
+================
+
+These are the paths expected to set the clock, at SS with 5% on-chip
+variation and 30 ps uncertainty, which leave about 905 ps for logic and wire.
+The estimates use the kit's SS gate delays.
+
+=================== ================================================ ===================
+Path                Content                                          Estimate
+=================== ================================================ ===================
+Allocator carry     Macro clock to output, 31-bit subtract as        975 ps in RVT,
+loop                compare, 8:1 select, drive to four macros,        about 800 with SLVT
+                    address setup
+Residual update     Macro clock to output, seven 31-bit subtracts,   760 ps in RVT
+                    8:1 select of pre-shifted differences
+Stage compare       Register, mantissa shift, 32-bit subtract,       830 ps in RVT
+                    4:1 select
+Stage read          Macro clock to output, register                  400 ps
+Stage to next macro Register, wire, macro address setup              set by macro spacing
+Stall               Registered stall to every clock-gate enable and  750 ps
+                    macro read enable
+=================== ================================================ ===================
+
+The SLVT share stays within 32% of instances because only the allocator loop
+and the worst stage paths use it.
+
+11 Verification
+===============
+
+The reference model (model/) derives every table, encodes blocks and decodes
+labels back to bits. Its self-test encodes and decodes at least 100,000 random
+blocks and the extreme indices, and checks the energy bound. It writes the
+table images and test vectors that the testbench uses.
+
+The testbench is written from this specification and the interface
+description. It loads the tables through the register port and checks every
+label word against the model's vectors, and every block against the energy
+bound. Its sustained workload run holds in_valid and out_ready at 1 and prints
+the window rate in steady state and the worst block latency, as the figures
+window_rate_pct and block_latency_cycles. The targets are 100% and at most 96
+cycles. Resets are tested alone and together, in mid-traffic, during
+back-pressure, at their minimum length and from a random start state.
