@@ -1,0 +1,103 @@
+# ==============================================================================
+#  settings.tcl                 layout settings of bridgton_ess by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+#  Design and files
+# ------------------------------------------------------------------------------
+set design        $::env(FLOW_DESIGN)
+set flow_dir      $::env(FLOW_DIR)
+set netlist       $::env(FLOW_NETLIST)
+set tech_lef      $::env(FLOW_TECH_LEF)
+set cell_lefs     $::env(FLOW_CELL_LEFS)
+set macro_lefs    $::env(FLOW_MACRO_LEFS)
+set slow_libs     $::env(FLOW_SLOW_LIBS)
+set wire_rc       $::env(FLOW_WIRE_RC)
+set layers_tcl    $::env(FLOW_LAYERS)
+set tracks_tcl    $::env(FLOW_TRACKS)
+set sdc_file      $::env(FLOW_SDC)
+
+set site          asap7sc7p5t
+set tap_cell      TAPCELL_ASAP7_75t_R
+set stage_macro   sram_1r1w_64x64_2clk
+set table_macro   sram_1r1w_128x64
+set read_pins     {rclk rce raddr* rdata*}
+
+# ------------------------------------------------------------------------------
+#  Layers
+# ------------------------------------------------------------------------------
+# The seven-layer kit names its routing range and pin layers.
+source $layers_tcl
+set layers_used   $kit_routing_layers
+set signal_layers $kit_min_routing_layer-$kit_max_routing_layer
+set clock_layers  $kit_min_clock_layer-$kit_max_routing_layer
+set pin_layer_h   $kit_pin_layer_horizontal
+set pin_layer_v   $kit_pin_layer_vertical
+
+# ------------------------------------------------------------------------------
+#  Floorplan
+# ------------------------------------------------------------------------------
+set utilization   0.52
+set aspect        1.6
+set core_margin   2.16
+set grid_x        0.432
+set grid_y        2.16
+set row_pair      0.54
+
+# The monitor's keep-out, a share of the outline in its north-east corner with
+# the outline's own aspect
+set keepout_share 0.10
+set keepout_layers {M1 M2 M3 M4 M5}
+
+# Macro field: gaps between macros in a row, outward write gaps, the register
+# block's strip, the allocator's channel and the room left to the keep-out and
+# for the packer
+set macro_halo    1.08
+set macro_gap_x   2.16
+set write_gap     2.16
+set south_gap     6.48
+set table_channel 17.28
+set keepout_gap   4.32
+set packer_width  17.28
+
+set tap_distance  25
+
+# ------------------------------------------------------------------------------
+#  Power grid
+# ------------------------------------------------------------------------------
+# M6 and M7 straps take 20% of each layer per net (width over pitch).
+set rail_width    0.018
+set rail_pitch    0.54
+set m5_width      0.12
+set m5_spacing    0.072
+set m5_pitch      5.4
+set m6_width      0.544
+set m6_pitch      2.72
+set m7_width      0.544
+set m7_pitch      2.72
+set v6_cut_pitch  0.08
+set feed_span     14
+
+# Drop estimate: the block's planned power with each macro at full read rate,
+# the rest spread over the cells as their activity gives it
+set supply_volts  0.63
+set block_power   0.051
+set macro_power   {sram_1r1w_64x64_2clk 0.0015 sram_1r1w_128x64 0.0025}
+set drop_limit    0.03
+
+# ------------------------------------------------------------------------------
+#  Scan
+# ------------------------------------------------------------------------------
+set scan_chains   8
+set scan_plain    {DFFHQNx1 DFFHQNx2 DFFHQNx3}
+set scan_twin     {SDFHx1 SDFHx2 SDFHx3}
+set scan_keep_out {*_sync.*}
+set scan_band     5.4
+set scan_fanout   24
+set scan_buffer   BUFx4_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+#  Placement
+# ------------------------------------------------------------------------------
+set place_density 0.62
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
