@@ -16,20 +16,14 @@ module sram_1r1w_128x64 (
   input  logic [63:0] wdata
 );
 
-  // The delay is a time literal, so it holds at any time unit that resolves
-  // 1 ps and falls to zero where the precision is coarser. It stands in the
-  // body because Icarus 13 reads a time literal in the header as zero.
-  parameter realtime CLK_TO_Q = 218ps;
-
   // array, undefined at power-up
   logic [63:0] mem [0:127];
-  logic [63:0] read_word;
 
   // Both ports take their edge from core_clk, so a read and a write of the
   // same word on one edge return the old word.
   always_ff @(posedge rclk) begin
     if (rce) begin
-      read_word <= mem[raddr];
+      rdata <= mem[raddr];
     end
   end
 
@@ -38,7 +32,5 @@ module sram_1r1w_128x64 (
       mem[waddr] <= wdata;
     end
   end
-
-  assign #(CLK_TO_Q) rdata = read_word;
 
 endmodule

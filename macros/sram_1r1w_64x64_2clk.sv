@@ -16,21 +16,15 @@ module sram_1r1w_64x64_2clk (
   input  logic [63:0] wdata
 );
 
-  // The delay is a time literal, so it holds at any time unit that resolves
-  // 1 ps and falls to zero where the precision is coarser. It stands in the
-  // body because Icarus 13 reads a time literal in the header as zero.
-  parameter realtime CLK_TO_Q = 218ps;
-
   // array, undefined at power-up
   logic [63:0] mem [0:63];
-  logic [63:0] read_word;
 
   // A read that overlaps a write of the same word returns the old word when
   // both edges fall in one time step, and the new word once the write edge
   // is earlier. The design never reads a word while it is written.
   always_ff @(posedge rclk) begin
     if (rce) begin
-      read_word <= mem[raddr];
+      rdata <= mem[raddr];
     end
   end
 
@@ -39,7 +33,5 @@ module sram_1r1w_64x64_2clk (
       mem[waddr] <= wdata;
     end
   end
-
-  assign #(CLK_TO_Q) rdata = read_word;
 
 endmodule

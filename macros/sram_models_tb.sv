@@ -91,7 +91,6 @@ module sram_models_tb;
 
   // two-clock macro: write on reg_clk, read on core_clk
   task automatic test_stage();
-    logic [63:0] previous;
 
     // power-up content
     @(negedge core_clk);
@@ -113,15 +112,12 @@ module sram_models_tb;
     @(negedge reg_clk);
     stage_wce = 1'b0;
 
-    // read back, data only after the clock-to-output delay
+    // read back
     for (int address = 0; address < 64; address++) begin
       @(negedge core_clk);
       stage_raddr = 6'(address);
-      previous = stage_rdata;
       @(posedge core_clk);
-      #0.1;
-      expect_word($sformatf("stage: word %0d not before its delay", address), stage_rdata, previous);
-      #0.2;
+      #0.3;
       expect_word($sformatf("stage: word %0d", address), stage_rdata, word_of(1, address));
     end
 
