@@ -1,0 +1,95 @@
+{
+  "top": "bridgton_ess",
+  "files": [
+    "rtl/ess_pkg.sv",
+    "rtl/ess_clock_gate.sv",
+    "rtl/ess_sync_bit.sv",
+    "rtl/ess_reset_sync.sv",
+    "rtl/ess_threshold_table.sv",
+    "rtl/ess_stage_table.sv",
+    "rtl/ess_allocator.sv",
+    "rtl/ess_stage.sv",
+    "rtl/ess_label_delay.sv",
+    "rtl/ess_packer.sv",
+    "rtl/ess_formatter.sv",
+    "rtl/ess_skid_buffer.sv",
+    "rtl/ess_stall_control.sv",
+    "rtl/ess_drain_monitor.sv",
+    "rtl/ess_error_counter.sv",
+    "rtl/ess_core_access.sv",
+    "rtl/ess_register_block.sv",
+    "rtl/bridgton_ess.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.984,
+      "target_ns": 0.984
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "bridgton_ess_tb",
+    "files": [
+      "tb/ess_tb_pkg.sv",
+      "tb/ess_framer.sv",
+      "tb/ess_label_receiver.sv",
+      "tb/ess_register_port.sv",
+      "tb/bridgton_ess_tb.sv"
+    ],
+    "inc": [
+      "."
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=ready_after_valid",
+      "+test=core_reset",
+      "+test=register_reset",
+      "+test=both_resets",
+      "+test=table_drop",
+      "+test=parity",
+      "+test=pause",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ess.tcl",
+  "macros": [
+    "sram_1r1w_64x64_2clk",
+    "sram_1r1w_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/bridgton_ess_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
