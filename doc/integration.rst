@@ -1,6 +1,6 @@
-===============================
+==============================
 Bridgton-ESS integration notes
-===============================
+==============================
 
 Bridgton-ESS is delivered as a hard block for the DSP's top level, which
 carries 32 copies. This note gives what chip integration must provide and

@@ -127,8 +127,8 @@ The register port uses a four-phase handshake on reg_clk.
 4. The block drops cfg_ack after it has seen cfg_req at 0. The requester must
    not raise cfg_req again before cfg_ack is 0.
 
-Accesses to registers held in reg_clk are acknowledged within a few reg_clk
-cycles. Accesses that reach the core domain (a threshold table write and the
+Accesses to registers held in reg_clk are acknowledged on the second reg_clk
+edge after cfg_req rises. For a write, cfg_rdata is not defined. Accesses that reach the core domain (a threshold table write and the
 error counters) cross to core_clk and back, and take about ten reg_clk
 cycles. Every address is acknowledged, including unmapped ones.
 
@@ -169,12 +169,14 @@ TABLE_DATA_LOW} to the table and word address that TABLE_SELECT holds, and
 then increments the word address in TABLE_SELECT by one, wrapping at 128. The
 address increments whether the table write is accepted or dropped, so a table
 can be loaded by one TABLE_SELECT write followed by pairs of data writes. The
-stage tables use word address bits [5:0] and ignore bit 6. A write with table
-number 20 to 31 writes nothing.
+stage tables use word address bits [5:0] and ignore bit 6.
 
 A table write is accepted only while the shaper is drained (section 4). At
 any other time it is dropped, STATUS.write_dropped is set, and no table
-changes. The table contents are not readable through the register port.
+changes. A write with table number 20 to 31 is checked in the same way, so
+it is dropped with write_dropped set when the shaper is not drained, and
+otherwise writes nothing. The table contents are not readable through the
+register port.
 
 3.4 Error counters
 ------------------
@@ -256,14 +258,16 @@ Reset        Minimum length Ports held off          What it does alone
 core_rst_n   4 core_clk     in_ready 0, out_valid 0 Clears the packer, allocator, pipeline, output buffer and error
                                                     counters. Every label word not yet transferred is lost. Pause
                                                     and the tables are kept.
-reg_rst_n    4 reg_clk      cfg_ack 0               Sets CONTROL.pause to 1 and clears the other registers. Blocks
-                                                    already handed over are shaped and delivered, later blocks wait.
+reg_rst_n    4 reg_clk      cfg_ack 0               Sets CONTROL.pause to 1 and clears the other registers of the
+                                                    register domain. Blocks already handed over are shaped and
+                                                    delivered, later blocks wait. The error counters are kept.
 ============ ============== ======================= =================================================================
 
 Both clocks must run during a reset. From the first core_clk edge at which the
 clock-aligned core reset is asserted, in_ready and out_valid are 0, so no
-transfer is made with logic in reset. in_ready rises within a few cycles after
-the reset ends. Likewise cfg_ack is 0 from the first reg_clk edge at which the
+transfer is made with logic in reset. in_ready stays 0 for the two core_clk
+edges that release the reset through the synchronizer and its register, and
+rises on the third. Likewise cfg_ack is 0 from the first reg_clk edge at which the
 clock-aligned register reset is asserted. A reset of both domains together
 gives the state after power-up with the tables kept. The tables are never
 cleared by a reset.

@@ -1,6 +1,6 @@
-===========================
+==========================
 Bridgton-ESS specification
-===========================
+==========================
 
 1 Design
 ========
@@ -230,6 +230,11 @@ which goes straight to the read address pins of the four threshold macros,
 and one pre-shifted difference, which becomes I_(k+1), because every class
 has its own fixed shift m_j.
 
+The slack S_k is held in 6 bits, because it never exceeds 39 for any
+supported n, and the candidate addresses are formed modulo 128. The allocator
+counts the windows left, and an idle allocator rests at the last window, so
+the candidate address that follows is the block-start address 0.
+
 The window-to-window carry therefore closes in one cycle: macro clock to
 output, a 31-bit subtraction used as a comparison, an 8:1 select and the
 macro's address setup. This loop may use SLVT cells.
@@ -242,7 +247,8 @@ stage's output register to the stage's macro, the second is the read, whose
 data is registered beside the macro, and the third forms s - C1, s - C2 and
 s - C3 in parallel, picks the amplitude from their borrows and subtracts. The
 remaining energy that a stage computes is the read address of the next
-stage's macro. The labels travel with the window, so the n labels of a window
+stage's macro. It never exceeds e_lo + 7 = 23, so it is held in 5 bits and
+stage table words 32 to 63 are never read. The labels travel with the window, so the n labels of a window
 leave the last stage together.
 
 3.3 Stall and back-pressure
@@ -257,6 +263,12 @@ pipeline whose buffer has room. While the core reset is asserted, the stall is
 held off and every clock-gate enable is forced on, so that every gated
 register sees the reset.
 
+The skid buffer has three entries, and its first entry drives the label
+port. The stall register is set when the buffer is full, or holds two words
+and takes one more at the edge without delivering one. The pipeline runs
+while the stall and the core reset are both 0, and each clock-gate enable is
+the inverted stall or the core reset.
+
 A macro is read only for a valid window in a cycle that is not frozen. No read
 is made during a reset or while the shaper is drained, so table writes on the
 asynchronous reg_clk can never meet a read.
@@ -264,19 +276,25 @@ asynchronous reg_clk can never meet a read.
 3.4 Latency
 -----------
 
-The latency budget below is counted from a block's last input word to its last
-label, without back-pressure. The limit is 96 core cycles.
+The latency is counted from the edge that transfers a block's last input
+word to the edge that transfers its last label word, without back-pressure.
+The limit is 96 core cycles. The budget and the design's figures are given
+below.
 
-============================================ ======
-Step                                         Cycles
-============================================ ======
-Input packer, block complete and handed over 2
-Wait while the allocator finishes a block    8
-Allocator, eight windows                     8
-Unranking pipeline, n stages of 3 cycles     48
-Output formatter                             2
-Total, planned                               68
-============================================ ======
+============================================ ======= ========
+Step                                         Budget  Design
+============================================ ======= ========
+Input packer, block complete and handed over 2       1
+Wait while the allocator finishes a block    8       0 to 15
+Allocator, eight windows                     8       8
+Unranking pipeline, n stages of 3 cycles     48      48
+Output formatter and skid buffer             2       2
+Total                                        68      59 to 74
+============================================ ======= ========
+
+The wait reaches 15 cycles only when the allocator is busy and a complete
+block already waits in the packer, which a framer at full rate causes in
+turn. The testbench's workload run measures the worst block.
 
 The framer stream carries 32 bits per cycle and a block needs 6.5 words, so
 the input can run ahead of the output, and the packer holds two blocks.
@@ -445,3 +463,25 @@ the window rate in steady state and the worst block latency, as the figures
 window_rate_pct and block_latency_cycles. The targets are 100% and at most 96
 cycles. Resets are tested alone and together, in mid-traffic, during
 back-pressure, at their minimum length and from a random start state.
+
+12 Window length
+================
+
+The window length was set after the first synthesis of the full design at
+SS and 0.984 ns, to the value of 12, 14 or 16 whose cell count comes nearest
+the planned 48,000. The counts are given below, from the trial synthesis
+recorded under runs/.
+
+====== ========= ====== ================= ========================
+n      Cells     Macros Flops (core, reg) Area, cells and macros
+====== ========= ====== ================= ========================
+12     18,948    16     2,935 and 129     6,289 um2
+14     23,146    18     3,600 and 129     7,257 um2
+16     26,161    20     4,337 and 129     8,041 um2
+====== ========= ====== ================= ========================
+
+Every count lies below the plan, and n = 16 comes nearest, so n is 16. The
+plan's estimate of 48,000 cells assumed about 4,500 um2 of standard cells,
+against about 3,500 um2 synthesized. The outline is sized from the
+synthesized area (section 7), so the block is smaller than the plan's
+176 x 110 um.

@@ -1,0 +1,40 @@
+=================
+Bridgton-ESS runs
+=================
+
+Each run that decided something has a short record in this folder, named by
+its date and subject, with pictures and report excerpts beside it. The table
+below gives the main figures of each run. Setup and hold slack are at SS for
+core_clk unless noted, and area is the die area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 16 9 9 9 9 8 12
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 2026-12-25-trial-synthesis
+     - 5d2eb32
+     - synthesis, n = 12, 14, 16
+     - -97.1 (n = 16, wire load)
+     - -5,391
+     - not timed
+     - not run
+     - not run
+     - 8,041 cells and macros
+   * - 2026-12-25-trial-placement
+     - 5d2eb32
+     - detailed placement, ideal clocks
+     - +55.3
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 18,291
