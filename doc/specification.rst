@@ -368,7 +368,9 @@ the reset ports directly, bypassing the synchronizers.
 The product's stack drops M8 and M9 for mask cost. A build script derives the
 seven-layer setup from the installed ASAP7 platform. It removes M8, M9, V7
 and V8 from the technology LEF, the RC data and the routing layers, and
-changes nothing else, so the kit's decks apply. Signals and the power grid
+changes nothing else, so the kit's decks apply. The kit's bump layer Pad and
+its cut V9 go as well, because V9 joins M9 to Pad and without M9 they connect
+nothing, while the router refuses a cut layer that no via uses. Signals and the power grid
 share M1 to M7. The layer directions are M1 vertical, M2 horizontal and so on
 up to M7 vertical.
 

@@ -8,7 +8,9 @@ import os
 import re
 import sys
 
-DROPPED = ("M8", "M9", "V7", "V8")
+# V9 joins M9 to Pad, so once M9 is gone V9 and Pad connect nothing, and the
+# router refuses a cut layer that no via uses (DRT-0233). Both go with M9.
+DROPPED = ("M8", "M9", "V7", "V8", "V9", "Pad")
 
 BLOCK_START = re.compile(r"^(LAYER|VIA|VIARULE)\s+(\S+)")
 
@@ -122,7 +124,7 @@ def drop_lines(text):
 # ----------------------------------------------------------------------
 
 # The rules number metals by routing level, so every level above a
-# removed layer moves down (Pad goes from 10 to 8).
+# removed layer moves down.
 def derive_rcx(text, old_levels, new_levels):
     renumber = {0: 0}
     for level, name in enumerate(old_levels, 1):
@@ -208,8 +210,7 @@ def platform_setting(config, name):
     return match.group(1)
 
 
-# The signal stack ends where the first removed layer stood, so Pad,
-# which the kit keeps above M9, is never a signal or supply layer.
+# The signal stack ends where the first removed layer stood.
 def signal_stack(stock_lef):
     stack = []
     for name in routing_layers(stock_lef):
