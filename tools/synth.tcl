@@ -32,7 +32,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$argv
+# Top parameters, for the trial synthesis at other window lengths
+set parameters {}
+foreach setting $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $setting
+}
+
+read_rtl -top $top {*}$parameters {*}$argv
 link_design $top
 
 # Clock gates whose enable synthesis can prove constant stay as written.

@@ -14,8 +14,16 @@ OPENROAD ?= openroad
 
 # A layout step runs one Tcl file of flow/ in a fresh session and ends there.
 PNR_STEP  = $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
+# Options that only laypnr takes, which the layout stages read from here
+PNR_HOOKS = tools/pnr_hooks.tcl
 # Pictures and the own checks read DEF in the open tool.
 DEF_STEP  = QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit
+
+# ------------------------------------------------------------------------------
+#  Simulation
+# ------------------------------------------------------------------------------
+# $(call sim_bench,FILE_LIST,TOP,SEED,PLUSARGS,LOG), four-state
+sim_bench = $(POPPY) sim -f $(1) --threads $(THREADS) --top $(2) --seed $(3) $(4) > $(5) 2>&1
 
 # ------------------------------------------------------------------------------
 #  Synthesis
@@ -35,6 +43,7 @@ SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
 SYNTH_WIRE_RC='$(WIRE_RC)' \
 SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 SYNTH_SDC='$(SDC_FUNC)' \
+SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)' \
 $(GATESYN) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) $(RTL_FILES) \
     > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 grep -h 'FLOW-040\|FLOW-042\|PROOF-001' $(SYNTH_DIR)/synth.log || true

@@ -1,0 +1,9 @@
+# ==============================================================================
+#  pnr_hooks.tcl                laypnr options of the layout stages
+# ==============================================================================
+
+# The tree builder spends skew on timing unless -max_skew bounds it.
+set tree_options  [list -max_skew $clock_skew]
+
+# The router stops a route that has not closed in this time.
+set route_options [list -droute_time_limit $route_time_limit]
