@@ -12,10 +12,13 @@ set tech_lef      $::env(FLOW_TECH_LEF)
 set cell_lefs     $::env(FLOW_CELL_LEFS)
 set macro_lefs    $::env(FLOW_MACRO_LEFS)
 set slow_libs     $::env(FLOW_SLOW_LIBS)
+set fast_libs     $::env(FLOW_FAST_LIBS)
 set wire_rc       $::env(FLOW_WIRE_RC)
 set layers_tcl    $::env(FLOW_LAYERS)
 set tracks_tcl    $::env(FLOW_TRACKS)
 set sdc_file      $::env(FLOW_SDC)
+set shift_sdc     $::env(FLOW_SHIFT_SDC)
+set rcx_rules     $::env(FLOW_RCX_RULES)
 
 set site          asap7sc7p5t
 set tap_cell      TAPCELL_ASAP7_75t_R
@@ -101,3 +104,61 @@ set scan_buffer   BUFx4_ASAP7_75t_R
 # ------------------------------------------------------------------------------
 set place_density 0.62
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# ------------------------------------------------------------------------------
+#  Modes
+# ------------------------------------------------------------------------------
+# From the clock tree on, both modes are timed and repaired together.
+set mode_sdc      [dict create func $sdc_file shift $shift_sdc]
+
+# ------------------------------------------------------------------------------
+#  Clock tree and repair
+# ------------------------------------------------------------------------------
+# Times are in ps, as in the constraints. Clock wires are estimated with M5's
+# values rather than the kit's blended clock wire.
+set clock_rc_layer M5
+set clock_skew     20
+set setup_margin   10
+set hold_margin    5
+
+# The trees and the macro clock chains keep to one threshold voltage, so that
+# all their branches scale alike from SS to FF.
+set clock_vt       L
+set clock_buffers  [lmap size {2 3 4f 5 6f 8 10 12f 16f 24} { string cat BUFx $size _ASAP7_75t_$clock_vt }]
+
+# Macro clock pins come off the tree and hang on chains of their own from the
+# input of the clock gate of the registers that they feed.
+set macro_clock_pins  {rclk wclk}
+set macro_clock_leaf  BUFx4f_ASAP7_75t_$clock_vt
+set macro_clock_trunk BUFx12f_ASAP7_75t_$clock_vt
+set trunk_step        8.0
+
+# ------------------------------------------------------------------------------
+#  Routing
+# ------------------------------------------------------------------------------
+# A detailed route that has not closed in an hour is not converging and stops.
+set route_time_limit 3600
+
+# ------------------------------------------------------------------------------
+#  Tool options
+# ------------------------------------------------------------------------------
+# Options that only the tool in use takes, such as a skew bound for the tree
+# builder or a time limit for the router, come from its hook file.
+set tree_options  {}
+set route_options {}
+if {[info exists ::env(FLOW_TOOL_HOOKS)] && $::env(FLOW_TOOL_HOOKS) ne ""} {
+    source $::env(FLOW_TOOL_HOOKS)
+}
+
+# ------------------------------------------------------------------------------
+#  Fill
+# ------------------------------------------------------------------------------
+set filler_cells  {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ------------------------------------------------------------------------------
+#  ECO
+# ------------------------------------------------------------------------------
+# The routed layout is mended where a scene misses these slacks on extracted
+# wires, or where a slew, load or fan-out limit is broken.
+set eco_setup_margin 0
+set eco_hold_margin  0

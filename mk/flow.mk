@@ -1,5 +1,5 @@
 # ==============================================================================
-#  flow.mk                      synthesis and layout up to placement
+#  flow.mk                      synthesis and layout from netlist to GDS
 # ==============================================================================
 
 DESIGN    := bridgton_ess
@@ -19,6 +19,8 @@ TECH_LEF   ?= $(KIT_DIR)/tech7.lef
 WIRE_RC    ?= $(KIT_DIR)/set_rc7.tcl
 LAYERS_TCL ?= $(KIT_DIR)/layers.tcl
 TRACKS_TCL ?= $(KIT_DIR)/make_tracks7.tcl
+RCX_RULES  ?= $(KIT_DIR)/rcx7.rules
+KIT_LYT    ?= $(KIT_DIR)/asap7_7layer.lyt
 
 CELL_VT ?= LVT RVT SLVT
 MACROS  := sram_1r1w_64x64_2clk sram_1r1w_128x64
@@ -35,12 +37,16 @@ CELL_LEFS       := $(foreach vt,$(CELL_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(
 MACRO_LEFS      := $(MACROS:%=$(MACRO_DIR)/%.lef)
 SLOW_CELL_LIBS  := $(call cell_libs,SS)
 SLOW_MACRO_LIBS := $(MACROS:%=$(MACRO_DIR)/%_SS.lib)
+FAST_CELL_LIBS  := $(call cell_libs,FF)
+FAST_MACRO_LIBS := $(MACROS:%=$(MACRO_DIR)/%_FF.lib)
+CELL_GDS        := $(foreach vt,$(CELL_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
 # ------------------------------------------------------------------------------
 #  Sources and constraints
 # ------------------------------------------------------------------------------
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SDC_FUNC  := constraints/bridgton_ess_func.sdc
+SDC_SHIFT := constraints/bridgton_ess_shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 # ------------------------------------------------------------------------------
@@ -78,7 +84,9 @@ $(SYNTH_DIR)/inputs.sha256: FORCE $(SYNTH_INPUTS)
 # ------------------------------------------------------------------------------
 #  Layout stages
 # ------------------------------------------------------------------------------
-STAGES := 1_floorplan 2_scan_swap 3_global_place 4_scan_stitch 5_timing_place 6_repair 7_detail_place
+ROUTE_STAGES := 8_clock_tree 9_global_route 10_detail_route 11_fill 12_eco
+STAGES := 1_floorplan 2_scan_swap 3_global_place 4_scan_stitch 5_timing_place 6_repair 7_detail_place \
+          $(ROUTE_STAGES)
 
 export FLOW_DESIGN     = $(DESIGN)
 export FLOW_DIR
@@ -87,10 +95,14 @@ export FLOW_TECH_LEF   = $(TECH_LEF)
 export FLOW_CELL_LEFS  = $(CELL_LEFS)
 export FLOW_MACRO_LEFS = $(MACRO_LEFS)
 export FLOW_SLOW_LIBS  = $(SLOW_CELL_LIBS) $(SLOW_MACRO_LIBS)
+export FLOW_FAST_LIBS  = $(FAST_CELL_LIBS) $(FAST_MACRO_LIBS)
 export FLOW_WIRE_RC    = $(WIRE_RC)
 export FLOW_LAYERS     = $(LAYERS_TCL)
 export FLOW_TRACKS     = $(TRACKS_TCL)
 export FLOW_SDC        = $(SDC_FUNC)
+export FLOW_SHIFT_SDC  = $(SDC_SHIFT)
+export FLOW_RCX_RULES  = $(RCX_RULES)
+export FLOW_TOOL_HOOKS = $(PNR_HOOKS)
 
 FLOW_COMMON := flow/lib.tcl flow/settings.tcl $(LAYERS_TCL) $(SDC_FILES)
 
@@ -102,6 +114,18 @@ FLOW_COMMON := flow/lib.tcl flow/settings.tcl $(LAYERS_TCL) $(SDC_FILES)
 5_timing_place_inputs := $(FLOW_DIR)/4_scan_stitch.odb flow/5_timing_place.tcl
 6_repair_inputs       := $(FLOW_DIR)/5_timing_place.odb flow/6_repair.tcl
 7_detail_place_inputs := $(FLOW_DIR)/6_repair.odb flow/7_detail_place.tcl
+
+# From the clock tree on, both modes are timed at SS and FF.
+CORNER_INPUTS := $(FAST_CELL_LIBS) $(FAST_MACRO_LIBS) $(RCX_RULES) $(PNR_HOOKS)
+
+8_clock_tree_inputs    := $(FLOW_DIR)/7_detail_place.odb flow/8_clock_tree.tcl $(CORNER_INPUTS)
+9_global_route_inputs  := $(FLOW_DIR)/8_clock_tree.odb flow/9_global_route.tcl $(CORNER_INPUTS)
+10_detail_route_inputs := $(FLOW_DIR)/9_global_route.odb flow/10_detail_route.tcl $(CORNER_INPUTS)
+11_fill_inputs         := $(FLOW_DIR)/10_detail_route.odb flow/11_fill.tcl $(CORNER_INPUTS)
+12_eco_inputs          := $(FLOW_DIR)/11_fill.odb flow/12_eco.tcl $(CORNER_INPUTS)
+
+# Stages from the clock tree on run on eight threads.
+$(ROUTE_STAGES:%=$(FLOW_DIR)/%.odb): private THREADS = 8
 
 define stage_rules
 .PHONY: $(1)
@@ -124,6 +148,38 @@ ir_estimate: $(FLOW_DIR)/reports/7_detail_place.ir.txt
 $(FLOW_DIR)/reports/7_detail_place.ir.txt: $(FLOW_DIR)/7_detail_place.odb flow/ir_estimate.tcl
 	$(call pnr_report_recipe,flow/ir_estimate.tcl,7_detail_place,$(FLOW_DIR)/ir_estimate.log)
 	cat $@
+
+# ------------------------------------------------------------------------------
+#  Final layout
+# ------------------------------------------------------------------------------
+# The last stage gives the final DEF and netlist, and the GDS is merged from
+# the DEF and the kit's cell layouts. The macros have no layout and stay black
+# boxes.
+KLAYOUT     ?= klayout
+FINAL_STAGE := 12_eco
+FINAL_FILES := $(addprefix $(FLOW_DIR)/final.,def v gds png)
+BACKEND_CHECKS := slack,electrical,clocks,parasitics,corners,routing,placement,macros,grid
+
+.PHONY: clock_tree route final signoff_backend
+clock_tree: 8_clock_tree
+route: 10_detail_route
+final: $(FINAL_FILES)
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.%: $(FLOW_DIR)/$(FINAL_STAGE).odb
+	cp $(FLOW_DIR)/$(FINAL_STAGE).$* $@
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/def_to_gds.py $(CELL_GDS) $(KIT_LYT) $(CELL_LEFS) $(MACRO_LEFS)
+	$(KLAYOUT) -zz -r flow/def_to_gds.py -rd def=$< -rd gds=$@ -rd top=$(DESIGN) -rd lyt=$(KIT_LYT) \
+	    -rd lefs="$(CELL_LEFS) $(MACRO_LEFS)" -rd macros="$(MACRO_LEFS)" -rd cells="$(CELL_GDS)" \
+	    > $(FLOW_DIR)/def_to_gds.log 2>&1 || { tail -5 $(FLOW_DIR)/def_to_gds.log; rm -f $@; exit 1; }
+	tail -1 $(FLOW_DIR)/def_to_gds.log
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/route_picture.tcl
+	$(call def_recipe,flow/route_picture.tcl,final,$(FLOW_DIR)/route_picture.log)
+
+# The layout's share of sign-off, on the final DEF
+signoff_backend: $(FINAL_FILES)
+	$(SIGNOFF) run $(CONFIG) --only $(BACKEND_CHECKS) --out build/signoff/backend -j 8
 
 # ------------------------------------------------------------------------------
 #  Pictures and own checks
