@@ -2,7 +2,7 @@
 #  bridgton_ess.toml            sign-off configuration of the block
 # ==============================================================================
 
-include = "signoff/bridgton_ess.limits.toml"
+include = ["signoff/bridgton_ess.limits.toml", "signoff/bridgton_ess.power.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------------------
