@@ -119,6 +119,7 @@ module ess_allocator
   logic [THRESHOLD_ADDRESS_BITS-1:0] base;
   logic [SLACK_BITS-1:0]             kept      [CLASSES];
   logic [THRESHOLD_ADDRESS_BITS-1:0] candidate [CLASSES];
+  logic [SLACK_BITS-1:0]             next_slack;
 
   for (genvar l = 0; l < WINDOWS; l++) begin : gen_next_window
     assign ceiling_by_left[l] = SLACK_BITS'(slack_max(N, WINDOWS - l));
@@ -137,8 +138,21 @@ module ess_allocator
     assign candidate[c] = base + THRESHOLD_ADDRESS_BITS'(kept[c]);
   end
 
-  // Carry loop, straight to the macro address pins
-  assign table_address = candidate[class_count];
+  // Carry loop, straight to the macro address pins. The select is an AND-OR
+  // of the decoded class rather than a mux, so that candidates of zero give a
+  // known address while the read data is still unknown after power-up. Every
+  // candidate of an idle allocator is addr(0, S_0) = 0.
+  logic [CLASSES-1:0] picked;
+
+  always_comb begin
+    next_slack    = '0;
+    table_address = '0;
+    for (int c = 0; c < CLASSES; c++) begin
+      picked[c]     = class_count == CLASS_BITS'(c);
+      next_slack    = next_slack    | (kept[c]      & {SLACK_BITS{picked[c]}});
+      table_address = table_address | (candidate[c] & {THRESHOLD_ADDRESS_BITS{picked[c]}});
+    end
+  end
 
   // --------------------------------------------------------------------------
   //  Window state
@@ -157,12 +171,20 @@ module ess_allocator
     end
   end
 
+  // The slack leaves reset at its block start value, so that the candidates
+  // of an idle allocator are known.
+  always_ff @(posedge clk) begin
+    if (rst || block_take) begin
+      slack <= SLACK_BITS'(slack_start(N));
+    end else begin
+      slack <= next_slack;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (block_take) begin
-      slack    <= SLACK_BITS'(slack_start(N));
       residual <= block;
     end else begin
-      slack    <= kept[class_count];
       residual <= next_residual;
     end
   end
@@ -198,6 +220,7 @@ module ess_allocator
   // --------------------------------------------------------------------------
   //  Invariants
   // --------------------------------------------------------------------------
-  idle_at_last_window : assert property (@(posedge clk) disable iff (rst) valid || last);
+  // Checked from the edge after a reset, and from any state that already holds
+  idle_at_last_window : assert property (@(posedge clk) rst || valid || last |=> valid || last);
 
 endmodule

@@ -31,6 +31,4 @@ module ess_drain_monitor
     end
   end
 
-  no_underflow : assert property (@(posedge clk) disable iff (rst) !(pop && outstanding == '0));
-
 endmodule

@@ -37,9 +37,14 @@ module ess_packer
     return count;
   endfunction
 
-  // Words that write the last bit of a block
-  function automatic logic [POSITIONS-1:0] ending_positions();
-    logic [POSITIONS-1:0] ends;
+  // Words that write the last bit of a block. Both tables cover every code of
+  // the position, with zeros past POSITIONS - 1, which the position never
+  // reaches, so that no read can pass their end.
+  localparam int CODES = 2 ** POSITION_BITS;
+
+  function automatic logic [CODES-1:0] ending_positions();
+    logic [CODES-1:0] ends;
+    ends = '0;
     for (int p = 0; p < POSITIONS; p++) begin
       int first;
       int last;
@@ -51,16 +56,17 @@ module ess_packer
   endfunction
 
   // Words that run past the end of their own block
-  function automatic logic [POSITIONS-1:0] spilling_positions();
-    logic [POSITIONS-1:0] spills;
+  function automatic logic [CODES-1:0] spilling_positions();
+    logic [CODES-1:0] spills;
+    spills = '0;
     for (int p = 0; p < POSITIONS; p++) begin
       spills[p] = (WORD_BITS * p) % BLOCK_BITS + WORD_BITS > BLOCK_BITS;
     end
     return spills;
   endfunction
 
-  localparam logic [POSITIONS-1:0] ENDS   = ending_positions();
-  localparam logic [POSITIONS-1:0] SPILLS = spilling_positions();
+  localparam logic [CODES-1:0] ENDS   = ending_positions();
+  localparam logic [CODES-1:0] SPILLS = spilling_positions();
 
   logic [RING_BITS-1:0]     ring;
   logic [POSITION_BITS-1:0] position;
@@ -122,6 +128,9 @@ module ess_packer
   assign block_ready = (complete != 2'd0) && !pause;
   assign block       = head ? ring[RING_BITS-1:BLOCK_BITS] : ring[BLOCK_BITS-1:0];
 
-  no_overfill : assert property (@(posedge clk) disable iff (rst) complete != 2'd3);
+  // Blocks held and the room offered stay within the two slots, from the edge
+  // after a reset and from any state that already holds
+  no_overfill : assert property (@(posedge clk)
+    rst || 3'(complete) + 3'(ready) <= 3'd2 |=> 3'(complete) + 3'(ready) <= 3'd2);
 
 endmodule

@@ -25,9 +25,11 @@ module ess_skid_buffer
   logic [SKID_DEPTH-1:0] slot_kept;
   logic [SKID_DEPTH-1:0] slot_popped;
 
+  // The entries have no reset, so the flag of an empty entry 0 is masked to
+  // keep out_sob known after a reset.
   assign out_valid = occupied[0] && !rst;
   assign out_data  = entry[0][WORD_BITS-1:0];
-  assign out_sob   = entry[0][WORD_BITS];
+  assign out_sob   = entry[0][WORD_BITS] && occupied[0];
   assign pop       = out_valid && out_ready;
 
   // Entry that a pushed word fills, without and with a word leaving
@@ -64,6 +66,8 @@ module ess_skid_buffer
     end
   end
 
-  no_overflow : assert property (@(posedge clk) disable iff (rst) !push || pop || !occupied[SKID_DEPTH-1]);
+  // Checked from the edge after a reset, and from any state that already holds
+  no_overflow : assert property (@(posedge clk)
+    rst || !push || pop || !occupied[SKID_DEPTH-1] |=> !push || pop || !occupied[SKID_DEPTH-1]);
 
 endmodule
