@@ -62,16 +62,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=backpressure",
-      "+test=ready_after_valid",
-      "+test=core_reset",
-      "+test=register_reset",
-      "+test=both_resets",
-      "+test=table_drop",
-      "+test=parity",
-      "+test=pause",
-      "+test=registers"
+      "+test=workload +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=ready_after_valid +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=register_reset +seed=5",
+      "+test=both_resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=table_drop +seed=7",
+      "+test=parity +seed=8",
+      "+test=pause +seed=9",
+      "+test=registers +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

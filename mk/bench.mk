@@ -41,7 +41,7 @@ bench-build:
 	    > $(BENCH_VL_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(BENCH_VL_DIR)/build.log; exit 1; }
 
 bench: bench-build $(BENCH_DIR)/runs.txt
-	@failed=0; total=0; \
+	@failed=0; total=0; figures=; \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
 	  log=$(BENCH_VL_DIR)/$$name.log; \
@@ -54,9 +54,10 @@ bench: bench-build $(BENCH_DIR)/runs.txt
 	  printf '%-40s %6.2f s  %s  %s\n' "$$name" $$seconds $$verdict \
 	         "$$(test $$verdict = pass || grep -m 1 'ERROR\|%Error' $$log)"; \
 	  test $$verdict = pass || failed=$$((failed + 1)); \
+	  case $$name in *workload*) figures=$$log;; esac; \
 	done < $(BENCH_DIR)/runs.txt; \
 	printf 'bench: %.2f s over all runs, %d failed\n' $$total $$failed; \
-	grep -h '^FIGURE' $(BENCH_VL_DIR)/*workload*.log; \
+	test -z "$$figures" || grep -h '^FIGURE' "$$figures"; \
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------

@@ -507,6 +507,7 @@ module bridgton_ess_tb;
   // ==========================================================================
   task automatic test_core_reset();
     logic [31:0] data;
+    logic [63:0] word;
     realtime     release_time;
 
     power_up();
@@ -549,6 +550,22 @@ module bridgton_ess_tb;
     framer.active = 0;
     receiver.wait_blocks(blocks_delivered, 10, "idle");
     pause_and_drain("before the long core reset");
+
+    // A core reset alone performs no table write. After a finished threshold
+    // write, the select and the low data are moved to a word that every
+    // block reads, so that a replayed write would show in the labels.
+    word = load_word(ESS_N + 1, 40);
+    select_table(ESS_N + 1, 40);
+    write_pair(word);
+    word = load_word(ESS_N, 0);
+    select_table(ESS_N, 0);
+    write_register(REG_DATA_LOW, ~word[31:0]);
+    next_start_block = random_start();
+    core_reset(4);
+    expect_in_ready("core reset after a table write");
+    wait_drained("after the core reset with a table write done");
+    expect_register(REG_TABLE_SELECT, 32'(ESS_N), "TABLE_SELECT kept over a core reset");
+    expect_register(REG_STATUS, 32'h1, "after the core reset with a table write done");
     next_start_block = random_start();
     assert_core_reset();
     for (int poll = 0; poll < 20; poll++) begin
@@ -799,18 +816,24 @@ module bridgton_ess_tb;
     dropped_write(0, ESS_E_LO + random_range(0, 7), GARBAGE, "stage write while shaping");
     dropped_write(ESS_N, 0, GARBAGE, "threshold write while shaping");
     dropped_write(ESS_N + 3, 5, GARBAGE, "threshold write while shaping");
+    dropped_write(random_range(TABLES, 31), random_range(0, THRESH_WORDS - 1), GARBAGE,
+                  "empty table write while shaping");
 
     // During back-pressure
     receiver.mode = receiver.READY_OFF;
     wait_core(300);
     dropped_write(3, ESS_E_LO + 2, GARBAGE, "stage write during back-pressure");
     dropped_write(ESS_N + 1, 0, GARBAGE, "threshold write during back-pressure");
+    dropped_write(random_range(TABLES, 31), THRESH_WORDS - 1, GARBAGE,
+                  "empty table write during back-pressure");
 
     // While draining
     write_register(REG_CONTROL, 32'h1);
     expect_register(REG_STATUS, 32'h0, "draining with out_ready low", 32'h1);
     dropped_write(0, ESS_E_LO + 4, GARBAGE, "stage write while draining");
     dropped_write(ESS_N + 2, 0, GARBAGE, "threshold write while draining");
+    dropped_write(random_range(TABLES, 31), random_range(0, THRESH_WORDS - 1), GARBAGE,
+                  "empty table write while draining");
     receiver.mode = receiver.READY_ON;
     wait_drained("after the back-pressure");
     if (words_delivered % WINDOWS != 0)
@@ -849,6 +872,16 @@ module bridgton_ess_tb;
     expect_register(REG_STATUS, 32'h2, "threshold write in core reset", 32'h2);
     write_register(REG_STATUS, 32'h2);
     wait_drained("after the core reset");
+
+    // A second core reset must not perform the dropped write. The select is
+    // moved to a word that every block reads, so that a write replayed from
+    // the registers would show as well.
+    select_table(ESS_N, 0);
+    next_start_block = random_start();
+    core_reset(4);
+    expect_in_ready("core reset after a dropped write");
+    wait_drained("after the core reset that follows a dropped write");
+    expect_register(REG_STATUS, 32'h1, "after the core reset that follows a dropped write");
 
     // The tables are as loaded
     resume("table drop check");
@@ -927,9 +960,18 @@ module bridgton_ess_tb;
     expected_count[0] = int'(data);
     check_counters("after a clear in traffic");
 
-    // A core reset clears every counter
+    // A core reset clears every counter. A read issued during the reset is
+    // answered only after it ends, with the cleared value.
+    if (expected_count[0] == 0) report_error("ERROR_COUNT0 has not counted before the core reset");
     next_start_block = random_start();
-    core_reset(4);
+    assert_core_reset();
+    fork
+      read_register(REG_ERROR_COUNT, data);
+      release_core_reset(random_range(40, 80));
+    join
+    if (regs.ack_time < core_release_time)
+      report_error("ERROR_COUNT0 is acknowledged while the core is in reset");
+    if (data !== 32'h0) report_error($sformatf("ERROR_COUNT0 reads %h across a core reset", data));
     check_counters("after a core reset");
     wait_drained("after a core reset");
 
@@ -1023,12 +1065,15 @@ module bridgton_ess_tb;
 
   task automatic test_registers();
     logic [31:0] data;
-    int          window;
-    int          vector;
     int          energy;
     int          path [ESS_N];
     int          slack_address [WINDOWS];
     logic [31:0] words [WINDOWS];
+    int          stage_reads [ESS_N][STAGE_WORDS];
+    int          thresh_reads [THRESH_WORDS];
+    int          busiest;
+    longint      target;
+    longint      limit;
 
     // Register domain first, core still in reset
     core_rst_n = 0;
@@ -1098,19 +1143,38 @@ module bridgton_ess_tb;
     expect_register(REG_STATUS, 32'h0, "write_dropped cleared");
     pause_and_drain("register checks");
 
-    // One corrupted word per table, read by a known window
-    for (int t = 0; t < TABLES; t++) begin
-      vector = (t * 7) % ESS_CASE_BLOCKS;
-      window = t % WINDOWS;
-      for (int k = 0; k < WINDOWS; k++) words[k] = label_image[vector * WINDOWS + k][31:0];
-      if (t < ESS_N) begin
-        window_path(words[window], energy, path);
-        stage_flip[t * STAGE_WORDS + path[t]] = 64'h1 << (20 + 21 * (t % 3));
-      end else begin
-        block_slacks(words, slack_address);
-        thresh_flip[(t - ESS_N) * THRESH_WORDS + slack_address[window]] = 64'h1 << (31 + 32 * (t % 2));
+    // One corrupted word per table, the word that the vectors read most.
+    // The threshold macros take the four busiest words in turn, so that
+    // no two of their counters count alike.
+    foreach (stage_reads[p, r]) stage_reads[p][r] = 0;
+    foreach (thresh_reads[a]) thresh_reads[a] = 0;
+    for (int b = 0; b < ESS_CASE_BLOCKS; b++) begin
+      for (int k = 0; k < WINDOWS; k++) words[k] = label_image[b * WINDOWS + k][31:0];
+      block_slacks(words, slack_address);
+      for (int k = 0; k < WINDOWS; k++) begin
+        window_path(words[k], energy, path);
+        for (int p = 0; p < ESS_N; p++) stage_reads[p][path[p]]++;
+        thresh_reads[slack_address[k]]++;
       end
     end
+    for (int p = 0; p < ESS_N; p++) begin
+      busiest = 0;
+      for (int r = 1; r < STAGE_WORDS; r++)
+        if (stage_reads[p][r] > stage_reads[p][busiest]) busiest = r;
+      stage_flip[p * STAGE_WORDS + busiest] = 64'h1 << (20 + 21 * (p % 3));
+    end
+    for (int q = 0; q < THRESH_MACROS; q++) begin
+      busiest = 0;
+      for (int a = 1; a < THRESH_WORDS; a++)
+        if (thresh_reads[a] > thresh_reads[busiest]) busiest = a;
+      thresh_flip[q * THRESH_WORDS + busiest] = 64'h1 << (31 + 32 * (q % 2));
+      thresh_reads[busiest] = -1;
+    end
+
+    // Words 119 to 127 are never read, so bad parity there must not count
+    for (int q = 0; q < THRESH_MACROS; q++)
+      for (int a = ESS_THRESH_WORDS; a < THRESH_WORDS; a++)
+        thresh_flip[q * THRESH_WORDS + a] = (64'h1 << 31) | (64'h1 << 63);
 
     // Stage table 3 is loaded through addresses with bit 6 set
     for (int t = 0; t < ESS_N; t++) begin
@@ -1118,7 +1182,7 @@ module bridgton_ess_tb;
       expect_register(REG_TABLE_SELECT, ((32'(READ_ENERGIES + (t == 3 ? STAGE_WORDS : 0))) << 8) | 32'(t),
                       "TABLE_SELECT after a stage load");
     end
-    for (int q = 0; q < THRESH_MACROS; q++) load_table(ESS_N + q, 0, ESS_THRESH_WORDS);
+    for (int q = 0; q < THRESH_MACROS; q++) load_table(ESS_N + q, 0, THRESH_WORDS);
     expect_register(REG_STATUS, 32'h1, "after the table load");
 
     // Tables 20 to 31 write nothing
@@ -1134,6 +1198,15 @@ module bridgton_ess_tb;
     run_blocks(ESS_CASE_BLOCKS / 4, "register traffic");
     pause_and_drain("register traffic");
     check_counters("after register traffic");
+    for (int t = 0; t < TABLES; t++)
+      if (expected_count[t] == 0)
+        report_error($sformatf("ERROR_COUNT%0d has not counted, the register traffic is too short", t));
+
+    // Accepted table writes leave every counter as it is
+    for (int q = 0; q < THRESH_MACROS; q++) load_table(ESS_N + q, random_range(0, THRESH_WORDS - 3), 3);
+    load_table(random_range(0, ESS_N - 1), ESS_E_LO, 2);
+    expect_register(REG_STATUS, 32'h1, "table writes with the counters counted");
+    check_counters("after table writes");
 
     // Unmapped addresses read 0 and keep every register
     write_register(REG_TABLE_SELECT, 32'h0000_331f);
@@ -1150,11 +1223,25 @@ module bridgton_ess_tb;
     expect_register(REG_DATA_HIGH, 32'h3c3c_3c3c, "TABLE_DATA_HIGH after unmapped writes");
     check_counters("after unmapped writes");
 
-    // A write clears one counter
+    // A write clears one counter, which then counts again from 0. Traffic
+    // follows each clear before any other core access, because a clear that
+    // stays in force would only show while the counter should count.
+    receiver.mode = receiver.READY_ON;
     for (int t = 0; t < TABLES; t++) begin
+      string what = $sformatf("after clearing ERROR_COUNT%0d", t);
       write_register(REG_ERROR_COUNT + 8'(t), 32'(t) * 32'h0101_0101);
       expected_count[t] = 0;
-      if (t % 5 == 4) check_counters($sformatf("after clearing ERROR_COUNT%0d", t));
+      resume(what);
+      target = blocks_delivered;
+      limit  = blocks_delivered + 64;
+      while (expected_count[t] < 2 && target < limit) begin
+        target += 4;
+        run_blocks(target, what);
+      end
+      pause_and_drain(what);
+      check_counters(what);
+      if (expected_count[t] < 2)
+        report_error($sformatf("%s: the counter has not counted in 64 blocks", what));
     end
   endtask
 
