@@ -72,7 +72,7 @@ while {[gets $file line] >= 0} {
     if {[regexp {^END (SPECIALNETS|NETS)} $line]} { set section "" ; continue }
     if {$section eq ""} continue
     # A lone point with a via names the via's lower layer and draws no wire.
-    if {$section eq "NETS" && [regexp {(?:ROUTED|NEW) M1 \( [^)]* \) VIA} $line]} continue
+    if {$section eq "NETS" && [regexp {(?:ROUTED|NEW) M1 (?:TAPER )?\( [^)]* \) VIA} $line]} continue
     foreach {-> layer} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER|SHIELD \S+) (M\d+|Pad)} $line] {
         if {$section eq "NETS"} { lappend signal_layer_names $layer } else { lappend supply_layer_names $layer }
     }
