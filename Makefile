@@ -1,0 +1,59 @@
+# ==============================================================================
+#  Makefile                    Bridgton-ESS build, checks and sign-off
+# ==============================================================================
+
+DESIGN  := bridgton_ess
+SIGNOFF := signoff
+CONFIG  := signoff/$(DESIGN).toml
+JOBS    ?= 8
+
+.DEFAULT_GOAL := help
+
+include $(sort $(wildcard tools/*.mk))
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: help ci signoff signoff-function signoff-early trial-synth
+
+help:
+	@echo "make ci          checks of every landing: function, flow to placement, equivalence, early sign-off"
+	@echo "make signoff     rebuild to GDS, the whole sign-off and the own sign-off scripts"
+	@echo "make place       synthesis and layout through detailed placement"
+	@echo "make trial-synth synthesis at n = 12 and 14 for the window-length record"
+	@echo "make model-check reference model self-test"
+	@echo "make cases       regenerate tests/cases from the model"
+
+# ------------------------------------------------------------------------------
+#  Continuous integration
+# ------------------------------------------------------------------------------
+CI_CHECKS := lock,design,bench,coverage,mutants
+
+signoff-function:
+	$(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS) --out build/signoff/function -j $(JOBS)
+
+signoff-early: 7_detail_place
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/7_detail_place.def --out build/signoff/early -j $(JOBS)
+
+ci: signoff-function model-check views-check place check_floorplan equiv signoff-early
+	@echo "ci: all checks passed"
+
+# ------------------------------------------------------------------------------
+#  Trial synthesis
+# ------------------------------------------------------------------------------
+# The window length was chosen from these counts and the default n = 16 run.
+trial-synth:
+	$(MAKE) synth SYNTH_DIR=build/synth_n12 SYNTH_PARAMETERS=N=12
+	$(MAKE) synth SYNTH_DIR=build/synth_n14 SYNTH_PARAMETERS=N=14
+
+# ------------------------------------------------------------------------------
+#  Sign-off
+# ------------------------------------------------------------------------------
+# The own scripts and the sign-off command both run, and either failing fails.
+signoff: views-check final signoff/$(DESIGN).power.toml
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
+	exit $$status
+
+# The sign-off's power sources follow the floorplan's feed array.
+signoff/$(DESIGN).power.toml: $(FLOW_DIR)/1_floorplan.odb scripts/feed_points_toml.py
+	python3 scripts/feed_points_toml.py $(FLOW_DIR)/feed_points.json $@
