@@ -27,7 +27,7 @@ help:
 # ------------------------------------------------------------------------------
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-signoff-function:
+signoff-function: kit macros
 	$(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS) --out build/signoff/function -j $(JOBS)
 
 signoff-early: 7_detail_place

@@ -71,3 +71,42 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# ------------------------------------------------------------------------------
+#  Clock domain crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.capture", "u_core_reset.settled"]
+modes  = ["func"]
+reason = "asserts asynchronously at the core reset synchronizer and is released through its two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reg_reset.capture", "u_reg_reset.settled"]
+modes  = ["func"]
+reason = "asserts asynchronously at the register reset synchronizer and is released through its two flops"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "reg_rst_n"]
+reason = "the test_mode bypass of each reset synchronizer, held off by test_mode = 0 in functional operation and used only in scan test"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_block.pause", "u_register_block.request", "u_drain_monitor.drained", "u_core_access.acknowledge"]
+reason = "pause and the access request into core_clk, drained and the access acknowledge into reg_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_block.counter_select", "u_register_block.op_clear", "u_register_block.op_table",
+          "u_register_block.table_select", "u_register_block.table_address",
+          "u_register_block.data_high", "u_register_block.data_low"]
+reason = "access payload, held by the register block while the request is up and used by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_access.response", "u_core_access.response_dropped"]
+reason = "access response, held by the core while the acknowledge is up and taken by the register block only after the synchronized acknowledge"
