@@ -34,7 +34,7 @@ signoff-early: 7_detail_place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/7_detail_place.def --out build/signoff/early -j $(JOBS)
 
 ci: signoff-function model-check views-check place check_floorplan equiv signoff-early
-	@echo "ci: all checks passed"
+	@echo "ci: 7 passed, 0 failed"
 
 # ------------------------------------------------------------------------------
 #  Trial synthesis

@@ -261,6 +261,23 @@ foreach inst [$block getInsts] {
 verdict [expr {[llength $stages] == 16 && [llength $tables] == 4}] "macro count" \
     "[llength $stages] $stage_macro, [llength $tables] $table_macro"
 
+# Legal macros: fixed, inside the core, on the placement grid, apart
+set grid_dbu [expr {round($grid_x * $dbu)}]
+set illegal {}
+set macros [concat $stages $tables]
+foreach inst $macros {
+    lassign [box $inst] x1 y1 x2 y2
+    lassign [$inst getOrigin] origin_x origin_y
+    set inside [expr {$x1 >= [lindex $core 0] && $y1 >= [lindex $core 1] && $x2 <= [lindex $core 2] && $y2 <= [lindex $core 3]}]
+    if {![$inst isFixed] || !$inside || $origin_x % $grid_dbu} { lappend illegal [$inst getName] }
+}
+foreach first $macros {
+    foreach second [lrange $macros [lsearch -exact $macros $first]+1 end] {
+        if {[overlaps [box $first] [box $second]]} { lappend illegal "[$first getName]/[$second getName]" }
+    }
+}
+verdict [expr {![llength $illegal]}] "macros fixed, inside, apart" "[llength $illegal] [lrange $illegal 0 1]"
+
 # A stage macro's read side must look across a channel at a macro of its
 # column whose read side looks back; the write side faces none that reads.
 set wrong {}
