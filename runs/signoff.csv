@@ -1,0 +1,18 @@
+name,figure,value
+bridgton_ess,bench_block_latency_cycles,67
+bridgton_ess,bench_traffic_end_ns,48713.9
+bridgton_ess,bench_traffic_start_ns,43676.8
+bridgton_ess,bench_window_rate_pct,100
+bridgton_ess,cell_area_um2,4172.88
+bridgton_ess,core_area_um2,17108.8
+bridgton_ess,die_area_um2,18291
+bridgton_ess,excepted_endpoints,2588
+bridgton_ess,exceptions,10
+bridgton_ess,hold_slack_ns,0.006368
+bridgton_ess,max_delays_ns,0.984
+bridgton_ess,period_ns,0.984
+bridgton_ess,power_mw,52.4075
+bridgton_ess,setup_slack_ns,0.033563
+bridgton_ess,synth_cells,25705
+bridgton_ess,timed_endpoints,21126
+bridgton_ess,wire_length_um,199657
