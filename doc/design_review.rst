@@ -8,7 +8,7 @@ set of cases came from a later reading of the plan and the requirements. Each
 fault below was shown with a failing case, and the fix is part of the
 Bridgton-ESS specification and interface description. No requirement was
 eased. The last column names the test or run that covers the fault, with its
-state at the commit that carries this file.
+result at the commit that carries this file.
 
 1 Findings
 ==========
@@ -29,67 +29,67 @@ argument, and layout runs by their record under runs/.
      - high
      - Thresholds held as mantissa and exponent per slot need a data-dependent shift of the 208-bit residual inside the one-cycle carry loop, about 1.3 to 1.6 ns at SS and about 11,000 extra cells.
      - Every threshold of window k is a 31-bit integer in units of 2^F_k, so compare and subtract use one field chosen by the window number. Subtract borrows are the compares, the next residual is an 8:1 select of pre-shifted differences, and the four macros sit around the loop logic.
-     - Model capacity check (2^208.38). Placed setup timing of the carry loop and residual update at SS (runs/). Signed-off timing is planned for the routed run. The bench's window_rate_pct.
+     - Model capacity check (2^208.38). Whole sign-off (runs/2026-12-25-signoff): setup slack +33.6 ps at SS on the signed-off layout, carry loop and residual update included. The bench's window_rate_pct, 100%.
    * - R2
      - high
      - Stage tables built from exact counts and rounded afterwards do not invert. One class 2 window at r = 18 reaches r = -5, and about 8 of 40,000 random blocks fail.
      - Tables are built backwards from rounded totals only, and the thresholds from the next e window's stored totals.
-     - Model self-test (100,000 random blocks and the xtremes, with the energy bound). The bench compares every label with the model.
+     - Model self-test (100,000 random blocks and the extremes, with the energy bound, and four broken tables seen to fail). The bench compares every label with the model and decodes every block back. Both pass.
    * - R3
      - medium
      - A two-cycle stage (read, shift, subtract, select) is about 183 ps over the period in RVT, and SLVT to close it would exceed the 32% cap.
      - Three cycles per stage with the read data registered. The latency budget becomes 68 cycles.
-     - Placed timing of the stage paths at SS (runs/). The SLVT share script, planned for the routed run. The bench's block_latency_cycles.
+     - Whole sign-off: stage paths met at SS (+33.6 ps worst of the block). The SLVT share script: 10.6%. The bench's block_latency_cycles: 67.
    * - R4
      - medium
      - The 32-bit label stream carries 16 labels per cycle, so n = 18 or 20 cannot deliver one window per cycle, and odd n starts a block in mid-word.
      - n is 12, 14 or 16, chosen by cell count. For n below 16 the formatter packs windows into 16-label words, each block starting a word.
-     - Trial synthesis record (runs/). The bench at the chosen n.
+     - Trial synthesis record (runs/2026-12-25-trial-synthesis): 18,948, 23,146 and 26,161 cells at n = 12, 14 and 16, so n = 16. The bench runs at n = 16.
    * - R5
      - medium
      - With all 144 pins of a 64x64 macro on one   R edge, sixteen macros need about 364 um of row, against about 180 um available.
      - ead and write pins on opposite macro edges,   F four rows of four around two channels in stage order, clear of the keep-out.
-     - loorplan and placement run, the floorplan check script, the placement picture and the congestion map (runs/).
+     - Floorplan check (28 items pass on the final DEF, including macro orientation and legality), the placement picture and congestion map (runs/2026-12-25-trial-placement), and a routed layout with no router violation.
    * - R6
      - high
      - out_ready low freezes windows behind closed clock gates. A core reset then gives the gated registers no edge, and old windows leave after the reset with out_sob misplaced.
      - During the core reset the stall is held off and every clock-gate enable is forced on.
-     - Bench runs core_reset (reset during back-pressure and mid-traffic). A four-state reset simulation is planned with the sign-off scripts.
+     - Bench run core_reset (reset during back-pressure and mid-traffic), which passes. The four-state reset check with out_ready low and high passes on the RTL and the netlist.
    * - R7
      - medium
      - Gating in_ready with the asynchronously asserted reset changes it on an untimed path, and gating it through a register accepts a word on the edge at which the packer is reset.
      - One clock-aligned reset per domain serves all its registers and ports. A port stops accepting on the edge from which its logic is in reset.
-     - Bench runs core_reset and reg_reset (reset in each phase of a transfer, access in the first cycle after each reset).
+     - Bench runs core_reset and register_reset (reset in each phase of a transfer, access in the first cycle after each reset), which pass.
    * - R8
      - medium
      - With traffic frozen by back-pressure, a pause lets a stage table write land under windows in flight, so blocks match neither table set.
      - Pause stops at a block boundary. A drained flag crosses back after the last label. Table writes are accepted only while drained and otherwise dropped with a sticky status bit.
-     - Bench run table_writes (writes during traffic, back-pressure and draining, with the status bit and unchanged labels). Interface description, section 5.
+     - Bench run table_drop (writes during traffic, back-pressure, draining and core reset, with the status bit and unchanged labels), which passes. Interface description, section 5.
    * - R9
      - medium
      - At about 51 mW the 3% static drop closes only with feed points no more than about 40 um apart. A coarser or unstated feed pitch fails or reads too well.
      - Feed points form a regular array no coarser than 40 um on the M7 straps, stated as an integration requirement.
-     - Sign-off IR check with power sources at that array, planned for the routed run. Integration notes.
+     - Sign-off IR check with power sources at the 38.08 um M7 array: 1.73% worst rail (runs/2026-12-25-signoff). Integration notes, section 2.
    * - R10
      - high
      - The stall followed out_ready alone. A receiver that raises out_ready only after it sees out_valid never sees it: deadlock.
      - The stall follows the skid buffer's occupancy, so an empty pipeline runs while out_ready is 0.
-     - Bench run ready_after_valid.
+     - Bench run ready_after_valid, which passes.
    * - R11
      - medium
      - A pause with a partial block in the packer either never drains, when the framer is idle, or lets the block start later during table writes.
      - Pause blocks the hand-over from packer to allocator. Complete and partial blocks wait in the packer. Drained needs only the blocks handed over to have left.
-     - Bench run pause (partial block and idle framer, then the rest sent during table writes).
+     - Bench run pause (partial block and idle framer, then the rest sent during table writes), which passes.
    * - R12
      - medium
      - Pause had no reset value. With 0, traffic starts on unloaded tables, a register reset in mid-load restarts the core on mixed tables, and a core reset while paused lets the packer run.
      - Pause resets to 1 in the register domain and reads 1 in the core domain during a core reset. A register reset alone pauses the shaper, and a core reset alone keeps pause.
-     - Bench runs pause (no traffic before the pause write), reg_reset (reset during a table load) and core_reset (core reset while paused).
+     - Bench runs pause (no traffic before the pause write), register_reset (reset during a table load) and core_reset (core reset while paused), which pass.
    * - R13
      - medium
      - Idle stage macros kept reading during table loads, so reads met writes on the asynchronous clock and counted false parity errors.
      - A macro is read only for a valid window, so no read happens during a reset or while drained.
-     - Bench run parity (no count while idle or drained). Parity errors count once per valid window and table.
+     - Bench run parity (no count while idle or drained, unread words with bad parity never counted), which passes.
 
 2 Checked and found sound
 =========================

@@ -10,7 +10,7 @@ interface description, and the function in the Bridgton-ESS specification.
 1 Views
 =======
 
-The hand-off views are built by ``make handoff`` from one clean sign-off run.
+The hand-off views are built by ``make handoff`` into build/handoff/ from the layout of one clean sign-off run.
 
 =============== ====================================================
 View            Contents
@@ -27,7 +27,11 @@ SDC             Constraints of the func and shift modes
 =======
 
 Power must be fed at points on the block's M7 straps, in a regular array no
-coarser than 40 um in both directions, for each of VDD and VSS. The block's
+coarser than 40 um in both directions, for each of VDD and VSS. The block
+was signed off with 15 points for each rail on a 38.08 um array, at
+x = 9.46 + 38.08 i um for VDD and x = 8.10 + 38.08 i um for VSS (i = 0 to 4),
+and y = 15.38, 53.46 and 91.54 um, which signoff/bridgton_ess.power.toml
+lists. The block's
 static drop budget of 3% per rail holds only with that array. Drop in the
 levels above the block adds to the block's own, so the top level must keep
 its own share within what is left of the chip's budget. Nothing may be drawn

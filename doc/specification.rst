@@ -379,8 +379,9 @@ up to M7 vertical.
 
 The outline has an aspect ratio of 1.6:1, wide, and is sized for 52%
 utilization at the first synthesis (standard cells and macros over the core
-area less the keep-out). For about 48,000 cells (about 4,500 um2) and 20
-macros (about 4,600 um2) that is a die of about 176 x 110 um. A process and
+area less the keep-out). The synthesized cells take about 3,500 um2 and the
+20 macros 4,561 um2, which gives a die of 171.072 x 106.920 um with the
+keep-out at x 117.07 to 171.07 um and y 72.36 to 106.92 um. A process and
 thermal monitor takes the north-east corner, 10% of the outline, with no
 cells and no M1 to M5 routing, power rails included. M6 and M7 may cross it.
 
@@ -405,6 +406,8 @@ Data flows from west to east.
 M1 and M2 carry the rails. Straps run on M5 (vertical), M6 (horizontal) and M7
 (vertical), and power is fed at points on the M7 straps. The feed points form
 a regular array no coarser than 40 um, which chip integration must provide.
+The block's array has a pitch of 38.08 um, 14 M7 strap pitches, with 15
+points for each rail.
 The block draws about 51 mW, or 81 mA per rail at 0.63 V. The static drop
 limit is 3% of 0.63 V, 18.9 mV per rail, so the M7 and M6 straps are sized
 from that budget and take about 20% of each layer per rail. The macros'
@@ -487,3 +490,10 @@ plan's estimate of 48,000 cells assumed about 4,500 um2 of standard cells,
 against about 3,500 um2 synthesized. The outline is sized from the
 synthesized area (section 7), so the block is smaller than the plan's
 176 x 110 um.
+
+13 RTL freeze
+=============
+
+The RTL was frozen at commit 90eac2f, whose layout passed the whole sign-off.
+Every later change to rtl/ needs a reason from a report, a review finding or
+a failing test, and is recorded under runs/.

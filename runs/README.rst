@@ -38,3 +38,30 @@ core_clk unless noted, and area is the die area.
      - 0
      - not run
      - 18,291
+   * - 2026-12-25-first-route
+     - ffe7f96
+     - GDS, back-end checks of sign-off
+     - +32.0
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 18,291
+   * - 2026-12-25-signoff, first run
+     - 90eac2f
+     - whole sign-off, FAIL (crossings, record)
+     - +33.6
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 18,291
+   * - 2026-12-25-signoff, recorded run
+     - b649dfd
+     - whole sign-off, SIGNOFF PASS
+     - +33.6
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 18,291

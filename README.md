@@ -6,45 +6,58 @@ from {1, 3, 5, 7} under a block energy bound, one window of 16 amplitudes per
 cycle, and is built as one flat ASAP7 block on a seven-layer stack (M1 to M7)
 at 1.016 GHz, with 16 stage-table and 4 threshold-table SRAM macros.
 
-![Placement of bridgton_ess](runs/2026-12-25-trial/placement.png)
+![Routed layout of bridgton_ess](runs/2026-12-25-signoff/layout.png)
 
-The picture is the detailed placement of run 2026-12-25-trial-placement.
+The picture is the routed layout of run 2026-12-25-signoff (171 x 107 um, the
+north-east keep-out at the top right).
 
-**The block is not signed off.** No routed layout has been through the
-sign-off command yet.
+**Signed off.** The whole sign-off command gave SIGNOFF PASS on the routed
+layout of commit b649dfd (runs/2026-12-25-signoff), and the project's own
+sign-off scripts passed on the same layout. The RTL is frozen at commit
+90eac2f.
 
 ## Targets and results
 
-The figures come from the runs named, at commit 5d2eb32 unless stated.
+The figures come from the runs named, on the layout of commit b649dfd unless
+stated. Slack is the sign-off command's, with extracted parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 100% window rate | 100% | bench workload |
 | Latency, last input word to last label | at most 96 cycles | 67 (design 59 to 74) | bench workload |
-| core_clk setup at SS, 5% OCV, 30 ps | slack >= 0 | +55.3 ps at placement, ideal clocks | 2026-12-25-trial-placement |
-| reg_clk setup at SS | slack >= 0 | +746.5 ps at placement | 2026-12-25-trial-placement |
-| Hold at FF | slack >= 0 | not yet timed | |
-| Outline | 1.6:1 at 52% | 171.07 x 106.92 um, 52.1% | 2026-12-25-trial-placement |
-| Keep-out, north-east | 10% of the outline | 10.2% | 2026-12-25-trial-placement |
-| SLVT share | at most 32% | 15.9% synthesis, 13.2% placement | 2026-12-25-trial-synthesis |
-| Static IR drop | at most 3% per rail | 3.04% VDD, 3.20% VSS (own estimate at placement) | 2026-12-25-trial-placement |
-| Cells | about 48,000 planned, at most 96,000 | 26,161 | 2026-12-25-trial-synthesis |
-| GDS and DEF without M8, M9, V7, V8 | none | not yet built | |
-| Sign-off command | SIGNOFF PASS | lock, design, bench, coverage, mutants pass | commit 0de9e7d |
+| core_clk 1.016 GHz, setup at SS, 5% OCV, 30 ps | slack >= 0 | +33.6 ps | 2026-12-25-signoff |
+| Hold, SS and FF, both modes | slack >= 0 | +6.4 ps (FF) | 2026-12-25-signoff |
+| Scan shift at 100 MHz, setup at SS | slack >= 0 | +176.3 ps | 2026-12-25-signoff |
+| Port budgets 390, 440 ps and 2.0 ns | met | met, port registers within 7.1 ps of the mean | 2026-12-25-signoff |
+| Outline | 1.6:1 at 52% | 171.07 x 106.92 um, 52.1% at the floorplan, 51.4% routed | 2026-12-25-signoff |
+| Keep-out, north-east, no cells or M1 to M5 | 10% of the outline | 10.2%, floorplan check passes | 2026-12-25-signoff |
+| SLVT share | at most 32% of instances | 10.6% | own script, 2026-12-25-signoff |
+| Static IR drop | at most 3% per rail | 1.73% (12.1 mV, TT) | 2026-12-25-signoff |
+| Power, workload | estimate | 52.4 mW (34.3 mW macros) | 2026-12-25-signoff |
+| Cells | about 48,000 planned, at most 96,000 | 25,705 synthesized, 29,735 placed | 2026-12-25-signoff |
+| GDS and DEF without M8, M9, V7, V8 | none | none | own script, 2026-12-25-signoff |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 29 of 30, 20 of 20 | 2026-12-25-signoff |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 2026-12-25-signoff |
+
+Power, drop and macro timing rest on the project's generated macro views
+(scaled from the kit's fakeram7 figures) and the specification's macro power,
+so they are estimates. DRC ran the flow's deck on 40 of the die's 198 windows,
+as the command samples them. Flat timing across a hierarchy does not apply to
+this one flat level.
 
 ## Closed and open
 
-Closed: the specification and interface description, the reference model
-and its self-test, the RTL at n = 16, the testbench (ten runs in the
-simulator the sign-off uses), the seven-layer kit setup and macro views, the
-constraints of both modes, and the flow through detailed placement with the
-floorplan check.
+Closed: the specification, interface description and integration notes, the
+reference model, the RTL at n = 16 (frozen), the testbench (ten runs), the
+seven-layer kit setup and macro views, the constraints of both modes, the flow
+from synthesis to GDS with scan, clock trees and an ECO stage, the own
+sign-off scripts, and the whole sign-off.
 
-Open: the clock trees, routing, GDS and the whole sign-off run; the
-four-state simulation of the bench, which shows an allocator address that
-stays unknown from an all-X start; the static drop estimate just over 3%;
-the own sign-off scripts (scan shift, four-state reset, SLVT share, layers,
-clock skew). signoff/pending lists what fails.
+Open: the macros are abstracts with no layout, so the GDS holds them as black
+boxes; one mutant survives (idle reads of threshold word 0, which no port
+shows); the test_mode bypass of the reset synchronizers is listed as a
+crossing that the command does not verify. There is no signoff/pending file, because
+nothing fails.
 
 ## Use
 
@@ -52,16 +65,19 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command on the function checks, the model self-test,
+It runs the sign-off command on the function checks (lock, design, bench,
+coverage, mutants), the model self-test,
 the view checks, synthesis and layout through detailed placement with the
 floorplan check, the equivalence proof of the placed netlist, and the early
-sign-off on the placed DEF. `make signoff` rebuilds everything to GDS and runs
-the whole sign-off. `make help` lists the other targets.
+sign-off on the placed DEF, in about 12 minutes. `make signoff` rebuilds
+everything to GDS from a clean checkout and runs the own sign-off scripts and
+the whole sign-off command. `make handoff` writes the hand-off views. `make help` lists the other targets.
 
 Required tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS counts), the OpenROAD flow scripts' ASAP7 platform, OpenROAD,
 KLayout, Verilator, Yosys and Tcl 8.6, and the synthesis, layout, simulation
-and equivalence tools that tools/README.rst names with their versions.
+and equivalence tools that tools/README.rst names with their versions. All
+that names those four tools stands in tools/.
 build/ holds every result and is not committed.
 
 ## Documents
