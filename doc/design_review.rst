@@ -69,7 +69,7 @@ argument, and layout runs by their record under runs/.
      - medium
      - At about 51 mW the 3% static drop closes only with feed points no more than about 40 um apart. A coarser or unstated feed pitch fails or reads too well.
      - Feed points form a regular array no coarser than 40 um on the M7 straps, stated as an integration requirement.
-     - Sign-off IR check with power sources at the 38.08 um M7 array: 1.73% worst rail (runs/2026-12-25-signoff). Integration notes, section 2.
+     - Sign-off IR check at SS with power sources at the 38.08 um M7 array: 1.95% worst rail (runs/2026-12-25-signoff). Integration notes, section 2.
    * - R10
      - high
      - The stall followed out_ready alone. A receiver that raises out_ready only after it sees out_valid never sees it: deadlock.

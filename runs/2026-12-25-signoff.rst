@@ -76,5 +76,11 @@ four-state reset check of the RTL and the netlist, and the floorplan check
 (28 items on final.def). The floorplan check first failed on final.def
 because it read the router's lone M1 via points as M1 wires, and was mended.
 
+The passing run took power and drop at the typical corner, the command's
+default. Because the specification states its targets at SS, power and ir
+were run again with the power corner set to SS and recorded: 49.2 mW
+(34.2 mW of macros, 0.31 mW of leakage) and a worst drop of 12.3 mV, 1.95% of
+0.63 V.
+
 Not run: flat timing across a hierarchy, which does not apply to this one
 flat level.

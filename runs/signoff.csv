@@ -11,7 +11,7 @@ bridgton_ess,exceptions,10
 bridgton_ess,hold_slack_ns,0.006368
 bridgton_ess,max_delays_ns,0.984
 bridgton_ess,period_ns,0.984
-bridgton_ess,power_mw,52.4075
+bridgton_ess,power_mw,49.2141
 bridgton_ess,setup_slack_ns,0.033563
 bridgton_ess,synth_cells,25705
 bridgton_ess,timed_endpoints,21126

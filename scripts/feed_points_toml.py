@@ -16,6 +16,8 @@ lines = [
     f"# M7 feed array at a pitch of {feeds['pitch_um']:.3f} um, the specification's array of 40 um or finer.",
     "",
     "[power]",
+    "# The specification's targets, the drop among them, hold at SS.",
+    'corner = "SS"',
     'from_ns = "traffic_start_ns"',
     'to_ns = "traffic_end_ns"',
 ]
