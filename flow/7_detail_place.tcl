@@ -9,6 +9,7 @@ load_stage 6_repair
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+report_supply_pins 7_detail_place
 
 save_stage 7_detail_place
 report_stage 7_detail_place

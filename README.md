@@ -66,19 +66,23 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command on the function checks (lock, design, bench,
-coverage, mutants), the model self-test,
-the view checks, synthesis and layout through detailed placement with the
-floorplan check, the equivalence proof of the placed netlist, and the early
-sign-off on the placed DEF, in about 12 minutes. `make signoff` rebuilds
+coverage, mutants), the model self-test, the view checks, synthesis and
+layout through detailed placement with the floorplan check, the equivalence
+proof of the placed netlist, and the early sign-off on the placed DEF, in
+about 12 minutes. An unconstrained endpoint or an SDC name that matches
+nothing fails the early sign-off, an illegal macro fails the floorplan check,
+and a supply pin off its net stops the flow. `make signoff` rebuilds
 everything to GDS from a clean checkout and runs the own sign-off scripts and
-the whole sign-off command. `make handoff` writes the hand-off views. `make help` lists the other targets.
+the whole sign-off command. `make handoff` writes the hand-off views (GDS,
+abstract LEF, SS, TT and FF timing models, netlist, SPEF, SDC) into
+build/handoff from a passing run. `make help` lists the other targets.
 
 Required tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS counts), the OpenROAD flow scripts' ASAP7 platform, OpenROAD,
 KLayout, Verilator, Yosys and Tcl 8.6, and the synthesis, layout, simulation
 and equivalence tools that tools/README.rst names with their versions. All
-that names those four tools stands in tools/.
-build/ holds every result and is not committed.
+that names those four tools stands in tools/. build/ holds every result and
+is not committed.
 
 ## Documents
 
