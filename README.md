@@ -32,8 +32,8 @@ stated. Slack is the sign-off command's, with extracted parasitics.
 | Outline | 1.6:1 at 52% | 171.07 x 106.92 um, 52.1% at the floorplan, 51.4% routed | 2026-12-25-signoff |
 | Keep-out, north-east, no cells or M1 to M5 | 10% of the outline | 10.2%, floorplan check passes | 2026-12-25-signoff |
 | SLVT share | at most 32% of instances | 10.6% | own script, 2026-12-25-signoff |
-| Static IR drop at SS | at most 3% per rail | 1.95% (12.3 mV of 0.63 V) | 2026-12-25-signoff, power and ir at SS |
-| Power, workload at SS | estimate | 49.2 mW (34.2 mW macros) | 2026-12-25-signoff, power and ir at SS |
+| Static IR drop at SS | at most 3% per rail | 1.95% (12.3 mV of 0.63 V) | 2026-12-25-signoff, power and ir at SS, commit 64d369d |
+| Power, workload at SS | estimate | 49.2 mW (34.2 mW macros) | 2026-12-25-signoff, power and ir at SS, commit 64d369d |
 | Cells | about 48,000 planned, at most 96,000 | 25,705 synthesized, 29,735 placed | 2026-12-25-signoff |
 | GDS and DEF without M8, M9, V7, V8 | none | none | own script, 2026-12-25-signoff |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 100%; 29 of 30, 20 of 20 | 2026-12-25-signoff |
