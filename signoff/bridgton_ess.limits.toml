@@ -2,8 +2,10 @@
 
 kind = "block"
 kit = "asap7"
-# ceiling: twice the planned 48,000 standard cells
-cells = 96000
+# ceiling: twice the corrected estimate of 26,000 standard cells (48,000 was
+# planned; n = 16, the largest window length that the 32-bit streams carry,
+# synthesizes to about 26,000)
+cells = 52000
 
 [limits]
 ir_drop_pct = 3
@@ -79,3 +81,10 @@ min = 100.0
 [[goal]]
 figure = "bench_block_latency_cycles"
 max = 96
+
+# outline at RTL freeze: 1.6:1, wide, at 52% starting utilization of the
+# frozen netlist (171.07 x 106.92 um)
+[[goal]]
+figure = "die_area_um2"
+min = 18200.0
+max = 18300.0
