@@ -12,8 +12,8 @@ timing_setup
 # ------------------------------------------------------------------------------
 #  Outline
 # ------------------------------------------------------------------------------
-# The outline is sized from the synthesized netlist: cells and macros over the
-# core less the keep-out come to the target utilization.
+# The outline is fixed. The netlist's cells and macros must still fit the
+# free core, the core less the keep-out, at the target utilization and margin.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {
@@ -25,24 +25,16 @@ foreach inst [[block] getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set needed [expr {($cell_area + $macro_area) / $utilization}]
 
-proc free_core {height} {
-    set width [expr {$::aspect * $height}]
-    set side  [expr {sqrt($::keepout_share)}]
-    set m     $::core_margin
-    expr {($width - 2 * $m) * ($height - 2 * $m)
-          - ($side * $width - $m) * ($side * $height - $m)}
+lassign $die_size die_w die_h
+set side      [expr {sqrt($keepout_share)}]
+set free_core [expr {($die_w - 2 * $core_margin) * ($die_h - 2 * $core_margin)
+                     - ($side * $die_w - $core_margin) * ($side * $die_h - $core_margin)}]
+set fill      [expr {($cell_area + $macro_area) / $free_core}]
+if {$fill > $utilization + $fit_margin} {
+    error [format "floorplan: the netlist needs %.1f%% of the fixed %.3f x %.3f um outline, over %.0f%% + %.0f%%" \
+               [expr {100 * $fill}] $die_w $die_h [expr {100 * $utilization}] [expr {100 * $fit_margin}]]
 }
-
-set low  10.0
-set high 10000.0
-while {$high - $low > 0.001} {
-    set mid [expr {($low + $high) / 2}]
-    if {[free_core $mid] < $needed} { set low $mid } else { set high $mid }
-}
-set die_h [snap [expr {round($high / $row_pair) * $row_pair}] 0.001]
-set die_w [snap [expr {round($aspect * $die_h / $grid_x) * $grid_x}] 0.001]
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_w $die_h] \

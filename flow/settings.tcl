@@ -40,7 +40,12 @@ set pin_layer_v   $kit_pin_layer_vertical
 # ------------------------------------------------------------------------------
 #  Floorplan
 # ------------------------------------------------------------------------------
+# Outline fixed at RTL freeze: the frozen netlist's cells and macros at 52%
+# of the core less the keep-out, 1.6:1. A netlist that needs more than the
+# margin above 52% stops the floorplan.
+set die_size      {171.072 106.920}
 set utilization   0.52
+set fit_margin    0.02
 set aspect        1.6
 set core_margin   2.16
 set grid_x        0.432

@@ -43,6 +43,15 @@ set die_w [expr {$die_x2 - $die_x1}]
 set die_h [expr {$die_y2 - $die_y1}]
 
 # ------------------------------------------------------------------------------
+#  Outline
+# ------------------------------------------------------------------------------
+lassign $die_size fixed_w fixed_h
+verdict [expr {$die_x1 == 0 && $die_y1 == 0 && abs($die_w - $fixed_w) < 0.0005 && abs($die_h - $fixed_h) < 0.0005}] \
+    "outline" [format "%.3f x %.3f um against %.3f x %.3f" $die_w $die_h $fixed_w $fixed_h]
+verdict [expr {abs($die_w / $die_h - $aspect) < 0.01}] "aspect ratio" \
+    [format "%.3f against %.1f, wide" [expr {$die_w / $die_h}] $aspect]
+
+# ------------------------------------------------------------------------------
 #  Layers
 # ------------------------------------------------------------------------------
 set extra {}
@@ -122,6 +131,13 @@ lassign $keepout kx1 ky1 kx2 ky2
 set share [expr {[area $keepout] / ($die_w * $die_h)}]
 verdict [expr {abs($share - $keepout_share) < 0.005 && $kx2 == $die_x2 && $ky2 == $die_y2}] "keep-out in NE corner" \
     [format "%.1f%% of the outline at %.2f %.2f - %.2f %.2f" [expr {100 * $share}] {*}$keepout]
+
+# The keep-out's corner as the floorplan derives it from the fixed outline
+set side [expr {sqrt($keepout_share)}]
+set fixed_kx [expr {$fixed_w - round($side * $fixed_w / $grid_x) * $grid_x}]
+set fixed_ky [expr {$fixed_h - round($side * $fixed_h / $grid_y) * $grid_y}]
+verdict [expr {abs($kx1 - $fixed_kx) < 0.0005 && abs($ky1 - $fixed_ky) < 0.0005}] "keep-out corner" \
+    [format "%.3f %.3f against %.3f %.3f" $kx1 $ky1 $fixed_kx $fixed_ky]
 
 set blocked {}
 foreach obstruction [$block getObstructions] {
