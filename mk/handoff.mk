@@ -9,10 +9,10 @@ HANDOFF_CORNERS := SS TT FF
 
 HANDOFF_LAYOUT := $(addprefix $(HANDOFF_DIR)/$(DESIGN).,gds v def)
 HANDOFF_LEF    := $(HANDOFF_DIR)/$(DESIGN).lef
-HANDOFF_LIBS   := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib)
 HANDOFF_SPEFS  := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.spef)
-HANDOFF_SDCS   := $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC_FILES)))
-HANDOFF_FILES  := $(HANDOFF_LAYOUT) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+HANDOFF_FILES  := $(HANDOFF_LAYOUT) $(HANDOFF_LEF) $(HANDOFF_SPEFS)
+
+# Timing models and constraints add their files in handoff_timing.mk.
 
 .PHONY: handoff
 
@@ -42,17 +42,13 @@ $(HANDOFF_DIR)/inputs.sha256: FORCE
 	@$(call refresh_sums,$@,$(HANDOFF_SOURCES),$(HANDOFF_CORNERS))
 
 # ------------------------------------------------------------------------------
-#  Layout, parasitics and constraints
+#  Layout and parasitics
 # ------------------------------------------------------------------------------
 $(HANDOFF_LAYOUT): $(HANDOFF_DIR)/$(DESIGN).%: $(HANDOFF_DIR)/inputs.sha256
 	cp $(FLOW_DIR)/final.$* $@
 
 $(HANDOFF_SPEFS): $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_DIR)/inputs.sha256
 	cp $(HANDOFF_RUN)/parasitics/$*.spef $@
-
-# The mode files source the common one from their own folder.
-$(HANDOFF_SDCS): $(HANDOFF_DIR)/%: constraints/% $(HANDOFF_DIR)/inputs.sha256
-	cp $< $@
 
 # ------------------------------------------------------------------------------
 #  Abstract
@@ -62,31 +58,6 @@ $(HANDOFF_LEF): $(HANDOFF_DIR)/inputs.sha256 flow/handoff_abstract.tcl
 	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LEF=$@ \
 	$(PNR_STEP) -log $(HANDOFF_DIR)/abstract.log flow/handoff_abstract.tcl > /dev/null \
 	    || { grep -h 'ERROR\|Error' $(HANDOFF_DIR)/abstract.log | tail -5; rm -f $@; exit 1; }
-
-# ------------------------------------------------------------------------------
-#  Timing models
-# ------------------------------------------------------------------------------
-# write_timing_model can count the clock port's driving cell into every arc
-# (25 ps on ASAP7 in OpenROAD), so the models are written from a copy of the
-# functional constraints without set_driving_cell. The top sets its own drive.
-MODEL_SDC_DIR := $(HANDOFF_DIR)/model_sdc
-MODEL_SDC     := $(MODEL_SDC_DIR)/$(notdir $(SDC_FUNC))
-
-$(MODEL_SDC): $(SDC_FILES)
-	@mkdir -p $(MODEL_SDC_DIR)
-	for sdc in $(SDC_FILES); do sed '/^ *set_driving_cell /d' $$sdc > $(MODEL_SDC_DIR)/$$(basename $$sdc); done
-	@if grep -n 'set_driving_cell' $(MODEL_SDC_DIR)/*.sdc; then \
-	    echo "handoff: set_driving_cell is left in the model constraints"; rm -f $@; exit 1; fi
-
-handoff_libs = $(call cell_libs,$(1)) $(MACROS:%=$(MACRO_DIR)/%_$(1).lib)
-
-$(HANDOFF_LIBS): private THREADS = 4
-$(HANDOFF_LIBS): $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_%.spef $(MODEL_SDC) \
-                 flow/handoff_timing.tcl
-	HANDOFF_CORNER=$* HANDOFF_LIBS='$(call handoff_libs,$*)' HANDOFF_DB=$(HANDOFF_DB) \
-	HANDOFF_SDC=$(MODEL_SDC) HANDOFF_SPEF=$< HANDOFF_MODEL=$@ \
-	$(PNR_STEP) -log $(HANDOFF_DIR)/timing_$*.log flow/handoff_timing.tcl > /dev/null \
-	    || { grep -h 'ERROR\|Error' $(HANDOFF_DIR)/timing_$*.log | tail -5; rm -f $@; exit 1; }
 
 # ------------------------------------------------------------------------------
 #  Check
