@@ -14,6 +14,19 @@ include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help ci signoff signoff-function signoff-early trial-synth
 
+# ------------------------------------------------------------------------------
+#  Kit folders
+# ------------------------------------------------------------------------------
+# Nothing may be written into the installed kit, so make stops before any rule
+# runs when an output folder lies inside it.
+KIT_FOLDERS := $(shell realpath -m $(FLOW_HOME) $(or $(PDK_ROOT),/opt/pdk))
+OUTPUT_DIRS := $(shell realpath -m build $(FLOW_DIR) $(SYNTH_DIR) $(KIT_DIR) $(MACRO_DIR) $(BENCH_DIR) \
+                 $(SIGNOFF_OUT) $(HANDOFF_DIR) $(EQUIV_DIR))
+INSIDE_KIT  := $(strip $(foreach kit,$(KIT_FOLDERS),$(filter $(kit) $(kit)/%,$(OUTPUT_DIRS))))
+ifneq ($(INSIDE_KIT),)
+$(error output folders inside the installed kit: $(INSIDE_KIT))
+endif
+
 help:
 	@echo "make ci          checks of every landing: function, flow to placement, equivalence, early sign-off"
 	@echo "make signoff     rebuild to GDS, the whole sign-off and the own sign-off scripts"

@@ -17,8 +17,20 @@ lyt_file    = globals()["lyt"]
 lef_files   = globals()["lefs"].split()
 macro_lefs  = globals()["macros"].split()
 cell_layout = globals()["cells"].split()
-if os.path.abspath(gds_file) in [os.path.abspath(path) for path in cell_layout]:
-    sys.exit(f"def_to_gds: the output {gds_file} is one of the cell layouts")
+
+
+# The layout viewer's interpreter ends sys.exit("text") with status 0 and no
+# message, so every stop goes through this.
+def fail(message):
+    print(f"def_to_gds: {message}", file=sys.stderr)
+    raise SystemExit(1)
+
+# The output must lie outside the kit's platform folder, which holds the cell
+# layouts that are read here.
+kit_folders = {os.path.dirname(os.path.dirname(os.path.realpath(path))) for path in cell_layout}
+output = os.path.realpath(gds_file)
+if any(output == folder or output.startswith(folder + os.sep) for folder in kit_folders):
+    fail(f"the output {gds_file} lies inside the kit folder {' '.join(sorted(kit_folders))}")
 
 
 def macro_names(lef):
@@ -39,7 +51,7 @@ layout = db.Layout()
 layout.read(def_file, options)
 top_cell = layout.cell(top_name)
 if top_cell is None:
-    sys.exit(f"def_to_gds: the DEF has no cell {top_name}")
+    fail(f"the DEF has no cell {top_name}")
 
 # ------------------------------------------------------------------------------
 #  Cell layouts
@@ -72,7 +84,7 @@ for cell in final.each_cell():
         empty.append(cell.name)
 orphans = [cell.name for cell in final.each_cell() if cell.name != top_name and cell.parent_cells() == 0]
 if empty or orphans:
-    sys.exit(f"def_to_gds: {len(empty)} cells without layout ({' '.join(sorted(empty)[:5])}), "
+    fail(f"{len(empty)} cells without layout ({' '.join(sorted(empty)[:5])}), "
              f"{len(orphans)} cells placed nowhere ({' '.join(sorted(orphans)[:5])})")
 
 # Without time stamps the same DEF gives the same file.
