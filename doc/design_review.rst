@@ -47,8 +47,8 @@ argument, and layout runs by their record under runs/.
      - Trial synthesis record (runs/2026-12-25-trial-synthesis): 18,948, 23,146 and 26,161 cells at n = 12, 14 and 16, so n = 16. The bench runs at n = 16.
    * - R5
      - medium
-     - With all 144 pins of a 64x64 macro on one   R edge, sixteen macros need about 364 um of row, against about 180 um available.
-     - ead and write pins on opposite macro edges,   F four rows of four around two channels in stage order, clear of the keep-out.
+     - With all 144 pins of a 64x64 macro on one edge, sixteen macros need about 364 um of row, against about 180 um available.
+     - Read and write pins on opposite macro edges, and the stage macros in four rows of four around two channels in stage order, clear of the keep-out.
      - Floorplan check (28 items pass on the final DEF, including macro orientation and legality), the placement picture and congestion map (runs/2026-12-25-trial-placement), and a routed layout with no router violation.
    * - R6
      - high

@@ -377,11 +377,22 @@ up to M7 vertical.
 7 Floorplan
 ===========
 
-The outline has an aspect ratio of 1.6:1, wide, and is sized for 52%
-utilization at the first synthesis (standard cells and macros over the core
-area less the keep-out). The synthesized cells take about 3,500 um2 and the
-20 macros 4,561 um2, which gives a die of 171.072 x 106.920 um with the
-keep-out at x 117.07 to 171.07 um and y 72.36 to 106.92 um. A process and
+The outline has an aspect ratio of 1.6:1, wide, and was sized once, at RTL
+freeze, for 52% utilization of the frozen netlist (standard cells and macros
+over the core area less the keep-out). The core sits 2.16 um inside the die.
+The frozen netlist's cells take 3,446.6 um2 and the 20 macros 4,561.1 um2,
+8,007.7 um2 together. The die height is the height at which the free core holds that area at 52%,
+rounded to a row pair (0.54 um), and the width is 1.6 times the height on
+the 0.432 um placement grid. This gives a die of
+171.072 x 106.920 um (18,291 um2) with the keep-out at x 117.072 to
+171.072 um and y 72.360 to 106.920 um. The free core is then 15,465 um2, so
+the frozen netlist fills 51.8% of it.
+
+From freeze on, the outline is a fixed setting of the floorplan and is no
+longer derived from the netlist. The floorplan stops when a netlist needs
+more than 54% of the free core (52% and a margin of 2 points), and the
+floorplan check holds the outline, its aspect ratio and the keep-out to these
+figures. A process and
 thermal monitor takes the north-east corner, 10% of the outline, with no
 cells and no M1 to M5 routing, power rails included. M6 and M7 may cross it.
 
@@ -487,7 +498,7 @@ n      Cells     Macros Flops (core, reg) Area, cells and macros
 
 Every count lies below the plan, and n = 16 comes nearest, so n is 16. The
 plan's estimate of 48,000 cells assumed about 4,500 um2 of standard cells,
-against about 3,500 um2 synthesized. The outline is sized from the
+against about 3,500 um2 synthesized. The outline was sized from the
 synthesized area (section 7), so the block is smaller than the plan's
 176 x 110 um.
 
