@@ -47,7 +47,7 @@ signoff-function: kit macros
 signoff-early: 7_detail_place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/7_detail_place.def --out build/signoff/early -j $(JOBS)
 
-ci: signoff-function model-check views-check place check_floorplan equiv signoff-early
+ci: kit-gds signoff-function model-check views-check place check_floorplan equiv signoff-early
 	@echo "ci: 7 passed, 0 failed"
 
 # ------------------------------------------------------------------------------
@@ -62,10 +62,13 @@ trial-synth:
 #  Sign-off
 # ------------------------------------------------------------------------------
 # The own scripts and the sign-off command both run, and either failing fails.
-signoff: views-check final signoff/$(DESIGN).power.toml
+# A release run passes SIGNOFF_FLAGS="--record --release".
+SIGNOFF_FLAGS ?=
+
+signoff: kit-gds views-check final signoff/$(DESIGN).power.toml
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # The sign-off's power sources follow the floorplan's feed array.

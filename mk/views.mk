@@ -153,3 +153,22 @@ views-check: kit macros
 	$(VIEWS_CHECK)/verilator/sram_models_tb | tee $(VIEWS_CHECK)/verilator.log
 	@grep -q "^sram_models_tb: [0-9]* passed, 0 failed" $(VIEWS_CHECK)/verilator.log
 	@echo "views-check: passed"
+
+# ----------------------------------------------------------------------
+# Kit layout files
+# ----------------------------------------------------------------------
+# The SLVT cell layout of this kit release, as installed, has this sha256.
+# A machine whose copy differs gives a GDS merge, DRC and LVS that do not
+# rest on the kit as released, so every run states which it had.
+KIT_SLVT_GDS    := $(KIT_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+KIT_SLVT_SHA256 := f4f46782dae2c037b242fac2cfc2a226b991993933af0ccf182891c0f87aa27a
+
+.PHONY: kit-gds
+kit-gds:
+	@test -f $(KIT_SLVT_GDS) || { echo "kit-gds: no $(KIT_SLVT_GDS)"; exit 1; }
+	@sum=$$(sha256sum $(KIT_SLVT_GDS) | cut -d' ' -f1); \
+	if [ "$$sum" = "$(KIT_SLVT_SHA256)" ]; then \
+	  echo "kit-gds: $(notdir $(KIT_SLVT_GDS)) is the installed release ($$sum)"; \
+	else \
+	  echo "kit-gds: $(notdir $(KIT_SLVT_GDS)) differs from the installed release ($$sum, expected $(KIT_SLVT_SHA256))"; \
+	fi
