@@ -87,7 +87,7 @@ set v6_cut_pitch  0.08
 set feed_span     14
 
 # Drop estimate: the block's planned power with each macro at full read rate,
-# the rest spread over the cells as their activity gives it
+# the rest spread over the cells at one activity on every data net
 set supply_volts  0.63
 set block_power   0.051
 set macro_power   {sram_1r1w_64x64_2clk 0.0015 sram_1r1w_128x64 0.0025}

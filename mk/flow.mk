@@ -143,10 +143,13 @@ $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 .PHONY: place ir_estimate
 place: 7_detail_place flow_pictures check_floorplan
 
-ir_estimate: $(FLOW_DIR)/reports/7_detail_place.ir.txt
+# The drop estimate reads the placement, or the stage that IR_STAGE names.
+IR_STAGE ?= 7_detail_place
 
-$(FLOW_DIR)/reports/7_detail_place.ir.txt: $(FLOW_DIR)/7_detail_place.odb flow/ir_estimate.tcl
-	$(call pnr_report_recipe,flow/ir_estimate.tcl,7_detail_place,$(FLOW_DIR)/ir_estimate.log)
+ir_estimate: $(FLOW_DIR)/reports/$(IR_STAGE).ir.txt
+
+$(FLOW_DIR)/reports/$(IR_STAGE).ir.txt: $(FLOW_DIR)/$(IR_STAGE).odb flow/ir_estimate.tcl $(FLOW_COMMON)
+	$(call pnr_report_recipe,flow/ir_estimate.tcl,$(IR_STAGE),$(FLOW_DIR)/ir_estimate.$(IR_STAGE).log)
 	cat $@
 
 # ------------------------------------------------------------------------------
