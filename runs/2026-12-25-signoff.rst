@@ -60,8 +60,8 @@ Block latency                       67 cycles         <= 96
 The static drop is the command's, at TT (0.7 V), and 12.1 mV is also below
 3% of the SS supply of 0.63 V (18.9 mV). The supplies are fed at the 15 M7
 points of each rail on a 38.08 um array. The flow's own estimate at
-placement read 3.2%, and the difference between the two analyses has not
-been traced. The macro power is the
+placement read 3.2%. Run 2026-12-25-static-drop traced the difference to
+the estimate's activity and mended it, and sign-off's figure stands. The macro power is the
 specification's figure per instance, so power and drop are estimates, as the
 command notes. DRC ran the flow's deck on 40 of the die's 198 windows, as the
 command samples them, and did not judge 66,849 markers of the 15 rules that

@@ -43,7 +43,10 @@ specification's figures, 19.9 mW of cells) reads 19.1 mV on VDD (3.04%) and
 drivers beside the lower-left threshold macro. Halving the M5 pitch or
 tightening the feed array to 27 um moved it by less than 2 mV. This is an
 estimate from the placement, not the sign-off's figure, which needs the
-routed layout, and it stays open.
+routed layout. The cause of the high figure, a false hot spot from activity
+propagated through the allocator's arithmetic, is traced in run
+2026-12-25-static-drop, where the mended estimate reads 2.26% on the later
+placement.
 
 The floorplan check (scripts/check_floorplan.tcl) passed 22 items at the
 floorplan and 27 after placement. It was seen to fail on a copy of the

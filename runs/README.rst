@@ -65,3 +65,12 @@ core_clk unless noted, and area is the die area.
      - 0
      - 0
      - 18,291
+   * - 2026-12-25-static-drop
+     - 95693d9
+     - drop estimate on the placed and routed databases
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 18,291
