@@ -12,7 +12,11 @@ BENCH_JSON    = python3 -c 'import json, sys; print("\n".join(json.load(open("de
 BENCH_RTL     = $(shell $(call BENCH_JSON,["files"]))
 BENCH_FILES   = $(shell $(call BENCH_JSON,["bench"]["files"]))
 BENCH_MODELS  = $(shell sed -n 's/^model *= *\["\(.*\)"\]/\1/p' signoff/$(DESIGN).toml)
-BENCH_SOURCES = $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+BENCH_SOURCES = $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_EXTRA)
+
+# Own checks add files and plusargs to every run of the same bench
+BENCH_EXTRA    ?=
+BENCH_PLUSARGS ?=
 
 # The kit's sequential cells model the clock gate
 BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -46,7 +50,7 @@ bench: bench-build $(BENCH_DIR)/runs.txt
 	  name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
 	  log=$(BENCH_VL_DIR)/$$name.log; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_VL_DIR)/V$(BENCH_TOP) $$plusargs +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
+	  $(BENCH_VL_DIR)/V$(BENCH_TOP) $$plusargs $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
 	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  total=$$(echo "$$total + $$seconds" | bc); \

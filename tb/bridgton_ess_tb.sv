@@ -81,6 +81,14 @@ module bridgton_ess_tb;
 
   assign core_hold = test_mode ? core_reset_edge && !core_rst_n : core_synced_hold;
 
+  // Macro read monitors take the reset state of the next rising edge from
+  // here. They are armed once the reset has been seen at two edges, so that
+  // reads left by a random start are not judged.
+  always @(negedge core_clk) begin
+    read_hold = core_hold;
+    if (checks_on && core_reset_edge && core_reset_before) read_judged = 1;
+  end
+
   always @(posedge reg_clk) begin
     reg_cycle        = reg_cycle + 1;
     reg_hold         = !reg_rst_n || reg_reset_edge || reg_reset_before;
@@ -252,6 +260,7 @@ module bridgton_ess_tb;
   // ==========================================================================
   task automatic write_register(logic [7:0] address, logic [31:0] data);
     logic [31:0] ignored;
+    if (address == REG_CONTROL && data[0] == 1'b0) shaper_drained = 0;
     regs.access(1, address, data, ignored);
   endtask
 
@@ -277,6 +286,8 @@ module bridgton_ess_tb;
       if (status[0] === 1'b1) begin
         if (words_delivered % WINDOWS != 0)
           report_error($sformatf("%s: drained with a partial block, %0d label words", what, words_delivered));
+        shaper_drained = 1;
+        check_window_reads(what);
         quiet = quiet_output;
         quiet_output = 1;
         wait_core(60);
@@ -1285,8 +1296,16 @@ module bridgton_ess_tb;
     foreach (thresh_flip[i]) thresh_flip[i] = '0;
     foreach (stage_held[i])  stage_held[i]  = 'x;
     foreach (thresh_held[i]) thresh_held[i] = 'x;
+    read_judged    = 0;
+    read_hold      = 1;
+    shaper_drained = 0;
+    windows_taken  = 0;
+    windows_lost   = 0;
+    taken_base     = 0;
+    lost_base      = 0;
 
     if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 12;
+    read_checks = $test$plusargs("read_monitor");
     test_name = name;
     if (!$value$plusargs("seed=%d", seed)) seed = int'($urandom());
     seed_random(seed);
@@ -1326,6 +1345,7 @@ module bridgton_ess_tb;
     endcase
 
     wait_core(20);
+    check_read_ports("end of run");
     $display("NOTE %0d core cycles, %0d reg cycles", core_cycle, reg_cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);

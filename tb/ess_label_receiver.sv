@@ -35,6 +35,7 @@ module ess_label_receiver
   bit          burst_level;
   int          ready_delay;
   bit          ready_level;
+  bit          reset_seen;
 
   initial begin
     mode          = READY_ON;
@@ -50,6 +51,7 @@ module ess_label_receiver
     burst_level   = 0;
     ready_delay   = 0;
     ready_level   = 0;
+    reset_seen    = 0;
     out_ready     = 0;
     foreach (block_words[k]) block_words[k] = '0;
   end
@@ -113,6 +115,7 @@ module ess_label_receiver
       if (slack < ESS_SMIN[(window + 1) % WINDOWS]) slack = ESS_SMIN[(window + 1) % WINDOWS];
     end
     words_delivered++;
+    windows_taken++;
     if (window == WINDOWS - 1) finish_block(block, vector);
   endfunction
 
@@ -126,6 +129,13 @@ module ess_label_receiver
     transferred = pending;
     if (pending) take_word(last_data, last_sob);
     pending = 0;
+
+    // Every window of a block that was sent and not delivered may have read
+    // some macros before the reset discarded it
+    if (core_reset_edge && !reset_seen)
+      windows_lost += WINDOWS * last_word_edge.size() > words_delivered ?
+                      WINDOWS * last_word_edge.size() - words_delivered : 0;
+    reset_seen = core_reset_edge;
 
     if (core_reset_edge) begin
       start_block = next_start_block;

@@ -73,6 +73,23 @@ package ess_tb_pkg;
   int     expected_count [TABLES];
   longint count_total    [TABLES];
 
+  // Macro reads, one entry for each bound monitor. The monitors are bound by
+  // the read check outside this bench, which sets +read_monitor.
+  bit     read_checks;
+  string  read_name  [$];
+  int     read_words [$];
+  longint read_count [$];
+  longint read_base  [$];
+  bit     read_judged;
+  bit     read_hold;
+  bit     shaper_drained;
+
+  // Windows delivered and windows lost to core resets, never restarted
+  longint windows_taken;
+  longint windows_lost;
+  longint taken_base;
+  longint lost_base;
+
   // ==========================================================================
   //  Reporting
   // ==========================================================================
@@ -84,6 +101,56 @@ package ess_tb_pkg;
       $display("BENCH FAIL %0d errors", errors);
       $finish;
     end
+  endfunction
+
+  // ==========================================================================
+  //  Macro reads
+  // ==========================================================================
+  localparam string READ_RULE = {"a macro is read only for a valid window in a cycle that is not frozen, ",
+                                 "once per window, and never during a reset or while the shaper is drained"};
+
+  function automatic int add_read_port(string name, int words);
+    read_name.push_back(name);
+    read_words.push_back(words);
+    read_count.push_back(0);
+    read_base.push_back(0);
+    return read_name.size() - 1;
+  endfunction
+
+  // Without a monitor on each of the 20 macros the read rule is unchecked
+  function automatic void check_read_ports(string what);
+    int stage_ports  = 0;
+    int thresh_ports = 0;
+    if (!read_checks) return;
+    foreach (read_words[m]) begin
+      if (read_words[m] == STAGE_WORDS) stage_ports++;
+      if (read_words[m] == THRESH_WORDS) thresh_ports++;
+    end
+    if (stage_ports != ESS_N || thresh_ports != THRESH_MACROS || read_words.size() != TABLES)
+      report_error($sformatf("%s: read monitors on %0d stage and %0d threshold macros, expected %0d and %0d",
+                             what, stage_ports, thresh_ports, ESS_N, THRESH_MACROS));
+    if (!read_judged) report_error($sformatf("%s: the macro read monitors were never armed", what));
+  endfunction
+
+  // Called once the shaper is drained, so every window read since the last
+  // call has been delivered or lost to a core reset. A lost window may have
+  // read some macros and not others, so only then is a range allowed.
+  function automatic void check_window_reads(string what);
+    longint taken = windows_taken - taken_base;
+    longint lost  = windows_lost - lost_base;
+    longint reads;
+    if (!read_checks) return;
+    check_read_ports(what);
+    foreach (read_count[m]) begin
+      reads = read_count[m] - read_base[m];
+      if (reads < taken || reads > taken + lost)
+        report_error($sformatf("%s: %s made %0d reads for %0d valid windows%s; %s", what, read_name[m], reads,
+                               taken, lost > 0 ? $sformatf(" and %0d lost to core resets", lost) : "",
+                               READ_RULE));
+      read_base[m] = read_count[m];
+    end
+    taken_base = windows_taken;
+    lost_base  = windows_lost;
   endfunction
 
   // ==========================================================================
