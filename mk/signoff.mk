@@ -1,5 +1,5 @@
 # ==============================================================================
-#  signoff.mk                   own sign-off scripts and their fault cases
+#  signoff.mk                   own sign-off scripts
 # ==============================================================================
 
 SIGNOFF_OUT ?= build/signoff_scripts
@@ -28,9 +28,8 @@ SLVT_LIMIT    := 32
 CLOCK_CORNERS := SS TT FF
 CLOCK_MODES   := func shift
 
-.PHONY: signoff-scripts signoff-scripts-faults signoff-slvt signoff-layers signoff-clocks \
-        signoff-scan signoff-reset signoff-reset-rtl signoff-reset-netlist signoff-floorplan \
-        signoff-cell-models
+.PHONY: signoff-scripts signoff-slvt signoff-layers signoff-clocks signoff-scan signoff-reset \
+        signoff-reset-rtl signoff-reset-netlist signoff-floorplan signoff-cell-models
 
 # ------------------------------------------------------------------------------
 #  All checks
@@ -137,20 +136,24 @@ signoff-scan: signoff-cell-models
 	  if [ $$status -eq 0 ] && grep -q '^PASS scan shift' $$log; then grep '^PASS scan shift' $$log; \
 	  else echo "FAIL scan shift: $(notdir $(SIGNOFF_NETLIST)), exit $$status, see $$log"; exit 1; fi
 
-# Four-state reset from an all-X start, with out_ready low and high, on the
-# RTL and on the synthesized netlist
+# Four-state reset from an all-X start with out_ready low and high, and the
+# test_mode bypass of both reset synchronizers, on the RTL and on the
+# synthesized netlist. Each run is a test and the out_ready level.
 RESET_SEED ?= 1
+RESET_RUNS := x_start:0 x_start:1 reset_bypass:0
 
 # $(1): rtl or netlist, $(2): run command, $(3): design files
 define reset_runs
 @$(call write_file_list,$(SIGNOFF_OUT)/reset/$(1).f,$(3) $(SIGNOFF_BIN)/reset_x_tb.sv)
 @failed=0; \
-for ready in 0 1; do \
-  log=$(SIGNOFF_OUT)/reset/$(1).ready$$ready.log; \
-  $(call $(2),$(SIGNOFF_OUT)/reset/$(1).f,reset_x_tb,$(RESET_SEED),+out_ready=$$ready,$$log); status=$$?; \
+for run in $(RESET_RUNS); do \
+  test=$${run%:*}; ready=$${run#*:}; \
+  if [ $$test = reset_bypass ]; then name="reset bypass"; else name="reset X"; fi; \
+  log=$(SIGNOFF_OUT)/reset/$(1).$$test.ready$$ready.log; \
+  $(call $(2),$(SIGNOFF_OUT)/reset/$(1).f,reset_x_tb,$(RESET_SEED),+test=$$test +out_ready=$$ready,$$log); status=$$?; \
   grep -h 'FAIL' $$log | sed 's/^ERROR: [^ ]* //'; \
-  if [ $$status -eq 0 ] && grep -q '^PASS reset X' $$log; then echo "$$(grep '^PASS reset X' $$log), $(1)"; \
-  else echo "FAIL reset X: $(1), out_ready $$ready, exit $$status, see $$log"; failed=1; fi; \
+  if [ $$status -eq 0 ] && grep -q "^PASS $$name:" $$log; then echo "$$(grep "^PASS $$name:" $$log), $(1)"; \
+  else echo "FAIL $$name: $(1), $$test, out_ready $$ready, exit $$status, see $$log"; failed=1; fi; \
 done; exit $$failed
 endef
 
@@ -167,57 +170,3 @@ signoff-reset:
 	$(MAKE) --no-print-directory signoff-reset-rtl || status=1; \
 	$(MAKE) --no-print-directory signoff-reset-netlist || status=1; \
 	exit $$status
-
-# ------------------------------------------------------------------------------
-#  Fault cases
-# ------------------------------------------------------------------------------
-# Each check is run once on a broken copy of its input and must fail with the
-# finding named here.
-FAULT_DIR    := $(SIGNOFF_OUT)/faults
-FAULT_INPUTS := $(FAULT_DIR)/inputs
-
-# $(1): case, $(2): target and settings, $(3): text the failure must show
-define expect_failure
-@mkdir -p $(FAULT_DIR)
-@if $(MAKE) --no-print-directory $(2) SIGNOFF_OUT=$(FAULT_DIR)/$(1) CELL_MODEL_DIR=$(CELL_MODEL_DIR) \
-    > $(FAULT_DIR)/$(1).log 2>&1; then \
-  echo "FAIL faults: $(1) passed a broken input"; exit 1; fi; \
-if grep -q '$(3)' $(FAULT_DIR)/$(1).log; then echo "fault $(1): $$(grep -m 1 '$(3)' $(FAULT_DIR)/$(1).log)"; \
-else echo "FAIL faults: $(1) failed without '$(3)', see $(FAULT_DIR)/$(1).log"; exit 1; fi
-endef
-
-FAULT_STAGE_DEF := $(FLOW_DIR)/7_detail_place.def
-FAULT_SKID      := $(FAULT_INPUTS)/rtl/ess_skid_buffer.sv
-
-signoff-scripts-faults: signoff-cell-models
-	@mkdir -p $(FAULT_INPUTS)/rtl
-
-	# every RVT cell made SLVT
-	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(SIGNOFF_DEF) > $(FAULT_INPUTS)/slvt.def
-	$(call expect_failure,slvt,signoff-slvt SIGNOFF_DEF=$(FAULT_INPUTS)/slvt.def,^FAIL slvt share)
-
-	# an M8 wire in the DEF, an M8 box in the GDS
-	@python3 $(SIGNOFF_BIN)/layer_faults.py def $(SIGNOFF_DEF) $(FAULT_INPUTS)/m8_wire.def
-	@$(SIGNOFF_PYTHON) $(SIGNOFF_BIN)/layer_faults.py gds $(SIGNOFF_GDS) $(FAULT_INPUTS)/m8_box.gds --lyt $(SIGNOFF_LYT)
-	$(call expect_failure,layers_def,signoff-layers SIGNOFF_DEF=$(FAULT_INPUTS)/m8_wire.def,pins or shapes on M8)
-	$(call expect_failure,layers_gds,signoff-layers SIGNOFF_GDS=$(FAULT_INPUTS)/m8_box.gds,M8 80/0)
-
-	# the placed DEF, before the clock tree
-	$(call expect_failure,clocks,signoff-clocks-TT-func SIGNOFF_STAGE=7_detail_place SIGNOFF_DEF=$(FAULT_STAGE_DEF),no clock tree)
-
-	# one scan input tied low, two scan inputs of different chains swapped
-	@python3 $(SIGNOFF_BIN)/scan_faults.py $(SIGNOFF_NETLIST) $(SIGNOFF_CHAINS) $(FAULT_INPUTS)/scan_cut.v --cut 3:300
-	@python3 $(SIGNOFF_BIN)/scan_faults.py $(SIGNOFF_NETLIST) $(SIGNOFF_CHAINS) $(FAULT_INPUTS)/scan_swap.v --swap 0:100,1:300
-	$(call expect_failure,scan_cut,signoff-scan SIGNOFF_NETLIST=$(FAULT_INPUTS)/scan_cut.v,FAIL scan chain 3)
-	$(call expect_failure,scan_swap,signoff-scan SIGNOFF_NETLIST=$(FAULT_INPUTS)/scan_swap.v,FAIL scan chain 1)
-
-	# the skid buffer's occupancy without its reset, so out_valid starts unknown
-	@cp $(SIGNOFF_RTL) $(FAULT_INPUTS)/rtl/
-	@sed -i "s/occupied <= '0;/occupied <= occupied;/" $(FAULT_SKID)
-	@grep -q 'occupied <= occupied;' $(FAULT_SKID) || { echo "FAIL faults: the skid buffer has no occupancy reset to remove"; exit 1; }
-	$(call expect_failure,reset,signoff-reset-rtl SIGNOFF_RTL="$(addprefix $(FAULT_INPUTS)/rtl/,$(notdir $(SIGNOFF_RTL)))",out_valid is x)
-
-	# one AND gate of the netlist turned into an OR gate
-	@sed '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(EQUIV_NETLIST) > $(FAULT_INPUTS)/equiv.v
-	$(call expect_failure,equiv,equiv EQUIV_DIR=$(FAULT_DIR)/equiv EQUIV_NETLIST=$(FAULT_INPUTS)/equiv.v,differs from the RTL)
-	@echo "signoff-scripts-faults: every check failed on its broken input"

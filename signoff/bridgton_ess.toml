@@ -2,7 +2,8 @@
 #  bridgton_ess.toml            sign-off configuration of the block
 # ==============================================================================
 
-include = ["signoff/bridgton_ess.limits.toml", "signoff/bridgton_ess.power.toml"]
+include = ["signoff/bridgton_ess.limits.toml", "signoff/bridgton_ess.power.toml",
+           "signoff/bridgton_ess.faults.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------------------
@@ -92,7 +93,7 @@ reason = "asserts asynchronously at the register reset synchronizer and is relea
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "reg_rst_n"]
-reason = "the test_mode bypass of each reset synchronizer, held off by test_mode = 0 in functional operation and used only in scan test"
+reason = "the test_mode bypass of each reset synchronizer, held off by test_mode = 0 in functional operation and covered by the reset_bypass test of the four-state reset check (make signoff-reset, on the RTL and the synthesized netlist), in which each reset port alone clears its own domain without the synchronizer delay, leaves the other domain unchanged and is released with no X on a control output"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,0 +1,207 @@
+#!/usr/bin/env python3
+# ==============================================================================
+#  def_edit.py                  deliberate test bugs written into a DEF
+# ==============================================================================
+
+import argparse
+import fnmatch
+import re
+import sys
+
+# ------------------------------------------------------------------------------
+#  Sections
+# ------------------------------------------------------------------------------
+def section(lines, name):
+    start = next((at for at, line in enumerate(lines) if line.startswith(f"{name} ")), None)
+    if start is None:
+        raise ValueError(f"no {name} section")
+    end = next(at for at in range(start, len(lines)) if lines[at].startswith(f"END {name}"))
+    return start + 1, end
+
+
+# DEF escapes the brackets of a hierarchical name.
+def def_name(name):
+    return re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)
+
+
+def component(lines, instance):
+    instance = def_name(instance)
+    start, end = section(lines, "COMPONENTS")
+    found = [at for at in range(start, end) if lines[at].split()[:2] == ["-", instance]]
+    if len(found) != 1:
+        raise ValueError(f"{len(found)} components named {instance}")
+    return found[0]
+
+
+# ------------------------------------------------------------------------------
+#  Edits
+# ------------------------------------------------------------------------------
+def flavour(lines, args):
+    start, end = section(lines, "COMPONENTS")
+    old, new = f"_ASAP7_75t_{args.old} ", f"_ASAP7_75t_{args.new} "
+    changed = 0
+    for at in range(start, end):
+        if old in lines[at]:
+            lines[at] = lines[at].replace(old, new)
+            changed += 1
+    return f"{changed} components from {args.old} to {args.new}"
+
+
+def master(lines, args):
+    start, end = section(lines, "COMPONENTS")
+    changed = 0
+    for at in range(start, end):
+        words = lines[at].split()
+        if len(words) > 2 and words[0] == "-" and fnmatch.fnmatchcase(words[1], args.instances):
+            lines[at] = lines[at].replace(f" {words[2]} ", f" {args.cell} ", 1)
+            changed += 1
+    return f"{changed} components matching {args.instances} made {args.cell}"
+
+
+# A new origin keeps the macro's size, so its box lands at the keep-out's
+# lower left corner.
+def place(lines, args):
+    at = component(lines, args.instance)
+    match = re.search(r"\+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", lines[at])
+    if not match:
+        raise ValueError(f"{args.instance} is not placed")
+    x, y, orient = int(match.group(2)), int(match.group(3)), match.group(4)
+    if args.orient:
+        orient = args.orient
+    if args.into_keepout:
+        start, end = section(lines, "BLOCKAGES")
+        boxes = [re.search(r"PLACEMENT RECT \( (\d+) (\d+) \)", lines[line]) for line in range(start, end)]
+        boxes = [box for box in boxes if box]
+        if not boxes:
+            raise ValueError("no placement blockage")
+        x, y = int(boxes[0].group(1)), int(boxes[0].group(2))
+    lines[at] = lines[at][:match.start()] + f"+ {match.group(1)} ( {x} {y} ) {orient}" + lines[at][match.end():]
+    return f"{args.instance} at {x} {y} {orient}"
+
+
+def wire(lines, args):
+    start, end = section(lines, "NETS")
+    for at in range(start, end):
+        if "+ ROUTED " in lines[at]:
+            lines.insert(at + 1, f"      NEW {args.layer} 200 ( 10000 10000 ) ( * 20000 )\n")
+            return f"an {args.layer} wire after line {at + 1}"
+    raise ValueError("no routed net")
+
+
+def move_pin(lines, instance, pin, net):
+    start, end = section(lines, "NETS")
+    pair = f"( {def_name(instance)} {pin} )"
+    holders = [at for at in range(start, end) if pair in lines[at]]
+    heads = [at for at in range(start, end) if lines[at].split()[:2] == ["-", net]]
+    if len(holders) != 1 or len(heads) != 1:
+        raise ValueError(f"{pair} found on {len(holders)} lines, net {net} on {len(heads)}")
+    lines[holders[0]] = lines[holders[0]].replace(f" {pair}", "", 1)
+    words = lines[heads[0]].split(f"- {net} ", 1)
+    lines[heads[0]] = f"{words[0]}- {net} {pair} {words[1]}"
+    return f"{pair} moved to net {net}"
+
+
+def connect(lines, args):
+    return move_pin(lines, args.instance, args.pin, args.net)
+
+
+# The branches below a clock's first fork are hung one below the other, each
+# on the deepest net of the branch before it, so their delays add up.
+def chain(lines, args):
+    start, end = section(lines, "COMPONENTS")
+    masters = {}
+    for at in range(start, end):
+        words = lines[at].split()
+        if len(words) > 2 and words[0] == "-":
+            masters[words[1]] = words[2]
+    start, end = section(lines, "NETS")
+    loads = {}
+    for at in range(start, end):
+        words = lines[at].split()
+        if words[:1] == ["-"]:
+            loads[words[1]] = re.findall(r"\( (\S+) (\S+) \)", lines[at].split(" + ")[0])
+    outputs = {inst: net for net, pins in loads.items() for inst, pin in pins if pin == "Y"}
+
+    def buffers(net):
+        return [inst for inst, pin in loads.get(net, []) if pin == "A" and inst in outputs
+                and masters.get(inst, "").startswith("BUF")]
+
+    def deepest(inst):
+        best = (0, outputs[inst])
+        waiting = [(outputs[inst], 0)]
+        while waiting:
+            net, depth = waiting.pop()
+            best = max(best, (depth, net))
+            waiting += [(outputs[below], depth + 1) for below in buffers(net)]
+        return best[1]
+
+    net = args.clock
+    while len(buffers(net)) == 1:
+        net = outputs[buffers(net)[0]]
+    branches = sorted(buffers(net))
+    if len(branches) < 2:
+        raise ValueError(f"no fork below {args.clock}")
+    done = []
+    for before, after in zip(branches, branches[1:]):
+        target = deepest(before)
+        move_pin(lines, after, "A", target)
+        loads[net].remove((after, "A"))
+        loads[target].append((after, "A"))
+        done.append(f"{after} below {target}")
+    return ", ".join(done)
+
+
+# ------------------------------------------------------------------------------
+#  Command line
+# ------------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file", help="DEF, rewritten in place")
+    edits = parser.add_subparsers(dest="edit", required=True)
+
+    step = edits.add_parser("flavour", help="change the threshold flavour of every cell")
+    step.add_argument("old", choices=("R", "L", "SL"))
+    step.add_argument("new", choices=("R", "L", "SL"))
+    step.set_defaults(run=flavour)
+
+    step = edits.add_parser("master", help="change the master of matching components")
+    step.add_argument("instances", help="glob on the component name")
+    step.add_argument("cell")
+    step.set_defaults(run=master)
+
+    step = edits.add_parser("place", help="turn or move a component")
+    step.add_argument("instance")
+    step.add_argument("--orient")
+    step.add_argument("--into-keepout", action="store_true")
+    step.set_defaults(run=place)
+
+    step = edits.add_parser("wire", help="add a wire on a layer")
+    step.add_argument("layer")
+    step.set_defaults(run=wire)
+
+    step = edits.add_parser("connect", help="move an instance pin to another net")
+    step.add_argument("instance")
+    step.add_argument("pin")
+    step.add_argument("net")
+    step.set_defaults(run=connect)
+
+    step = edits.add_parser("chain", help="hang the branches of a clock tree one below the other")
+    step.add_argument("clock", help="clock port net")
+    step.set_defaults(run=chain)
+
+    args = parser.parse_args()
+    with open(args.def_file) as file:
+        lines = file.readlines()
+    try:
+        done = args.run(lines, args)
+    except ValueError as error:
+        print(f"def_edit: {args.def_file}: {error}")
+        return 1
+    with open(args.def_file, "w") as file:
+        file.writelines(lines)
+    print(f"def_edit: {args.def_file}: {done}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
