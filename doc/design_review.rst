@@ -90,6 +90,26 @@ argument, and layout runs by their record under runs/.
      - Idle stage macros kept reading during table loads, so reads met writes on the asynchronous clock and counted false parity errors.
      - A macro is read only for a valid window, so no read happens during a reset or while drained.
      - Bench run parity (no count while idle or drained, unread words with bad parity never counted), which passes.
+   * - R14
+     - medium
+     - The flow's drop estimate propagated activity from the inputs, which grew through the allocator's arithmetic to 14 transitions a cycle and put a false hot spot beside the threshold macros (4.40% against sign-off's 1.95%). It also exited 0 above the limit.
+     - One activity on every data net, solved to the cells' budget, and the estimate stops above the limit. The grid and feed array are unchanged.
+     - Run 2026-12-25-static-drop: 1.98% on the routed database against sign-off's 1.95%, and seen to fail with half the feed points.
+   * - R15
+     - medium
+     - R13 had no check that sees a macro read. A threshold read enable raised while the allocator is idle survived the sign-off's mutants, and the sign-off bench may not reach inside the design.
+     - A monitor bound to both macro models holds each macro's reads to the windows delivered, beside the sign-off bench. The design is unchanged, and the mutant stays a survivor in the sign-off's figure.
+     - Own check make signoff-reads (all 10 runs pass) and its fault allocator_idle_read, which it catches.
+   * - R16
+     - medium
+     - The test_mode bypass of the reset synchronizers was not verified by any check, since the sign-off lists it as a crossing of scheme other.
+     - The four-state reset check runs a reset_bypass test on the RTL and the netlist.
+     - reset_bypass passes 17 checks on both, and fails 4 with the bypass cut (fault reset_bypass_cut).
+   * - R17
+     - low
+     - The GDS merge stopped with sys.exit(text), which the layout viewer ends with status 0, so a merge with cells lacking layout would have passed. A layout script could also write into the installed kit.
+     - The merge's stops return status 1, and make stops when any output folder lies in the kit.
+     - Seen to fail with the SLVT and LVT layouts left out (146 cells without layout) and with outputs pointed into the kit.
 
 2 Checked and found sound
 =========================
