@@ -32,6 +32,7 @@ help:
 	@echo "make signoff     rebuild to GDS, the whole sign-off and the own sign-off scripts"
 	@echo "make place       synthesis and layout through detailed placement"
 	@echo "make handoff     hand-off views from a passing sign-off run"
+	@echo "make handoff-abstract  abstract LEF and its check alone, without the sign-off run"
 	@echo "make trial-synth synthesis at n = 12 and 14 for the window-length record"
 	@echo "make model-check reference model self-test"
 	@echo "make cases       regenerate tests/cases from the model"

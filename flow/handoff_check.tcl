@@ -2,7 +2,8 @@
 #  handoff_check.tcl            hand-off views against the final netlist
 # ==============================================================================
 
-source [file join [file dirname [info script]] settings.tcl]
+set here [file dirname [info script]]
+source [file join $here settings.tcl]
 
 set handoff $::env(HANDOFF_DIR)
 set failures 0
@@ -63,15 +64,6 @@ lappend lines "netlist: [llength $ports] top ports"
 #  Abstract LEF
 # ------------------------------------------------------------------------------
 set lef $handoff/$design.lef
-set stream [open $lef]
-set used {}
-foreach {entry layer} [regexp -all -inline -line {^\s*LAYER\s+(\S+)} [read $stream]] { lappend used $layer }
-close $stream
-set used [lsort -unique $used]
-foreach layer $used {
-    if {$layer in $kit_removed_layers} { fail "$design.lef has shapes on $layer" }
-}
-
 read_lef $tech_lef
 read_lef $lef
 set master [[ord::get_db] findMaster $design]
@@ -80,47 +72,77 @@ if {$master eq "NULL"} {
 } else {
     set pins {}
     set supplies {}
-    set pin_layers {}
     foreach term [$master getMTerms] {
         if {[$term getSigType] in {POWER GROUND}} {
-            lappend supplies [$term getName]
-            continue
-        }
-        lappend pins [$term getName]
-        foreach pin [$term getMPins] {
-            foreach box [$pin getGeometry] { lappend pin_layers [[$box getTechLayer] getName] }
+            lappend supplies "[$term getName] [$term getSigType]"
+        } else {
+            lappend pins [$term getName]
         }
     }
     set pins [lsort $pins]
     if {$pins ne $ports} {
         fail "$design.lef pins differ from the netlist ports, [mismatch $pins $ports]"
     }
+    if {[$master getType] ne "BLOCK"} { fail "$design.lef is of class [$master getType], not BLOCK" }
+    if {[lsort $supplies] ne {{VDD POWER} {VSS GROUND}}} {
+        fail "$design.lef supplies are {[lsort $supplies]}, not VDD as POWER and VSS as GROUND"
+    }
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    lappend lines [format "lef: %.3f x %.3f um, %d signal pins on %s, supplies %s, layers %s" \
+    lappend lines [format "lef: %s, %.3f x %.3f um, %d signal pins, supplies %s" [$master getType] \
         [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}] [llength $pins] \
-        [lsort -unique $pin_layers] [lsort $supplies] $used]
+        [lsort $supplies]]
 }
+
+# The abstract's geometry is compared with the hand-off DEF in the layout
+# viewer. Its lines go into the record, and a warning while it reads the DEF
+# fails, since a shape that it drops would go unchecked.
+if {![info exists ::env(HANDOFF_KLAYOUT)] || $::env(HANDOFF_KLAYOUT) eq ""} {
+    fail "no layout viewer given (HANDOFF_KLAYOUT), so the abstract's geometry is unchecked"
+} else {
+    set checker [list {*}$::env(HANDOFF_KLAYOUT) -zz -r [file join $here .. scripts handoff check_abstract.py] \
+        -rd lef=$lef -rd def=$handoff/$design.def -rd top=$design \
+        -rd tech=$tech_lef -rd lefs=[concat $cell_lefs $macro_lefs] -rd layers=$layers_tcl \
+        -rd settings=[file join $here settings.tcl] -rd floorplan=$flow_dir/floorplan.json \
+        -rd feeds=$flow_dir/feed_points.json]
+    set status [catch { exec {*}$checker 2>@1 } output]
+    set output [split [string trim $output] \n]
+    lappend lines {*}$output
+    if {$status} {
+        incr failures
+    } elseif {![regexp {^PASS abstract: } [lindex $output end]]} {
+        fail "the abstract check ended without its result line"
+    }
+    if {[llength [lsearch -all -regexp $output {(?i)warning}]]} {
+        fail "the abstract check read its views with warnings"
+    }
+}
+lappend lines ""
 
 # ------------------------------------------------------------------------------
 #  Timing models
 # ------------------------------------------------------------------------------
-foreach corner $::env(HANDOFF_CORNERS) {
-    set library ${design}_$corner
-    read_liberty $handoff/$library.lib
-    set cells [get_lib_cells -quiet $library/$design]
-    if {![llength $cells]} {
-        fail "$library.lib has no cell $design"
+# Each model is read in a session of its own: the timer takes models of one
+# cell as corners of each other and warns where the modes' arcs differ.
+set models [lsearch -all -inline -glob $::env(HANDOFF_FILES) *.lib]
+if {![llength $models]} { fail "no timing model among the views" }
+set reader [file join $here .. scripts handoff model_pins.tcl]
+foreach lib $models {
+    set status [catch { exec env MODEL_LIB=$lib MODEL_CELL=$design {*}$::env(HANDOFF_TIMER) $reader 2>@1 } output]
+    set pins {}
+    set arcs {}
+    foreach line [split $output \n] {
+        regexp {^pins: (.*)$} $line -> pins
+        regexp {^arcs: (\d+)$} $line -> arcs
+        if {[regexp {^FAIL } $line] || [regexp -nocase {warning|error} $line]} { fail "[file tail $lib]: $line" }
+    }
+    if {$status || $arcs eq ""} {
+        fail "[file tail $lib] was not read (status $status)"
         continue
     }
-    set pins [lsort [lmap pin [get_lib_pins $library/$design/*] {
-        if {[$pin is_bus]} continue
-        get_name $pin
-    }]]
     if {$pins ne $ports} {
-        fail "$library.lib pins differ from the netlist ports, [mismatch $pins $ports]"
+        fail "[file tail $lib] pins differ from the netlist ports, [mismatch $pins $ports]"
     }
-    lappend lines [format "%s.lib: %d pins, %d timing arc sets" $library [llength $pins] \
-        [llength [[lindex $cells 0] timing_arc_sets]]]
+    lappend lines [format "%s: %d pins, %d timing arc sets" [file tail $lib] [llength $pins] $arcs]
 }
 
 # ------------------------------------------------------------------------------
@@ -135,8 +157,11 @@ foreach lib $slow_libs { read_liberty $lib }
 read_verilog $handoff/$design.v
 link_design $design
 
-foreach mode {func shift} {
-    set sdc $handoff/${design}_$mode.sdc
+set modes [lsearch -all -inline -glob $::env(HANDOFF_FILES) *.sdc]
+if {![llength $modes]} { fail "no constraints among the views" }
+# The hand-off constraints take the clock arrival of the corner named here.
+set ::sdc_corner SS
+foreach sdc $modes {
     if {[catch { read_sdc $sdc } message]} {
         fail "[file tail $sdc] does not read: $message"
         continue

@@ -165,3 +165,9 @@ needs   = ["build/flow/7_detail_place.v", "build/synth/stages/*.v"]
 # ------------------------------------------------------------------------------
 #  Hand-off views
 # ------------------------------------------------------------------------------
+[[fault]]
+patch   = "tests/faults/handoff_keepout_blocked.patch"
+command = "make handoff-abstract"
+says    = "FAIL abstract M1 keep-out"
+needs   = ["build/flow/final.def"]
+release = true
