@@ -48,8 +48,8 @@ signoff-function: kit macros
 signoff-early: 7_detail_place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/7_detail_place.def --out build/signoff/early -j $(JOBS)
 
-ci: kit-gds signoff-function model-check views-check place check_floorplan equiv signoff-early
-	@echo "ci: 7 passed, 0 failed"
+ci: kit-gds signoff-function signoff-reads model-check views-check place check_floorplan equiv signoff-early
+	@echo "ci: 8 passed, 0 failed"
 
 # ------------------------------------------------------------------------------
 #  Trial synthesis
