@@ -230,3 +230,14 @@ lvs passes. Both take the macros as black boxes with their LEF pins.
   gives V9 a via.
 * The layout was made from the netlist of the placement run. The RTL has
   changed since, so a new synthesis reruns every stage.
+
+9 Kit layout note
+=================
+
+This run's GDS merge, DRC and LVS used a rebuilt SLVT cell layout. The kit's
+file asap7sc7p5t_28_SL_220121a.gds on the machine had been written over by a
+layout script before this run and was rebuilt from the LVT layout, so it
+differs from the installed release (sha256 7649515c... against
+f4f46782...). ``make kit-gds`` reports which file a machine has. The figures
+of these checks must be repeated on a machine whose file is the installed
+release.

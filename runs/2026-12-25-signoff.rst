@@ -84,3 +84,14 @@ were run again with the power corner set to SS and recorded: 49.2 mW
 
 Not run: flat timing across a hierarchy, which does not apply to this one
 flat level.
+
+Kit layout note
+===============
+
+This run's GDS merge, DRC and LVS used a rebuilt SLVT cell layout. The kit's
+file asap7sc7p5t_28_SL_220121a.gds on the machine had been written over by a
+layout script before this run and was rebuilt from the LVT layout, so it
+differs from the installed release (sha256 7649515c... against
+f4f46782...). ``make kit-gds`` reports which file a machine has. The figures
+of these checks must be repeated on a machine whose file is the installed
+release.
