@@ -49,7 +49,7 @@ argument, and layout runs by their record under runs/.
      - medium
      - With all 144 pins of a 64x64 macro on one edge, sixteen macros need about 364 um of row, against about 180 um available.
      - Read and write pins on opposite macro edges, and the stage macros in four rows of four around two channels in stage order, clear of the keep-out.
-     - Floorplan check (28 items pass on the final DEF, including macro orientation and legality), the placement picture and congestion map (runs/2026-12-25-trial-placement), and a routed layout with no router violation.
+     - Floorplan check (31 items pass on the final DEF of run 2026-12-25-release, including macro orientation and legality), the placement picture and congestion map (runs/2026-12-25-trial-placement), and a routed layout with no router violation.
    * - R6
      - high
      - out_ready low freezes windows behind closed clock gates. A core reset then gives the gated registers no edge, and old windows leave after the reset with out_sob misplaced.

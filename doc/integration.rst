@@ -3,61 +3,277 @@ Bridgton-ESS integration notes
 ==============================
 
 Bridgton-ESS is delivered as a hard block for the DSP's top level, which
-carries 32 copies. This note gives what chip integration must provide and
-what it receives. The ports and protocols are given in the Bridgton-ESS
-interface description, and the function in the Bridgton-ESS specification.
+carries 32 copies. The block is 171.072 x 106.920 um on M1 to M7, with one
+supply pair (VDD, VSS) at 0.63 V at SS. Its ports and protocols are given in
+the Bridgton-ESS interface description and its function in the Bridgton-ESS
+specification. The figures below come from the release run named in
+section 10.
 
 1 Views
 =======
 
-The hand-off views are built by ``make handoff`` into build/handoff/ from the layout of one clean sign-off run.
+``make handoff`` builds the views into build/handoff/ from the layout and the
+parasitics of one passing sign-off run, and refuses to run when any input that
+the sign-off report lists has changed since. Every view is listed with its
+sha256, the run and the commit in the manifest beside them. The views are
+listed in the following table.
 
-=============== ====================================================
-View            Contents
-=============== ====================================================
-GDS             Layout on M1 to M7, no geometry on M8, M9, V7 or V8
-LEF             Abstract on the seven-layer stack
-Liberty         Timing model at SS, TT and FF
-Netlist         Final Verilog netlist with scan
-SPEF            Parasitics of the final layout
-SDC             Constraints of the func and shift modes
-=============== ====================================================
+======================================= ================================ ======================================
+View                                    Made from                        Checked by
+======================================= ================================ ======================================
+bridgton_ess.gds                        Final DEF merged with the kit's  Sign-off DRC and LVS, and the own
+                                        cell layouts; macros are empty   check for M8, M9, V7 and V8
+bridgton_ess.def, bridgton_ess.v        Final layout and netlist         Sign-off (placement, routing,
+                                                                         equivalence, gate-level simulation)
+bridgton_ess_SS.spef, _TT, _FF          Sign-off extraction              Sign-off timing
+bridgton_ess.lef                        Final DEF (section 2)            Read back: outline, pins, supply
+                                                                         pins, obstructions, open keep-out
+bridgton_ess_func_SS.lib and the other  One timer session for each mode  Boundary timing against the flat
+five models (func and shift at SS, TT   and corner, routed netlist and   netlist with SPEF, every port within
+and FF)                                 SPEF                             5 ps
+bridgton_ess_func.sdc,                  The project's constraints with   Read back on the netlist and SPEF,
+bridgton_ess_shift.sdc                  the clock arrival resolved       sign-off's worst slack within 1 ps
+======================================= ================================ ======================================
 
-2 Power
+The hand-off SDCs need no other file. The port budgets count from the clock
+arrival at the block's registers, which differs by corner, so the variable
+``sdc_corner`` must be set to SS, TT or FF before an SDC is read. The models
+hold arcs for one mode each, and their delays are nominal: the top applies
+the same 5% derates to cells and nets.
+
+The SRAM macros rest on estimates (section 8). Timing into and out of the
+macros, power and static drop are therefore estimates too.
+
+2 Outline, pins and keep-out
+============================
+
+The outline is 171.072 x 106.920 um with its origin at the lower-left corner.
+A process and thermal monitor of the top level takes the north-east corner,
+x 117.072 to 171.072 um and y 72.360 to 106.920 um. The block places no cell
+and draws no M1 to M5 shape there, and the abstract leaves M1 to M5 open over
+it. M6 and M7 cross it with the block's own straps and signals.
+
+Every signal pin sits on the die edge, with data entering on the west edge,
+labels leaving on the east edge, and the register port, clocks, resets and
+test ports on the south edge. The pins are given in the following table,
+which scripts/pin_table.py writes from the final DEF. Positions are pin
+centres along the edge (y on the west and east edges, x on the south edge).
+
+===== ========== ====== ==== ===== ==================
+Edge  Port       Dir    Bits Layer Position (um)
+===== ========== ====== ==== ===== ==================
+west  in_ready   output 1    M4    36.252
+west  in_valid   input  1    M4    36.828
+west  in_data    input  32   M4    56.892 to 62.460
+south scan_in    input  8    M5    4.380 to 77.436
+south scan_en    input  1    M5    66.684
+south scan_out   output 8    M5    70.620 to 72.444
+south test_mode  input  1    M5    77.532
+south core_rst_n input  1    M5    81.036
+south core_clk   input  1    M5    84.060
+south reg_clk    input  1    M5    87.036
+south reg_rst_n  input  1    M5    90.060
+south cfg_wdata  input  32   M5    93.564 to 103.260
+south cfg_rdata  output 32   M5    102.492 to 111.708
+south cfg_req    input  1    M5    107.004
+south cfg_ack    output 1    M5    107.100
+south cfg_we     input  1    M5    108.444
+south cfg_addr   input  8    M5    112.188 to 123.228
+east  out_data   output 32   M4    42.780 to 58.044
+east  out_ready  input  1    M4    43.836
+east  out_valid  output 1    M4    43.932
+east  out_sob    output 1    M4    44.028
+===== ========== ====== ==== ===== ==================
+
+3 Power
 =======
 
-Power must be fed at points on the block's M7 straps, in a regular array no
-coarser than 40 um in both directions, for each of VDD and VSS. The block
-was signed off with 15 points for each rail on a 38.08 um array, at
-x = 9.46 + 38.08 i um for VDD and x = 8.10 + 38.08 i um for VSS (i = 0 to 4),
-and y = 15.38, 53.46 and 91.54 um, which signoff/bridgton_ess.power.toml
-lists. The block's
-static drop budget of 3% per rail holds only with that array. Drop in the
-levels above the block adds to the block's own, so the top level must keep
-its own share within what is left of the chip's budget. Nothing may be drawn
-on M1 to M5 over the north-east keep-out, which the process and thermal
-monitor takes.
+VDD and VSS are pins of the abstract on the block's M7 straps, which run
+vertically at a 2.72 um pitch per net. Power must be fed at points on those
+straps in an array no coarser than the one with which the block was signed
+off: 15 points per rail on a 38.08 um array, at the positions in the
+following table.
 
-3 Clocks and resets
-===================
+====== =========================================== ========================
+Rail   x (um)                                      y (um)
+====== =========================================== ========================
+VDD    9.46, 47.54, 85.62, 123.70, 161.78          15.38, 53.46, 91.54
+VSS    8.10, 46.18, 84.26, 122.34, 160.42          15.38, 53.46, 91.54
+====== =========================================== ========================
 
-core_clk runs at 1.016 GHz and reg_clk at 250 MHz, asynchronous to each other.
-Both clock pins and both reset pins are on the south edge. Each reset must be
-held low for at least 4 cycles of its domain's clock, with both clocks
-running. The resets may be asserted asynchronously, and each is released
-inside the block synchronously to its clock.
+The block's own static drop at its workload power of 49.2 mW at SS (34.2 mW
+of it the macros, at the specification's figures) is 12.3 mV, 1.95% of
+0.63 V, on the worst rail, with ideal supplies at these points.
 
-4 Start-up
-==========
+The drop of the levels above the block adds to the block's own. The
+specification allows 3% per rail in all, so the top level must keep its own
+drop to these feed points within the 1.05% (6.6 mV) that the block leaves,
+and must feed the block at every point of the array.
 
-The block comes out of reset paused, with its tables undefined. Software must
-load all 20 tables through the register port (interface description,
-section 4) and then clear CONTROL.pause. A register reset pauses the shaper
-again, and a core reset keeps the tables and the pause state.
+4 Clocks
+========
 
-5 Test
-======
+core_clk runs at 1.016 GHz (0.984 ns) and reg_clk at 250 MHz, asynchronous to
+each other. In shift mode both run at 100 MHz. Both clock pins are on the
+south edge, on M5. The insertion delay from the clock pin to the register and
+macro clock pins, and the skew, are given in the following table for each
+clock and corner. They are the same in both modes, because the tree is the
+same.
 
-scan_en and test_mode must be 0 in functional operation. The eight scan
-chains shift at up to 100 MHz on both clocks. With test_mode at 1 the reset
-pins drive the registers directly.
+======== ====== ======== ======== ======== ========
+Clock    Corner Minimum  Mean     Maximum  Skew
+======== ====== ======== ======== ======== ========
+core_clk SS     216.4 ps 223.4 ps 231.7 ps 15.3 ps
+core_clk TT     155.7 ps 162.1 ps 167.9 ps 12.2 ps
+core_clk FF     121.5 ps 128.2 ps 133.7 ps 12.2 ps
+reg_clk  SS     125.3 ps 126.7 ps 134.9 ps 9.6 ps
+reg_clk  TT     90.8 ps  92.1 ps  98.2 ps  7.4 ps
+reg_clk  FF     71.4 ps  72.9 ps  77.8 ps  6.3 ps
+======== ====== ======== ======== ======== ========
+
+The figures cover every register and macro clock pin (4,361 on core_clk,
+145 on reg_clk) with extracted wires. The port budgets of the hand-off SDCs
+count from the arrival at the register nearest the mean, which the SDCs give
+per corner.
+
+The top's clock tree should balance the block's clock pins against the mean
+insertion delay of the corner at which it is closed.
+
+5 Resets
+========
+
+Each domain has an active-low reset port, core_rst_n and reg_rst_n, which
+asserts asynchronously and is released through a synchronizer. Each reset
+must be held low for at least 4 cycles of its domain's clock, with both
+clocks running. While core_rst_n is in effect, in_ready and out_valid are 0,
+and while reg_rst_n is in effect, cfg_ack is 0. A core reset alone clears the
+packer, allocator, pipeline, output buffer and error counters and keeps the
+pause state and the tables. A register reset alone sets CONTROL.pause to 1
+and clears the other register-domain registers; blocks already handed over
+are still delivered. The tables are never cleared by a reset. The
+Bridgton-ESS interface description, section 6, gives the full behaviour.
+
+6 Scan and test
+===============
+
+Scan and test use the ports listed in the following table. scan_en and
+test_mode must be 0 in functional operation. With scan_en at 1 the clock
+gates are open and the chains shift at up to 100 MHz. With test_mode at 1
+the reset ports act on the registers directly, bypassing the synchronizers.
+
+============ ========== ========= ============== ==============
+Chain        Domain     Length    Scan input     Scan output
+============ ========== ========= ============== ==============
+0            core_clk   618       scan_in[0]     scan_out[0]
+1            core_clk   619       scan_in[1]     scan_out[1]
+2            core_clk   619       scan_in[2]     scan_out[2]
+3            core_clk   618       scan_in[3]     scan_out[3]
+4            core_clk   619       scan_in[4]     scan_out[4]
+5            core_clk   619       scan_in[5]     scan_out[5]
+6            core_clk   619       scan_in[6]     scan_out[6]
+7            reg_clk    123       scan_in[7]     scan_out[7]
+============ ========== ========= ============== ==============
+
+scan_en (shift when 1) and test_mode (resets direct when 1) are common to
+every chain. The shift constraints (bridgton_ess_shift.sdc) hold both at 1
+and run both clocks at 10 ns.
+
+Every stage of a chain drives the next from the scan flip-flop's inverted
+output, so a chain of odd length gives its data out inverted. The chain
+order is written by the flow to build/flow/scan_chains.txt.
+
+7 Timing exceptions and the models
+==================================
+
+Each mode's constraints hold the exceptions in the following table. The
+models carry what Liberty can hold, and the top level must apply the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Exception in the block's constraints
+     - What the models hold
+     - What the top level applies
+   * - func: scan_en and test_mode held at 0
+     - No arcs on either pin, every arc timed with both at 0
+     - Both held at 0 in functional mode
+   * - shift: scan_en and test_mode held at 1
+     - No arcs on either pin, every arc timed with both at 1
+     - Both held at 1 in shift mode
+   * - 984 ps bound between core_clk and reg_clk in both directions, and no hold check between them
+     - Nothing, because no path from a port crosses between the clocks
+     - Nothing for the block
+   * - func: core_rst_n and reg_rst_n bounded to 984 ps at the clear pins of their synchronizers, with clock latency ignored
+     - No check on either reset pin, because Liberty cannot hold an unclocked bound to an inner pin
+     - A maximum delay of 984 ps less the block's own delay d (table below) from the reset source to each reset pin, ignoring clock latency
+   * - func: no hold check from the resets to the clear pins
+     - No hold check on the reset pins
+     - No hold check on the reset pins
+   * - 5% on-chip variation (a derate, not an exception)
+     - Nominal delay arcs, while setup and hold values already include the block's 5%
+     - The same 5% early and late derates on cells and nets, none on checks
+
+The block's delay d from each reset pin to its synchronizer and the budget
+984 - d left to the top level are given in the following table. d includes
+the BUFx4 drive of the hand-off constraints, so the budget is slightly
+pessimistic.
+
+========== ============== ============== ==============
+Reset pin  SS: d, budget  TT: d, budget  FF: d, budget
+========== ============== ============== ==============
+core_rst_n 172.8, 811.2   118.5, 865.5   87.5, 896.5
+reg_rst_n  120.9, 863.1   82.9, 901.1    61.0, 923.0
+========== ============== ============== ==============
+
+All figures are in ps.
+
+The models were compared with the flat netlist at one drive (BUFx4) and one
+load (5 fF), on the worst path of each port. With the kit's Liberty, OpenSTA
+leaves the registers behind the clock gates untimed in shift mode, because of
+the when condition of the gate's enabled arc. The hand-off checks use run-time
+copies of the kit's sequential views without that condition, and a flat
+timing of the block at the top level needs the same.
+
+8 SRAM macros
+=============
+
+The 16 stage macros (64 x 64, two clocks) and the 4 threshold macros
+(128 x 64) are placeholders. Their LEF, Liberty and power are the project's
+estimates, generated from the kit's fakeram7 figures and the specification's
+1.5 mW and 2.5 mW per macro at full read rate, and the GDS holds them as
+black boxes with their LEF pins. Before tape-out they must be replaced by the
+memory compiler's layout and views, and then timing, power and static drop
+must be run again.
+
+9 Not verified
+==============
+
+The following was not verified, or rests on estimates.
+
+* DRC ran the flow's deck on 40 of the die's 198 windows, as the sign-off
+  command samples them, and markers of rules that stock blocks also break
+  were not judged.
+* The GDS merge, DRC and LVS of the release used a rebuilt SLVT cell layout,
+  because the machine's copy of the kit file had been written over. They
+  must be repeated on a machine whose file is the installed release before
+  tape-out.
+* The test_mode bypass of the reset synchronizers is a crossing that the
+  sign-off command does not verify. The project's reset_bypass test covers
+  it on the RTL and the synthesized netlist.
+* The macros are black boxes with estimated views (section 8).
+* The timing models were compared at one drive and one load, on the worst
+  path of each port. Clock pin arcs, pin capacitances and transition limits
+  were not compared.
+* The SPEF files of the three corners are equal, because one set of
+  extraction rules serves all three.
+
+No item of the sign-off is pending.
+
+10 Release run
+==============
+
+The figures of these notes come from run 2026-12-25-release at commit
+4de42a2, which gave SIGNOFF PASS with the release bars, and from the views
+that ``make handoff`` built from it. The layout of that commit is the
+layout of commit b649dfd, byte for byte.

@@ -74,3 +74,12 @@ core_clk unless noted, and area is the die area.
      - not run
      - not run
      - 18,291
+   * - 2026-12-25-release (1.0)
+     - 4de42a2
+     - whole sign-off with release bars, SIGNOFF PASS, and hand-off
+     - +33.6
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 18,291
