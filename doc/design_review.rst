@@ -110,6 +110,16 @@ argument, and layout runs by their record under runs/.
      - The GDS merge stopped with sys.exit(text), which the layout viewer ends with status 0, so a merge with cells lacking layout would have passed. A layout script could also write into the installed kit.
      - The merge's stops return status 1, and make stops when any output folder lies in the kit.
      - Seen to fail with the SLVT and LVT layouts left out (146 cells without layout) and with outputs pointed into the kit.
+   * - R18
+     - high
+     - The hand-off abstract obstructed M1 to M5 over the monitor's keep-out, covered the M7 supply straps and had no origin, so the top could neither place the monitor nor reach the feed array. The router's abstract writer reads the keep-out's routing blockages as metal at every setting tried.
+     - The abstract is written from the final DEF in the layout viewer, with the keep-out open on M1 to M5 and VDD and VSS as pins on the M7 straps, and the view check holds it to the DEF.
+     - make handoff in run 2026-12-25-release (0 findings) and fault handoff_keepout_blocked, which it catches.
+   * - R19
+     - medium
+     - The timing model gave the reset inputs a hold check that the constraints waive, dropped exceptions with -through and -to, covered the functional mode only, and differed from the flat block by up to 15.6 ps, because the router's timer takes a gate's inputs as switching together. The hand-off SDCs needed a file of the sign-off command.
+     - Models for both modes at three corners, the functional resets left to a bound that the integration notes give the top, inputs timed one at a time, and self-contained SDCs with the clock arrival per corner.
+     - make handoff in run 2026-12-25-release: every port within 1.3 ps of the flat block, SDC read-back within 0.001 ps of the sign-off's slack.
 
 2 Checked and found sound
 =========================
