@@ -22,7 +22,7 @@ listed in the following table.
 View                                    Made from                        Checked by
 ======================================= ================================ ======================================
 bridgton_ess.gds                        Final DEF merged with the kit's  Sign-off DRC and LVS, and the own
-                                        cell layouts; macros are empty   check for M8, M9, V7 and V8
+                                        cell layouts, with empty macros  check for M8, M9, V7 and V8
 bridgton_ess.def, bridgton_ess.v        Final layout and netlist         Sign-off (placement, routing,
                                                                          equivalence, gate-level simulation)
 bridgton_ess_SS.spef, _TT, _FF          Sign-off extraction              Sign-off timing
@@ -38,8 +38,8 @@ bridgton_ess_shift.sdc                  the clock arrival resolved       sign-of
 The hand-off SDCs need no other file. The port budgets count from the clock
 arrival at the block's registers, which differs by corner, so the variable
 ``sdc_corner`` must be set to SS, TT or FF before an SDC is read. The models
-hold arcs for one mode each, and their delays are nominal: the top applies
-the same 5% derates to cells and nets.
+hold arcs for one mode each, and their delays are nominal, so the top
+applies the same 5% derates to cells and nets.
 
 The SRAM macros rest on estimates (section 8). Timing into and out of the
 macros, power and static drop are therefore estimates too.
