@@ -14,18 +14,23 @@ layout and every check were rebuilt from committed files.
 
 .. image:: 2026-12-25-release/layout.png
 
-The runs and their elapsed times are given in the following table.
+The runs and their elapsed times are given in the following table. The
+elapsed time of make signoff includes synthesis and the layout where the
+build was new (about 3 minutes).
 
 =============================== =================== ======== ===================================
 make signoff with SIGNOFF_FLAGS Clone               Elapsed  Result
 =============================== =================== ======== ===================================
---record --release              release, new build  612 s    flow and own scripts passed, the
+--record --release              A, new build        612 s    flow and own scripts passed, the
                                                              command refused the flags
---record (JOBS=7)               record, new build   1,698 s  SIGNOFF PASS, 28 checks, figures
+--record (JOBS=7)               B, new build        1,698 s  SIGNOFF PASS, 28 checks, figures
                                                              written to runs/signoff.csv
---release (JOBS=7)              release, build of   1,344 s  SIGNOFF PASS, 29 checks, release
-                                the first command            bars, 18 of 18 faults caught
-then make handoff               release             929 s    every view written and checked
+--release (JOBS=7)              A, build of the     1,344 s  SIGNOFF PASS, 29 checks, lock not
+                                first command                applicable, 18 of 18 faults caught
+then make handoff               A                   929 s    every view written and checked
+--release (JOBS=8)              C, new build,       1,595 s  SIGNOFF PASS, 30 checks with the
+                                beside the lock              lock, 18 of 18 faults caught
+then make handoff               C                   874 s    every view written and checked
 =============================== =================== ======== ===================================
 
 The first command stopped after the own scripts, because the sign-off
@@ -37,23 +42,22 @@ in the same run:
     signoff-scripts: all passed
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
-The record run and the release run then ran side by side at seven jobs each.
-The release run reused the build that the first command had made from the
-clean clone, and the record run built its own. Both gave the same final DEF,
-netlist and GDS, byte for byte, and these are also the files of the layout of
-commit b649dfd. The record run wrote runs/signoff.csv unchanged, and the
-release run's record check then passed on all 19 figures.
+The record run (clone B) and a release run (clone A, reusing the build that
+the first command had made from its clean clone) then ran side by side at
+seven jobs each. The record run wrote runs/signoff.csv unchanged. In clone A
+the lock check was not applicable, because the sign-off command compares
+the project with a lock folder beside the project's own folder and none lay
+beside that clone. The release was therefore run once more, from a new clone
+(C) beside the lock folder with a new build, and that run is the release run
+of 1.0. All three builds gave the same final DEF, netlist and GDS, byte for
+byte, and these are also the files of the layout of commit b649dfd.
 
 ::
 
-    PASS  faults       18 of 18 items passed, 547 s
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  faults       18 of 18 items passed, 514 s
     PASS  record       19 of 19 items passed, 0 s
-    SIGNOFF PASS bridgton_ess: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
-
-The lock check is not applicable in a clone outside the project's home,
-because no lock folder lies beside it. In the working checkout,
-``signoff run --only lock`` passed (2 of 2 items), so the limits file equals
-the locked one.
+    SIGNOFF PASS bridgton_ess: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 2 Results against the first sign-off
 ====================================
@@ -80,7 +84,7 @@ SLVT share                          10.6%          10.6%          32%
 Coverage, lines and branches        100%, 100%     100%, 100%     90%
 Mutants, all and control            29/30, 20/20   29/30, 20/20   26/30, 14/20
 Faults caught                       none listed    18 of 18       all
-Checks passed                       28             29             all
+Checks passed                       28             30             all
 =================================== ============== ============== ===============
 
 The b649dfd run took power and drop at TT, and the SS figures in its column
@@ -174,8 +178,10 @@ that its entry names.
 5 Hand-off views
 ================
 
-``make handoff`` wrote the views into build/handoff from the release run,
-after checking that every input that its report lists is unchanged. The six
+``make handoff`` wrote the views into build/handoff from the release run
+(clone C), after checking that every input that its report lists is
+unchanged. The views of clones A and C are equal but for the date line of
+the SPEF files. The six
 timing models were compared with the flat netlist and SPEF at every port, in
 320 figures for each func corner and 330 for each shift corner. The worst
 differences are given in the following table.

@@ -12,8 +12,8 @@ The picture is the routed layout of run 2026-12-25-release (171 x 107 um, the
 north-east keep-out at the top right).
 
 **Release 1.0, signed off.** The whole sign-off command gave SIGNOFF PASS with
-the release bars (29 checks, 18 of 18 faults caught) on the layout rebuilt
-from a clean checkout of commit 4de42a2, and the project's own sign-off
+the release bars (30 checks with the lock, 18 of 18 faults caught) on the
+layout rebuilt from a clean checkout of commit 4de42a2, and the project's own sign-off
 scripts and `make handoff` passed on the same run
 (runs/2026-12-25-release). Release 1.0 is that commit, and the figures below
 come from it. The RTL is frozen at commit 90eac2f.
