@@ -32,13 +32,15 @@ cell_libs = $(foreach vt,$(CELL_VT), \
     $(CELL_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
     $(CELL_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
     $(CELL_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+macro_libs  = $(MACROS:%=$(MACRO_DIR)/%_$(1).lib)
+corner_libs = $(call cell_libs,$(1)) $(call macro_libs,$(1))
 
 CELL_LEFS       := $(foreach vt,$(CELL_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 MACRO_LEFS      := $(MACROS:%=$(MACRO_DIR)/%.lef)
 SLOW_CELL_LIBS  := $(call cell_libs,SS)
-SLOW_MACRO_LIBS := $(MACROS:%=$(MACRO_DIR)/%_SS.lib)
+SLOW_MACRO_LIBS := $(call macro_libs,SS)
 FAST_CELL_LIBS  := $(call cell_libs,FF)
-FAST_MACRO_LIBS := $(MACROS:%=$(MACRO_DIR)/%_FF.lib)
+FAST_MACRO_LIBS := $(call macro_libs,FF)
 CELL_GDS        := $(foreach vt,$(CELL_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
 # ------------------------------------------------------------------------------

@@ -30,8 +30,8 @@ handoff_tag = $(1)_$(2)
 TIMER_LIB_DIR := $(HANDOFF_TIMING)/libs
 
 timer_lib  = $(if $(findstring _SEQ_,$(1)),$(TIMER_LIB_DIR)/$(notdir $(1)),$(1))
-timer_libs = $(foreach lib,$(call cell_libs,$(1)),$(call timer_lib,$(lib))) $(MACROS:%=$(MACRO_DIR)/%_$(1).lib)
 model_libs = $(foreach lib,$(call cell_libs,$(1)),$(call timer_lib,$(lib)))
+timer_libs = $(call model_libs,$(1)) $(call macro_libs,$(1))
 
 $(TIMER_LIB_DIR)/%.lib: $(CELL_LIB_DIR)/%.lib scripts/handoff/timing_libs.py
 	@mkdir -p $(TIMER_LIB_DIR)
@@ -87,14 +87,12 @@ $(MODEL_SDC_DIR)/%.sdc: $(HANDOFF_DIR)/%.sdc
 MODEL_UNTIMED_func  := core_rst_n reg_rst_n
 MODEL_UNTIMED_shift :=
 
-handoff_libs = $(call cell_libs,$(1)) $(MACROS:%=$(MACRO_DIR)/%_$(1).lib)
-
 # One session for each mode and corner, with only that corner's views loaded
 define timing_model
 $(HANDOFF_DIR)/$(DESIGN)_$(call handoff_tag,$(1),$(2)).lib: private THREADS = 4
 $(HANDOFF_DIR)/$(DESIGN)_$(call handoff_tag,$(1),$(2)).lib: $(HANDOFF_DIR)/inputs.sha256 \
         $(HANDOFF_DIR)/$(DESIGN)_$(2).spef $(MODEL_SDC_DIR)/$(DESIGN)_$(1).sdc flow/handoff_timing.tcl $(PNR_HOOKS)
-	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBS='$(call handoff_libs,$(2))' HANDOFF_DB=$(HANDOFF_DB) \
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBS='$(call corner_libs,$(2))' HANDOFF_DB=$(HANDOFF_DB) \
 	HANDOFF_SDC=$(MODEL_SDC_DIR)/$(DESIGN)_$(1).sdc HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(2).spef \
 	HANDOFF_UNTIMED='$(MODEL_UNTIMED_$(1))' HANDOFF_MODEL=$$@ \
 	$$(PNR_STEP) -log $(HANDOFF_TIMING)/lib_$(call handoff_tag,$(1),$(2)).log flow/handoff_timing.tcl > /dev/null \

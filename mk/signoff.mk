@@ -82,7 +82,6 @@ signoff-floorplan:
 #  Clock insertion delay and skew
 # ------------------------------------------------------------------------------
 # One OpenROAD session for each corner and mode.
-corner_libs = $(call cell_libs,$(1)) $(MACROS:%=$(MACRO_DIR)/%_$(1).lib)
 mode_sdc    = constraints/$(DESIGN)_$(1).sdc
 
 define clock_session
