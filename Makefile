@@ -7,6 +7,9 @@ SIGNOFF := signoff
 CONFIG  := signoff/$(DESIGN).toml
 JOBS    ?= 8
 
+# The design file names the RTL and bench that synthesis and the benches read.
+DESIGN_JSON ?= design.json
+
 .DEFAULT_GOAL := help
 
 include $(sort $(wildcard tools/*.mk))

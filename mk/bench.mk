@@ -6,12 +6,12 @@ BENCH_TOP    := bridgton_ess_tb
 BENCH_DIR    := build/tb
 BENCH_PERIOD ?= 0.984
 
-# Sources, bench files and runs as design.json gives them to the sign-off,
+# Sources, bench files and runs as the design file gives them to the sign-off,
 # with the memory models that the sign-off configuration names
-BENCH_JSON    = python3 -c 'import json, sys; print("\n".join(json.load(open("design.json"))$(1)))'
+BENCH_JSON    = python3 -c 'import json, sys; print("\n".join(json.load(open("$(DESIGN_JSON)"))$(1)))'
 BENCH_RTL     = $(shell $(call BENCH_JSON,["files"]))
 BENCH_FILES   = $(shell $(call BENCH_JSON,["bench"]["files"]))
-BENCH_MODELS  = $(shell sed -n 's/^model *= *\["\(.*\)"\]/\1/p' signoff/$(DESIGN).toml)
+BENCH_MODELS  = $(shell sed -n 's/^model *= *\["\(.*\)"\]/\1/p' signoff/$(DESIGN).block.toml)
 BENCH_SOURCES = $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_EXTRA)
 
 # Own checks add files and plusargs to every run of the same bench
@@ -32,7 +32,7 @@ BENCH_VL_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
 # nothing failed before it. $(1): log file, $(2): exit status.
 bench_verdict = if [ $(2) -eq 0 ] && [ "$$(grep -v '^- \|^FIGURE \|^ *$$' $(1) | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|^ERROR' $(1); then echo pass; else echo FAIL; fi
 
-$(BENCH_DIR)/runs.txt: design.json
+$(BENCH_DIR)/runs.txt: $(DESIGN_JSON)
 	@mkdir -p $(BENCH_DIR)
 	@$(call BENCH_JSON,["bench"]["plusargs"]) > $@
 
@@ -70,7 +70,7 @@ bench: bench-build $(BENCH_DIR)/runs.txt
 # tools/tools.mk gives the simulator's command line as
 # $(call sim_bench,FILE_LIST,TOP,SEED,PLUSARGS,LOG); the seed is the run's
 # own +seed, or 1.
-$(BENCH_DIR)/files.f: design.json signoff/$(DESIGN).toml
+$(BENCH_DIR)/files.f: $(DESIGN_JSON) signoff/$(DESIGN).block.toml
 	@mkdir -p $(BENCH_DIR)
 	@{ echo "-v $(BENCH_CELLS)"; for file in $(BENCH_SOURCES); do echo $$file; done; } > $@
 

@@ -46,7 +46,7 @@ CELL_GDS        := $(foreach vt,$(CELL_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(
 # ------------------------------------------------------------------------------
 #  Sources and constraints
 # ------------------------------------------------------------------------------
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 SDC_FUNC  := constraints/bridgton_ess_func.sdc
 SDC_SHIFT := constraints/bridgton_ess_shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -70,14 +70,14 @@ FORCE:
 # ------------------------------------------------------------------------------
 SYNTH_NETLIST  := $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
-SYNTH_INPUTS    = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(wildcard design.json) $(SLOW_CELL_LIBS) \
+SYNTH_INPUTS    = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(wildcard $(DESIGN_JSON)) $(SLOW_CELL_LIBS) \
                   $(SLOW_MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(WIRE_RC)
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	@test -n "$(RTL_FILES)" || { echo "design.json names no RTL files"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) names no RTL files"; exit 1; }
 	$(synth_recipe)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE $(SYNTH_INPUTS)
