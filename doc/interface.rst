@@ -9,7 +9,9 @@ mapper. Tables are loaded through a register port on its own clock. This
 document gives what is seen at the ports and in the registers, with the
 outcome wherever two requests can meet on one address or resource. The
 function itself is given in the Bridgton-ESS specification, section 2. All
-figures are for the window length n = 16 unless stated.
+figures are for the window length n = 16 unless stated. This description is
+of release 1.1, which differs from release 1.0 in one outcome of a table
+write (section 3.3).
 
 1 Ports
 =======
@@ -171,12 +173,17 @@ address increments whether the table write is accepted or dropped, so a table
 can be loaded by one TABLE_SELECT write followed by pairs of data writes. The
 stage tables use word address bits [5:0] and ignore bit 6.
 
-A table write is accepted only while the shaper is drained (section 4). At
-any other time it is dropped, STATUS.write_dropped is set, and no table
-changes. A write with table number 20 to 31 is checked in the same way, so
-it is dropped with write_dropped set when the shaper is not drained, and
-otherwise writes nothing. The table contents are not readable through the
-register port.
+A table write is accepted when its table number is 0 to 19 and the shaper
+is drained in the sense of section 4 (pause 1, drained 1 and no resume
+pending). Any other table write is dropped, STATUS.write_dropped is set, and
+no table changes. A write with table number 20 to 31 is therefore dropped
+with write_dropped set whether the shaper is drained or not. The table
+contents are not readable through the register port.
+
+Release 1.0 differs in one case. There a write with table number 20 to 31
+while the shaper is drained changes no table and leaves write_dropped
+unchanged. Every other outcome of a table write, the address step included,
+is the same in both releases.
 
 3.4 Error counters
 ------------------
@@ -227,22 +234,23 @@ The loading sequence is therefore:
 The outcome of each case in which two requests meet on one address or
 resource is given below.
 
-=============================================== =========================================================================
-Case                                            Outcome
-=============================================== =========================================================================
-Table write while blocks are shaped             Dropped, write_dropped set, labels unchanged
-Table write during back-pressure                Dropped (blocks are in flight, so drained is 0)
-Table write while draining (pause 1, drained 0) Dropped
-Table write just after pause is cleared         Dropped, because a resume is pending or pause is 0
-Table write while the core domain is in reset   Dropped, because drained is 0
-Pause set in the middle of a block              The block in the allocator completes, later blocks wait in the packer
-Pause cleared while blocks wait in the packer   They are handed over in order, with no bit lost
-ERROR_COUNT access while the core is in reset   Acknowledged after the core reset ends; a read then returns 0
-Clear and increment of one counter in one cycle Clear wins
-Register access while the register domain is    No acknowledge; a request still raised when the reset ends is served
-in reset
-Parity error on a read                          Counter incremented once per window and table, window still shaped
-=============================================== =========================================================================
+======================================================= =========================================================================
+Case                                                    Outcome
+======================================================= =========================================================================
+Table write while blocks are shaped                     Dropped, write_dropped set, labels unchanged
+Table write during back-pressure                        Dropped (blocks are in flight, so drained is 0)
+Table write while draining (pause 1, drained 0)         Dropped
+Table write just after pause is cleared                 Dropped, because a resume is pending or pause is 0
+Table write while the core domain is in reset           Dropped, because drained is 0
+Table write with table number 20 to 31, drained         Dropped, write_dropped set (in release 1.0 write_dropped is unchanged)
+Table write with table number 20 to 31, not drained     Dropped, write_dropped set, in both releases
+Pause set in the middle of a block                      The block in the allocator completes, later blocks wait in the packer
+Pause cleared while blocks wait in the packer           They are handed over in order, with no bit lost
+ERROR_COUNT access while the core is in reset           Acknowledged after the core reset ends; a read then returns 0
+Clear and increment of one counter in one cycle         Clear wins
+Register access while the register domain is in reset   No acknowledge; a request still raised when the reset ends is served
+Parity error on a read                                  Counter incremented once per window and table, window still shaped
+======================================================= =========================================================================
 
 6 Resets
 ========

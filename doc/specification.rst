@@ -299,6 +299,34 @@ turn. The testbench's workload run measures the worst block.
 The framer stream carries 32 bits per cycle and a block needs 6.5 words, so
 the input can run ahead of the output, and the packer holds two blocks.
 
+3.5 Register block
+------------------
+
+The register block serves the register port in reg_clk. It writes the stage
+tables over the table write bus itself, and hands threshold table writes and
+error counter accesses to the core access unit, which performs them in
+core_clk. For a table write the shaper counts as drained when CONTROL.pause
+is 1, STATUS.drained is 1 and no resume is pending. A table write is accepted
+when the shaper is drained and its table number names a table (stage tables
+0 to n-1, threshold tables 16 to 19). A threshold table write is checked
+against drained once more in core_clk. The word address steps after every
+table write, accepted or dropped.
+
+Release 1.1 changes which dropped writes set STATUS.write_dropped, as given
+below. The outcomes seen at the register port are given in the interface
+description, section 3.3.
+
+======== ====================================================================
+Release  A table write sets write_dropped when
+======== ====================================================================
+1.0      the shaper is not drained, or a threshold write finds drained at 0
+         in core_clk
+1.1      the shaper is not drained, a threshold write finds drained at 0 in
+         core_clk, or the table number names no table
+======== ====================================================================
+
+Release 1.1 makes this change as an ECO on the routed layout of release 1.0.
+
 4 Memories
 ==========
 
@@ -469,7 +497,9 @@ and the worst stage paths use it.
 The reference model (model/) derives every table, encodes blocks and decodes
 labels back to bits. Its self-test encodes and decodes at least 100,000 random
 blocks and the extreme indices, and checks the energy bound. It writes the
-table images and test vectors that the testbench uses.
+table images and test vectors that the testbench uses. From release 1.1 the
+model also gives the outcome of a table write, and its self-test checks
+every table number from 0 to 31 with the shaper drained and not drained.
 
 The testbench is written from this specification and the interface
 description. It loads the tables through the register port and checks every
