@@ -15,7 +15,7 @@ DESIGN_JSON ?= design.json
 include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help ci signoff signoff-function signoff-early trial-synth
+.PHONY: help ci ci-eco signoff signoff-function signoff-early trial-synth
 
 # ------------------------------------------------------------------------------
 #  Kit folders
@@ -32,7 +32,8 @@ endif
 
 help:
 	@echo "make ci          checks of every landing: function, flow to placement, equivalence, early sign-off"
-	@echo "make signoff     rebuild to GDS, the whole sign-off and the own sign-off scripts"
+	@echo "make signoff     rebuild 1.0 and the 1.1 ECO to GDS, the whole sign-off and own scripts of both"
+	@echo "make eco-final   release 1.1: patched copy, ECO stage on the 1.0 routed layout, GDS"
 	@echo "make place       synthesis and layout through detailed placement"
 	@echo "make handoff     hand-off views from a passing sign-off run"
 	@echo "make handoff-abstract  abstract LEF and its check alone, without the sign-off run"
@@ -51,8 +52,13 @@ signoff-function: kit macros
 signoff-early: 7_detail_place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/7_detail_place.def --out build/signoff/early -j $(JOBS)
 
-ci: kit-gds signoff-function signoff-reads model-check views-check place check_floorplan equiv signoff-early
-	@echo "ci: 8 passed, 0 failed"
+# Release 1.1: its function checks, the ECO stage on the routed 1.0 layout and
+# the proof of the ECO netlist against the patched RTL
+ci-eco: eco-signoff-function eco-model-check eco-synth eco-netlist
+	$(MAKE) --no-print-directory eco-equiv
+
+ci: kit-gds signoff-function signoff-reads model-check views-check place check_floorplan equiv signoff-early ci-eco
+	@echo "ci: 9 passed, 0 failed"
 
 # ------------------------------------------------------------------------------
 #  Trial synthesis
@@ -65,14 +71,17 @@ trial-synth:
 # ------------------------------------------------------------------------------
 #  Sign-off
 # ------------------------------------------------------------------------------
-# The own scripts and the sign-off command both run, and either failing fails.
-# A release run passes SIGNOFF_FLAGS="--record --release".
+# Release 1.0 and the ECO of release 1.1 are each judged by the own scripts
+# and the sign-off command, and any of them failing fails. A release run
+# passes SIGNOFF_FLAGS=--release, a run that records figures --record.
 SIGNOFF_FLAGS ?=
 
-signoff: kit-gds views-check final signoff/$(DESIGN).power.toml
+signoff: kit-gds views-check final signoff/$(DESIGN).power.toml eco-synth eco-final
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # The sign-off's power sources follow the floorplan's feed array.
