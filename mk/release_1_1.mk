@@ -134,3 +134,28 @@ eco-picture: $(ECO_FLOW_DIR)/eco1_area.png
 $(ECO_FLOW_DIR)/eco1_area.png: $(ECO_FLOW_DIR)/final.def flow/eco1_picture.tcl
 	FLOW_DIR=$(ECO_FLOW_DIR) $(DEF_STEP) -log $(ECO_FLOW_DIR)/eco1_picture.log flow/eco1_picture.tcl > /dev/null \
 	    || { tail -5 $(ECO_FLOW_DIR)/eco1_picture.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+#  Paths into write_dropped, before and after
+# ------------------------------------------------------------------------------
+# One session for each layout and corner, in functional mode, on wires that
+# the session extracts itself.
+ECO_PATH_DIR := $(ECO_DIR)/paths
+
+# $(1): layout (release or eco), $(2): its final DEF, $(3): corner
+define eco_path_session
+$(ECO_PATH_DIR)/$(1)_$(3).txt: $(2) flow/eco1_paths.tcl
+	@mkdir -p $(ECO_PATH_DIR)
+	ECO_CORNER=$(3) ECO_DEF=$(2) ECO_RESULTS=$$@ ECO_SDC=$(SDC_FUNC) ECO_TECH_LEF=$(TECH_LEF) \
+	ECO_LEFS='$(CELL_LEFS) $(MACRO_LEFS)' ECO_LIBS='$(call corner_libs,$(3))' ECO_RCX=$(RCX_RULES) \
+	$(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit -log $(ECO_PATH_DIR)/$(1)_$(3).log flow/eco1_paths.tcl > /dev/null \
+	    || { grep -h 'ERROR\|Error' $(ECO_PATH_DIR)/$(1)_$(3).log | tail -5; rm -f $$@; exit 1; }
+endef
+
+ECO_PATH_CORNERS := SS TT FF
+$(foreach corner,$(ECO_PATH_CORNERS),$(eval $(call eco_path_session,release,$(RELEASE_FLOW_DIR)/final.def,$(corner))))
+$(foreach corner,$(ECO_PATH_CORNERS),$(eval $(call eco_path_session,eco,$(ECO_FLOW_DIR)/final.def,$(corner))))
+
+.PHONY: eco-paths
+eco-paths: $(foreach layout,release eco,$(ECO_PATH_CORNERS:%=$(ECO_PATH_DIR)/$(layout)_%.txt))
+	@cat $^
