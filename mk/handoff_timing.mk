@@ -140,13 +140,27 @@ HANDOFF_TAGS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNE
 # ------------------------------------------------------------------------------
 #  Checks
 # ------------------------------------------------------------------------------
-# Models: every port within 5 ps of the flat block, or named untimed above
+# Models: every port's timing, every clock arc by edge and every clock pin
+# figure within 5 ps of the flat block, or named untimed above. 5 ps is half a
+# percent of the core_clk period.
 MODEL_LIMIT := 5
+
+# Input capacitance within 1 %. The writer copies the net's capacitance, so
+# the two agree to rounding. 1 % of the largest, core_clk's 6.03 fF, moves the
+# delay of a BUFx4 driver at the top by 0.13 ps at SS (2.1 ps per fF).
+MODEL_CAP_LIMIT := 1
+
+# Transition limits within 1 ps. Both take the tightest pin limit on the net
+# less the wire's own slew (up to 4.7 ps, on the clock nets) and agree to
+# rounding. 1 ps is 0.3 % of the cells' 320 ps limit.
+MODEL_TRANSITION_LIMIT := 1
+
+MODEL_LIMITS = --limit $(MODEL_LIMIT) --cap-limit $(MODEL_CAP_LIMIT) --transition-limit $(MODEL_TRANSITION_LIMIT)
 MODEL_PAIRS  = $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_TIMING)/flat_$(tag).tsv $(HANDOFF_TIMING)/model_$(tag).tsv)
 
 $(MODEL_CHECK).pass: $(MODEL_PAIRS) scripts/handoff/model_check.py
 	@rm -f $@
-	python3 scripts/handoff/model_check.py --limit $(MODEL_LIMIT) --out $(MODEL_CHECK).txt \
+	python3 scripts/handoff/model_check.py $(MODEL_LIMITS) --out $(MODEL_CHECK).txt \
 	    $(foreach mode,$(HANDOFF_MODES),--untimed '$(mode):$(MODEL_UNTIMED_$(mode))') $(MODEL_PAIRS)
 	@touch $@
 
@@ -165,18 +179,49 @@ $(SDC_CHECK).pass: $(SDC_PAIRS) scripts/handoff/sdc_check.py
 #  Fault cases
 # ------------------------------------------------------------------------------
 # Each check must fail on a known bad input: the FF model timed as if it were
-# the SS one, and functional constraints whose SS core_clk arrival is 2 ps late.
+# the SS one, functional constraints whose SS core_clk arrival is 2 ps late,
+# and copies of the func SS model with one error each, which the comparison of
+# that figure must find.
 FAULT_DIR := $(HANDOFF_TIMING)/faults
 
+# Edit of the model copy, and the failure that the model check must print
+FAULT_EDIT_pin_capacitance_high     := scale in_valid 1.05
+FAULT_SAYS_pin_capacitance_high     := pin capacitance: in_valid capacitance max differs
+FAULT_EDIT_transition_limit_removed := drop out_ready max_transition
+FAULT_SAYS_transition_limit_removed := transition limit: out_ready max_transition has no figure
+FAULT_EDIT_clock_arc_late           := shift out_valid rising_edge 10
+FAULT_SAYS_clock_arc_late           := clock arcs: out_valid clock_to_output_max rise at core_clk differs
+FAULT_EDIT_clock_tree_late          := shift core_clk max_clock_tree_path 10
+FAULT_SAYS_clock_tree_late          := clock pins: core_clk latency_max rise differs
+
+# $(1): fault
+define model_fault
+@cp $(HANDOFF_DIR)/$(DESIGN)_func_SS.lib $(FAULT_DIR)/$(1).lib
+@python3 tests/faults/liberty_edit.py $(FAULT_DIR)/$(1).lib $(FAULT_EDIT_$(1)) > $(FAULT_DIR)/$(1).edit \
+    || { cat $(FAULT_DIR)/$(1).edit; exit 1; }
+@$(call ports_env,model,func,SS,$(FAULT_DIR)/$(1).tsv) HANDOFF_LIBS='$(call model_libs,SS) $(FAULT_DIR)/$(1).lib' \
+$(DEF_STEP) -log $(FAULT_DIR)/$(1).log scripts/handoff/timing_ports.tcl > $(FAULT_DIR)/$(1).out 2>&1 \
+    || { echo "handoff-timing-faults: the model session of $(1) failed, see $(FAULT_DIR)/$(1).out"; exit 1; }
+@if python3 scripts/handoff/model_check.py $(MODEL_LIMITS) --out $(FAULT_DIR)/$(1).txt \
+        --untimed 'func:$(MODEL_UNTIMED_func)' $(HANDOFF_TIMING)/flat_func_SS.tsv $(FAULT_DIR)/$(1).tsv \
+        > $(FAULT_DIR)/$(1).check; then \
+    echo "handoff-timing-faults: the model check passed $(1)"; exit 1; fi
+@grep -q 'FAIL model check: func SS $(FAULT_SAYS_$(1))' $(FAULT_DIR)/$(1).check \
+    || { echo "handoff-timing-faults: the model check failed $(1) for another reason"; cat $(FAULT_DIR)/$(1).check; exit 1; }
+@echo "$(1): $$(sed 's/^liberty_edit: [^:]*: //' $(FAULT_DIR)/$(1).edit)"
+@grep -m 1 'FAIL model check: func SS $(FAULT_SAYS_$(1))' $(FAULT_DIR)/$(1).check
+endef
+
 handoff-timing-faults: private THREADS = 4
-handoff-timing-faults: $(HANDOFF_DIR)/$(DESIGN)_func_FF.lib $(HANDOFF_DIR)/$(DESIGN)_func.sdc \
-                       $(HANDOFF_TIMING)/flat_func_SS.tsv $(HANDOFF_TIMING)/facts_func_SS.txt
+handoff-timing-faults: $(HANDOFF_DIR)/$(DESIGN)_func_FF.lib $(HANDOFF_DIR)/$(DESIGN)_func_SS.lib \
+                       $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_TIMING)/flat_func_SS.tsv \
+                       $(HANDOFF_TIMING)/facts_func_SS.txt
 	@mkdir -p $(FAULT_DIR)
 	@$(call ports_env,model,func,SS,$(FAULT_DIR)/model_func_SS.tsv) \
 	HANDOFF_LIBS='$(call model_libs,SS) $(HANDOFF_DIR)/$(DESIGN)_func_FF.lib' \
 	$(DEF_STEP) -log $(FAULT_DIR)/model_func_SS.log scripts/handoff/timing_ports.tcl > $(FAULT_DIR)/model_func_SS.out 2>&1 \
 	    || { echo "handoff-timing-faults: the model session failed, see $(FAULT_DIR)/model_func_SS.out"; exit 1; }
-	@if python3 scripts/handoff/model_check.py --limit $(MODEL_LIMIT) --out $(FAULT_DIR)/model_check.txt \
+	@if python3 scripts/handoff/model_check.py $(MODEL_LIMITS) --out $(FAULT_DIR)/model_check.txt \
 	        --untimed 'func:$(MODEL_UNTIMED_func)' $(HANDOFF_TIMING)/flat_func_SS.tsv $(FAULT_DIR)/model_func_SS.tsv \
 	        > $(FAULT_DIR)/model_check.log; then \
 	    echo "handoff-timing-faults: the model check passed the FF model as SS"; exit 1; fi
@@ -198,4 +243,8 @@ handoff-timing-faults: $(HANDOFF_DIR)/$(DESIGN)_func_FF.lib $(HANDOFF_DIR)/$(DES
 	@grep -q 'under the project' $(FAULT_DIR)/sdc_check.log \
 	    || { echo "handoff-timing-faults: the sdc check failed for another reason"; cat $(FAULT_DIR)/sdc_check.log; exit 1; }
 	@grep -m 3 '^FAIL' $(FAULT_DIR)/sdc_check.log
-	@echo "handoff-timing-faults: both checks failed on their bad input"
+	$(call model_fault,pin_capacitance_high)
+	$(call model_fault,transition_limit_removed)
+	$(call model_fault,clock_arc_late)
+	$(call model_fault,clock_tree_late)
+	@echo "handoff-timing-faults: every check failed on its bad input"
