@@ -29,7 +29,7 @@ CLOCK_CORNERS := SS TT FF
 CLOCK_MODES   := func shift
 
 .PHONY: signoff-scripts signoff-slvt signoff-layers signoff-clocks signoff-scan signoff-reset \
-        signoff-reset-rtl signoff-reset-netlist signoff-floorplan signoff-cell-models
+        signoff-reset-rtl signoff-reset-netlist signoff-reset-routed signoff-floorplan signoff-cell-models
 
 # ------------------------------------------------------------------------------
 #  All checks
@@ -136,12 +136,13 @@ signoff-scan: signoff-cell-models
 	  else echo "FAIL scan shift: $(notdir $(SIGNOFF_NETLIST)), exit $$status, see $$log"; exit 1; fi
 
 # Four-state reset from an all-X start with out_ready low and high, and the
-# test_mode bypass of both reset synchronizers, on the RTL and on the
-# synthesized netlist. Each run is a test and the out_ready level.
+# test_mode bypass of both reset synchronizers, on the RTL, the synthesized
+# netlist and the routed netlist. Each run is a test and the out_ready level.
 RESET_SEED ?= 1
 RESET_RUNS := x_start:0 x_start:1 reset_bypass:0
 
-# $(1): rtl or netlist, $(2): run command, $(3): design files
+# $(1): rtl, netlist or routed, $(2): run command, $(3): design files,
+# $(4): plusargs of every run
 define reset_runs
 @$(call write_file_list,$(SIGNOFF_OUT)/reset/$(1).f,$(3) $(SIGNOFF_BIN)/reset_x_tb.sv)
 @failed=0; \
@@ -149,7 +150,7 @@ for run in $(RESET_RUNS); do \
   test=$${run%:*}; ready=$${run#*:}; \
   if [ $$test = reset_bypass ]; then name="reset bypass"; else name="reset X"; fi; \
   log=$(SIGNOFF_OUT)/reset/$(1).$$test.ready$$ready.log; \
-  $(call $(2),$(SIGNOFF_OUT)/reset/$(1).f,reset_x_tb,$(RESET_SEED),+test=$$test +out_ready=$$ready,$$log); status=$$?; \
+  $(call $(2),$(SIGNOFF_OUT)/reset/$(1).f,reset_x_tb,$(RESET_SEED),+test=$$test +out_ready=$$ready $(4),$$log); status=$$?; \
   grep -h 'FAIL' $$log | sed 's/^ERROR: [^ ]* //'; \
   if [ $$status -eq 0 ] && grep -q "^PASS $$name:" $$log; then echo "$$(grep "^PASS $$name:" $$log), $(1)"; \
   else echo "FAIL $$name: $(1), $$test, out_ready $$ready, exit $$status, see $$log"; failed=1; fi; \
@@ -164,8 +165,16 @@ signoff-reset-netlist: signoff-cell-models
 	@test -f $(SIGNOFF_SYNTH) || { echo "FAIL reset X: no $(SIGNOFF_SYNTH)"; exit 1; }
 	$(call reset_runs,netlist,sim_gates,$(SIGNOFF_MODELS) $(SIGNOFF_SYNTH))
 
+# The routed netlist has its scan flops and chains. The testbench holds
+# scan_en low in every run, and its scan_out, the chain ends, is left
+# unjudged.
+signoff-reset-routed: signoff-cell-models
+	@test -f $(SIGNOFF_NETLIST) || { echo "FAIL reset X: no $(SIGNOFF_NETLIST)"; exit 1; }
+	$(call reset_runs,routed,sim_gates,$(SIGNOFF_MODELS) $(SIGNOFF_NETLIST),+watch_scan_out=0)
+
 signoff-reset:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-reset-rtl || status=1; \
 	$(MAKE) --no-print-directory signoff-reset-netlist || status=1; \
+	$(MAKE) --no-print-directory signoff-reset-routed || status=1; \
 	exit $$status

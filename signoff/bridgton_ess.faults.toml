@@ -171,3 +171,14 @@ command = "make handoff-abstract"
 says    = "FAIL abstract M1 keep-out"
 needs   = ["build/flow/final.def"]
 release = true
+
+# ------------------------------------------------------------------------------
+#  Reset through the test_mode bypass, routed netlist
+# ------------------------------------------------------------------------------
+[[fault]]
+name    = "reset_bypass_routed_tied_off"
+build   = "python3 tests/faults/netlist_edit.py build/flow/final.v tie test_mode 0"
+command = "make signoff-reset-routed"
+says    = "FAIL reset bypass: in_ready 1, out_valid 0 before any core_clk edge after core_rst_n fell"
+needs   = ["build/flow/final.def", "build/flow/final.v"]
+release = true

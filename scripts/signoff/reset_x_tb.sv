@@ -76,12 +76,14 @@ module reset_x_tb;
   real core_period_ns;
   real reg_period_ns;
   bit  ready_level;
+  bit  watch_scan_out;
 
   initial begin
     $timeformat(-9, 3, " ns", 0);
     if (!$value$plusargs("core_period_ns=%f", core_period_ns)) core_period_ns = 0.984;
     if (!$value$plusargs("reg_period_ns=%f", reg_period_ns)) reg_period_ns = 4.0;
     if (!$value$plusargs("out_ready=%b", ready_level)) ready_level = 1'b0;
+    if (!$value$plusargs("watch_scan_out=%b", watch_scan_out)) watch_scan_out = 1'b1;
     core_clk = 1'b0;
     reg_clk  = 1'b0;
     // reg_clk starts a third of a period late, so that the first edges of the
@@ -100,6 +102,9 @@ module reset_x_tb;
   // ----------------------------------------------------------------------------
   // Control outputs are judged at every falling edge of their clock once their
   // domain's reset port is released, data outputs while their valid is 1.
+  // After scan stitching scan_out is the last flop of each chain, which holds
+  // data without reset in functional operation. Runs on a stitched netlist
+  // pass +watch_scan_out=0 to leave it unjudged.
   string test;
   string verdict;
   bit    core_released;
@@ -129,7 +134,7 @@ module reset_x_tb;
       if ($isunknown(out_valid)) flag("out_valid", $sformatf("%b", out_valid));
       if ($isunknown(out_sob))   flag("out_sob", $sformatf("%b", out_sob));
       if (out_valid === 1'b1 && $isunknown(out_data)) flag("out_data", $sformatf("%b", out_data));
-      if (reg_released && $isunknown(scan_out)) flag("scan_out", $sformatf("%b", scan_out));
+      if (watch_scan_out && reg_released && $isunknown(scan_out)) flag("scan_out", $sformatf("%b", scan_out));
     end
   end
 
@@ -353,6 +358,8 @@ module reset_x_tb;
   //  Verdict
   // ----------------------------------------------------------------------------
   task automatic judge();
+    string unjudged = watch_scan_out ? "" : ", scan_out unjudged";
+
     if (!core_samples || !reg_samples || (test == "x_start" && reads_done != $size(READS))) begin
       $error("FAIL %0s: watched %0d core and %0d reg samples, %0d of %0d reads", verdict, core_samples,
              reg_samples, reads_done, $size(READS));
@@ -361,11 +368,11 @@ module reset_x_tb;
       $error("FAIL %0s: %0d unknown samples after reset, %0d of %0d checks missed, out_ready %0b", verdict,
              unknown, misses, checks, ready_level);
     end else if (test == "x_start") begin
-      $display("PASS reset X: out_ready %0b, no X or Z in %0d core and %0d reg samples, %0d reads",
-               ready_level, core_samples, reg_samples, reads_done);
+      $display("PASS reset X: out_ready %0b, no X or Z in %0d core and %0d reg samples, %0d reads%0s",
+               ready_level, core_samples, reg_samples, reads_done, unjudged);
     end else begin
-      $display("PASS reset bypass: test_mode 1, %0d checks, no X or Z in %0d core and %0d reg samples",
-               checks, core_samples, reg_samples);
+      $display("PASS reset bypass: test_mode 1, %0d checks, no X or Z in %0d core and %0d reg samples%0s",
+               checks, core_samples, reg_samples, unjudged);
     end
   endtask
 
