@@ -35,7 +35,7 @@ help:
 	@echo "make signoff     rebuild 1.0 and the 1.1 ECO to GDS, the whole sign-off and own scripts of both"
 	@echo "make eco-final   release 1.1: patched copy, ECO stage on the 1.0 routed layout, GDS"
 	@echo "make place       synthesis and layout through detailed placement"
-	@echo "make handoff     hand-off views from a passing sign-off run"
+	@echo "make handoff     hand-off views of release 1.1 from its passed sign-off run (RELEASE=1.0 for 1.0)"
 	@echo "make handoff-abstract  abstract LEF and its check alone, without the sign-off run"
 	@echo "make trial-synth synthesis at n = 12 and 14 for the window-length record"
 	@echo "make model-check reference model self-test"

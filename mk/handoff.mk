@@ -4,6 +4,7 @@
 
 HANDOFF_DIR      := build/handoff
 HANDOFF_RUN      := build/signoff/$(DESIGN)
+HANDOFF_RELEASE  := 1.0
 HANDOFF_DB       := $(FLOW_DIR)/$(FINAL_STAGE).odb
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.txt
@@ -15,7 +16,7 @@ HANDOFF_FILES  := $(HANDOFF_LAYOUT) $(HANDOFF_LEF) $(HANDOFF_SPEFS)
 
 # Timing models and constraints add their files in handoff_timing.mk.
 
-.PHONY: handoff handoff-abstract
+.PHONY: handoff-views handoff-abstract
 
 # ------------------------------------------------------------------------------
 #  Sign-off run
@@ -98,8 +99,8 @@ handoff-abstract:
 # passing check, and its recipe takes the list of views at run time, when the
 # timing include has added its files. The SLVT cell layout is compared with
 # the release sum that views.mk gives.
-handoff: private THREADS = 4
-handoff: $(HANDOFF_FILES) flow/handoff_check.tcl scripts/handoff/check_abstract.py scripts/handoff/manifest.py
+handoff-views: private THREADS = 4
+handoff-views: $(HANDOFF_FILES) flow/handoff_check.tcl scripts/handoff/check_abstract.py scripts/handoff/manifest.py
 	@rm -f $(HANDOFF_DIR)/check.txt $(HANDOFF_MANIFEST)
 	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_FILES='$(HANDOFF_FILES)' HANDOFF_KLAYOUT='$(KLAYOUT)' \
 	HANDOFF_TIMER='$(OPENROAD) -no_init -no_splash -exit' \
@@ -108,7 +109,7 @@ handoff: $(HANDOFF_FILES) flow/handoff_check.tcl scripts/handoff/check_abstract.
 	if sed '/^handoff: constraints/q' $(HANDOFF_DIR)/check.log | grep '\[WARNING' \
 	    || grep '\[ERROR' $(HANDOFF_DIR)/check.log; then \
 	    echo "handoff: the views read back with warnings or errors"; status=1; fi; \
-	test $$status -ne 0 || python3 scripts/handoff/manifest.py --run $(HANDOFF_RUN) --check $(HANDOFF_DIR)/check.txt \
+	test $$status -ne 0 || python3 scripts/handoff/manifest.py --release $(HANDOFF_RELEASE) --run $(HANDOFF_RUN) --check $(HANDOFF_DIR)/check.txt \
 	    $(CELL_GDS:%=--kit-gds %) --kit-reference $(notdir $(KIT_SLVT_GDS))=$(KIT_SLVT_SHA256) \
 	    --out $(HANDOFF_MANIFEST) $(HANDOFF_FILES) || status=1; \
 	exit $$status

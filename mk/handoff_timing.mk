@@ -16,7 +16,7 @@ SDC_CHECK   := $(HANDOFF_TIMING)/sdc_check
 
 .PHONY: handoff-timing handoff-timing-faults
 
-handoff: $(HANDOFF_TIMING_FILES) $(MODEL_CHECK).pass $(SDC_CHECK).pass
+handoff-views: $(HANDOFF_TIMING_FILES) $(MODEL_CHECK).pass $(SDC_CHECK).pass
 handoff-timing: $(HANDOFF_TIMING_FILES) $(MODEL_CHECK).pass $(SDC_CHECK).pass
 
 # $(1): mode, $(2): corner

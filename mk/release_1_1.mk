@@ -159,3 +159,21 @@ $(foreach corner,$(ECO_PATH_CORNERS),$(eval $(call eco_path_session,eco,$(ECO_FL
 .PHONY: eco-paths
 eco-paths: $(foreach layout,release eco,$(ECO_PATH_CORNERS:%=$(ECO_PATH_DIR)/$(layout)_%.txt))
 	@cat $^
+
+# ------------------------------------------------------------------------------
+#  Hand-off views of a release
+# ------------------------------------------------------------------------------
+# make handoff writes the views of release 1.1 from its passed sign-off run
+# into build/handoff; RELEASE=1.0 writes those of release 1.0 into
+# build/handoff-1.0. Either reads only a signed layout and rebuilds nothing.
+RELEASE ?= 1.1
+
+.PHONY: handoff
+handoff:
+ifeq ($(RELEASE),1.0)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=1.0 HANDOFF_DIR=build/handoff-1.0
+else ifeq ($(RELEASE),1.1)
+	$(ECO_MAKE) handoff-views HANDOFF_RELEASE=1.1 HANDOFF_DIR=build/handoff HANDOFF_RUN=build/signoff/$(ECO_NAME)
+else
+	@echo "handoff: no release $(RELEASE); releases are 1.0 and 1.1"; exit 1
+endif

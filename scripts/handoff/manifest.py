@@ -31,6 +31,7 @@ def git(*words):
 
 
 parser = argparse.ArgumentParser()
+parser.add_argument("--release", required=True, help="release that the views belong to")
 parser.add_argument("--run", required=True, help="sign-off run folder")
 parser.add_argument("--check", required=True, help="record of the view check")
 parser.add_argument("--kit-gds", required=True, action="append", help="cell layout of the kit")
@@ -92,6 +93,7 @@ width = max(len(os.path.basename(view)) for view in options.views)
 lines = [
     "Bridgton-ESS hand-off manifest, written by scripts/handoff/manifest.py",
     "",
+    f"Release        {options.release}",
     f"Sign-off run   {options.run}, verdict {verdict}, release {str(release).lower()}",
     f"Commit         {commit}, work tree {tree}",
     f"View check     {check[0]}",
