@@ -29,8 +29,11 @@ bridgton_ess_SS.spef, _TT, _FF          Sign-off extraction              Sign-of
 bridgton_ess.lef                        Final DEF (section 2)            Read back: outline, pins, supply
                                                                          pins, obstructions, open keep-out
 bridgton_ess_func_SS.lib and the other  One timer session for each mode  Boundary timing against the flat
-five models (func and shift at SS, TT   and corner, routed netlist and   netlist with SPEF, every port within
-and FF)                                 SPEF                             5 ps
+five models (func and shift at SS, TT   and corner, routed netlist and   netlist with SPEF: every port, clock
+and FF)                                 SPEF                             arc by edge and clock pin figure
+                                                                         within 5 ps, every input's pin
+                                                                         capacitance within 1% and transition
+                                                                         limit within 1 ps
 bridgton_ess_func.sdc,                  The project's constraints with   Read back on the netlist and SPEF,
 bridgton_ess_shift.sdc                  the clock arrival resolved       sign-off's worst slack within 1 ps
 ======================================= ================================ ======================================
@@ -277,3 +280,51 @@ The figures of these notes come from run 2026-12-25-release at commit
 4de42a2, which gave SIGNOFF PASS with the release bars, and from the views
 that ``make handoff`` built from it. The layout of that commit is the
 layout of commit b649dfd, byte for byte.
+
+11 Release 1.1
+==============
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0, with
+one change in outcome at the register port. A table write whose table number
+names no table (20 to 31) is dropped and sets STATUS.write_dropped, whether
+the shaper is drained or not. In release 1.0 such a write left
+write_dropped unchanged while the shaper was drained. The word address steps
+as before. The Bridgton-ESS interface description, section 3.3, gives the
+outcomes of both releases.
+
+For software, a wrong table number is now reported by write_dropped.
+Loading software that follows the loading sequence of the interface
+description, section 4, reads STATUS after the load, and now sees
+write_dropped at 1 after any data write made with a table number of 20 to
+31. Software that made such writes under release 1.0 without a report must
+stop making them before it runs on release 1.1.
+
+The ECO adds two cells (an AOI21 and an AO31) on filler sites in the
+register block beside the south edge and reroutes the eight nets that they
+join. The scan chains, clock tree, power grid, pins and outline stay as
+laid. The ports, pins, clocks, timing constraints and power feed points are
+therefore those of release 1.0, and sections 2 to 8 hold for release 1.1 as
+written. Every worst slack of the sign-off command and the static drop are
+the same as in release 1.0 to 0.1 ps and 0.01%, and the clock insertion
+delays and skews are unchanged.
+
+``make handoff`` writes the views of release 1.1 into build/handoff, and
+``make handoff RELEASE=1.0`` those of release 1.0 into build/handoff-1.0.
+The views of release 1.1 are compared with those of release 1.0 in the
+following table.
+
+================================== ===============================================================
+View                               Release 1.1 against release 1.0
+================================== ===============================================================
+bridgton_ess.gds, .def, .v         Two cells added, twelve fillers removed, eight nets rerouted
+bridgton_ess_SS.spef, _TT, _FF     The rerouted nets and the nets beside them
+bridgton_ess.lef                   Same outline, pins and supply pins. The merged obstructions
+                                   near the new cells differ by a few rectangles
+Liberty models, six                Same ports and arcs. Figures differ only as far as the timing
+                                   of the paths into write_dropped changes
+bridgton_ess_func.sdc, _shift.sdc  Same constraints, with the clock arrival resolved again
+manifest.txt                       Names release 1.1, its sign-off run and commit
+================================== ===============================================================
+
+The release runs of both releases are given in the release records named in
+the README's release table.

@@ -17,8 +17,8 @@ bridgton_ess,synth_cells,25705
 bridgton_ess,timed_endpoints,21126
 bridgton_ess,wire_length_um,199657
 bridgton_ess-eco1,bench_block_latency_cycles,67
-bridgton_ess-eco1,bench_traffic_end_ns,48713.9
-bridgton_ess-eco1,bench_traffic_start_ns,43676.8
+bridgton_ess-eco1,bench_traffic_end_ns,51865.7
+bridgton_ess-eco1,bench_traffic_start_ns,46828.6
 bridgton_ess-eco1,bench_window_rate_pct,100
 bridgton_ess-eco1,cell_area_um2,4173.23
 bridgton_ess-eco1,core_area_um2,17108.8
@@ -28,7 +28,7 @@ bridgton_ess-eco1,exceptions,10
 bridgton_ess-eco1,hold_slack_ns,0.006374
 bridgton_ess-eco1,max_delays_ns,0.984
 bridgton_ess-eco1,period_ns,0.984
-bridgton_ess-eco1,power_mw,49.2142
+bridgton_ess-eco1,power_mw,49.2935
 bridgton_ess-eco1,setup_slack_ns,0.033563
 bridgton_ess-eco1,synth_cells,26023
 bridgton_ess-eco1,timed_endpoints,21126
