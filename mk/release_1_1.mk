@@ -33,7 +33,7 @@ ECO_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_JSON) SYNTH_DIR=$(ECO_
            BENCH_DIR=$(ECO_DIR)/tb EQUIV_DIR=$(ECO_DIR)/equiv
 
 .PHONY: eco-source eco-synth eco-layout eco-final eco-netlist eco-bench eco-model-check eco-equiv \
-        eco-signoff-scripts eco-checks eco-signoff-function eco-picture
+        eco-signoff-scripts eco-checks eco-signoff-function eco-picture record-picture
 
 # ------------------------------------------------------------------------------
 #  Patched copy
@@ -177,3 +177,14 @@ else ifeq ($(RELEASE),1.1)
 else
 	@echo "handoff: no release $(RELEASE); releases are 1.0 and 1.1"; exit 1
 endif
+
+# ------------------------------------------------------------------------------
+#  Picture for the run records
+# ------------------------------------------------------------------------------
+# The routed ECO layout at 0.1555 um per pixel, about 1,100 pixels wide
+record-picture: $(ECO_DIR)/layout.png
+
+$(ECO_DIR)/layout.png: $(ECO_FLOW_DIR)/final.def flow/route_picture.tcl
+	FLOW_DIR=$(ECO_FLOW_DIR) FLOW_STAGE=final FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=0.1555 \
+	$(DEF_STEP) -log $(ECO_DIR)/layout_picture.log flow/route_picture.tcl > /dev/null \
+	    || { tail -5 $(ECO_DIR)/layout_picture.log; exit 1; }
