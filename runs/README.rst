@@ -83,3 +83,21 @@ core_clk unless noted, and area is the die area.
      - 0
      - 0
      - 18,291
+   * - 2026-12-25-eco1
+     - de0c94e
+     - ECO stage on the 1.0 routed layout, whole sign-off of release 1.1, SIGNOFF PASS
+     - +33.6
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 18,291
+   * - 2026-12-25-release-1.1 (1.0 and 1.1)
+     - f02b78a
+     - 1.0 rebuilt and the 1.1 ECO, whole sign-off with release bars on both, and hand-off of 1.1
+     - +33.6
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 18,291
