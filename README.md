@@ -36,9 +36,10 @@ a frozen table and the ECO's own targets.
 
 The release 1.1 run rebuilt and signed off the 1.0 layout too, on a machine
 whose kit SLVT cell layout is the installed release (sha256 f4f46782...).
-Its final DEF, netlist and GDS equal those of the 1.0 release run byte for
-byte, so the condition that release 1.0 carried (GDS merge, DRC and LVS on a
-rebuilt SLVT library) is settled. `make kit-gds` says which file a machine
+Its final GDS equals the one that the 1.0 release manifest lists, and the
+release record gives the sha256 of the final DEF, netlist and GDS of both
+layouts. The condition that release 1.0 carried (GDS merge, DRC and LVS on a
+rebuilt SLVT library) is therefore settled. `make kit-gds` says which file a machine
 has.
 
 ## Targets and results
