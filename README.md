@@ -49,7 +49,7 @@ those of 1.1 from run 2026-12-25-release-1.1 at commit f02b78a, which gave
 the 1.0 figures again. Slack is the sign-off command's, with extracted
 parasitics.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Run |
+| Target | Specification | Release 1.0: run 2026-12-25-release, 4de42a2 | Release 1.1: run 2026-12-25-release-1.1, f02b78a | Source |
 |---|---|---|---|---|
 | Throughput | 100% window rate | 100% | 100% | bench workload |
 | Latency, last input word to last label | at most 96 cycles | 67 (design 59 to 74) | 67 | bench workload |
