@@ -8,6 +8,8 @@ import fnmatch
 import re
 import sys
 
+from edit_file import rewrite
+
 # ------------------------------------------------------------------------------
 #  Sections
 # ------------------------------------------------------------------------------
@@ -190,17 +192,7 @@ def main():
     step.set_defaults(run=chain)
 
     args = parser.parse_args()
-    with open(args.def_file) as file:
-        lines = file.readlines()
-    try:
-        done = args.run(lines, args)
-    except ValueError as error:
-        print(f"def_edit: {args.def_file}: {error}")
-        return 1
-    with open(args.def_file, "w") as file:
-        file.writelines(lines)
-    print(f"def_edit: {args.def_file}: {done}")
-    return 0
+    return rewrite(args.def_file, "def_edit", args.run, args, lines=True)
 
 
 if __name__ == "__main__":

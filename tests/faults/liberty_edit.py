@@ -7,7 +7,22 @@ import argparse
 import re
 import sys
 
+from edit_file import rewrite
+
 NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
+
+
+def group_end(text, opening, end):
+    """End of the group whose opening brace is at opening, or None before end."""
+    depth = 0
+    for index in range(opening, end):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    return None
 
 
 def pin_span(text, pin):
@@ -15,30 +30,19 @@ def pin_span(text, pin):
     match = re.search(rf'^\s*pin\s*\(\s*"?{re.escape(pin)}"?\s*\)\s*{{', text, re.M)
     if not match:
         raise ValueError(f"no pin {pin}")
-    depth = 0
-    for index in range(match.end() - 1, len(text)):
-        if text[index] == "{":
-            depth += 1
-        elif text[index] == "}":
-            depth -= 1
-            if depth == 0:
-                return match.start(), index + 1
-    raise ValueError(f"pin {pin} has no closing brace")
+    end = group_end(text, match.end() - 1, len(text))
+    if end is None:
+        raise ValueError(f"pin {pin} has no closing brace")
+    return match.start(), end
 
 
 def groups(text, start, end, name):
     """Spans of every group named name, such as timing, between start and end."""
     found = []
     for match in re.finditer(rf"\b{name}\s*\([^)]*\)\s*{{", text[start:end]):
-        depth = 0
-        for index in range(start + match.end() - 1, end):
-            if text[index] == "{":
-                depth += 1
-            elif text[index] == "}":
-                depth -= 1
-                if depth == 0:
-                    found.append((start + match.start(), index + 1))
-                    break
+        close = group_end(text, start + match.end() - 1, end)
+        if close is not None:
+            found.append((start + match.start(), close))
     return found
 
 
@@ -116,17 +120,7 @@ def main():
     step.set_defaults(run=shift)
 
     args = parser.parse_args()
-    with open(args.liberty) as file:
-        text = file.read()
-    try:
-        text, done = args.run(text, args)
-    except ValueError as error:
-        print(f"liberty_edit: {args.liberty}: {error}")
-        return 1
-    with open(args.liberty, "w") as file:
-        file.write(text)
-    print(f"liberty_edit: {args.liberty}: {done}")
-    return 0
+    return rewrite(args.liberty, "liberty_edit", args.run, args)
 
 
 if __name__ == "__main__":

@@ -7,6 +7,8 @@ import argparse
 import re
 import sys
 
+from edit_file import rewrite
+
 INSTANCE = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\\\S+\s|\w+\s)\s*\((.*?)\);", re.S | re.M)
 
 
@@ -132,17 +134,7 @@ def main():
     step.set_defaults(run=swap)
 
     args = parser.parse_args()
-    with open(args.netlist) as file:
-        text = file.read()
-    try:
-        text, done = args.run(text, args)
-    except (ValueError, KeyError, IndexError) as error:
-        print(f"netlist_edit: {args.netlist}: {error}")
-        return 1
-    with open(args.netlist, "w") as file:
-        file.write(text)
-    print(f"netlist_edit: {args.netlist}: {done}")
-    return 0
+    return rewrite(args.netlist, "netlist_edit", args.run, args, errors=(ValueError, KeyError, IndexError))
 
 
 if __name__ == "__main__":
