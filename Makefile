@@ -15,7 +15,7 @@ DESIGN_JSON ?= design.json
 include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help ci ci-eco signoff signoff-function signoff-early trial-synth
+.PHONY: help ci ci-eco ci-grade signoff signoff-function signoff-early trial-synth release-sums
 
 # ------------------------------------------------------------------------------
 #  Kit folders
@@ -49,8 +49,10 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 signoff-function: kit macros
 	$(SIGNOFF) run $(CONFIG) --only $(CI_CHECKS) --out build/signoff/function -j $(JOBS)
 
+EARLY_OUT ?= build/signoff/early
+
 signoff-early: 7_detail_place
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/7_detail_place.def --out build/signoff/early -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/7_detail_place.def --out $(EARLY_OUT) -j $(JOBS)
 
 # Release 1.1: its function checks, the ECO stage on the routed 1.0 layout and
 # the proof of the ECO netlist against the patched RTL
@@ -71,18 +73,37 @@ trial-synth:
 # ------------------------------------------------------------------------------
 #  Sign-off
 # ------------------------------------------------------------------------------
-# Release 1.0 and the ECO of release 1.1 are each judged by the own scripts
-# and the sign-off command, and any of them failing fails. A release run
-# passes SIGNOFF_FLAGS=--release, a run that records figures --record.
+# Release 1.0, the ECO of release 1.1 and the 140 GBd speed grade are each
+# judged by the own scripts and the sign-off command, side by side, and any
+# of them failing fails. A release run passes SIGNOFF_FLAGS=--release, a run
+# that records figures --record.
 SIGNOFF_FLAGS ?=
+SIDE_JOBS     ?= 4
+SIDE_LOGS     := build/signoff_logs
 
-signoff: kit-gds views-check final signoff/$(DESIGN).power.toml eco-synth eco-final
+# $(1): own checks target, $(2): configuration, $(3): log
+side_signoff = { $(MAKE) --no-print-directory $(1) && status=0 || status=1; \
+                 $(SIGNOFF) run $(2) -j $(SIDE_JOBS) $(SIGNOFF_FLAGS) || status=1; exit $$status; } > $(3) 2>&1
+
+signoff: kit-gds views-check final signoff/$(DESIGN).power.toml eco-synth eco-final \
+         grade-synth grade-final signoff/$(GRADE)/power.toml
+	@mkdir -p $(SIDE_LOGS)
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-scripts || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory release-sums || status=1; \
+	( $(call side_signoff,signoff-scripts,$(CONFIG),$(SIDE_LOGS)/1.0.log) ) & first=$$!; \
+	( $(call side_signoff,eco-checks,$(ECO_CONFIG),$(SIDE_LOGS)/1.1.log) ) & second=$$!; \
+	( $(call side_signoff,grade-checks,$(GRADE_CONFIG),$(SIDE_LOGS)/2.0.log) ) & third=$$!; \
+	for job in $$first $$second $$third; do wait $$job || status=1; done; \
+	for release in 1.0 1.1 2.0; do \
+	  echo "== $$release"; grep -h '^PASS\|^FAIL\|^SIGNOFF\|checks: \|scripts: ' $(SIDE_LOGS)/$$release.log; done; \
 	exit $$status
+
+# The released layouts must rebuild byte for byte as release 1.1 recorded
+# them.
+release-sums:
+	@sha256sum --check --quiet signoff/release_1_1.sha256 \
+	  && echo "PASS release sums: the 1.0 and 1.1 final DEF, netlist and GDS equal the release 1.1 record" \
+	  || { echo "FAIL release sums: a 1.0 or 1.1 final file differs from the release 1.1 record"; exit 1; }
 
 # The sign-off's power sources follow the floorplan's feed array.
 signoff/$(DESIGN).power.toml: $(FLOW_DIR)/1_floorplan.odb scripts/feed_points_toml.py

@@ -4,7 +4,9 @@
 
 BENCH_TOP    := bridgton_ess_tb
 BENCH_DIR    := build/tb
-BENCH_PERIOD ?= 0.984
+# The core_clk period of the design file, at which every run and own check
+# of that design is clocked
+BENCH_PERIOD ?= $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
 # Sources, bench files and runs as the design file gives them to the sign-off,
 # with the memory models that the sign-off configuration names

@@ -82,14 +82,14 @@ signoff-floorplan:
 #  Clock insertion delay and skew
 # ------------------------------------------------------------------------------
 # One OpenROAD session for each corner and mode.
-mode_sdc    = constraints/$(DESIGN)_$(1).sdc
+mode_sdc    = $(if $(filter shift,$(1)),$(SDC_SHIFT),$(SDC_FUNC))
 
 define clock_session
 .PHONY: signoff-clocks-$(1)-$(2)
 signoff-clocks-$(1)-$(2):
 	@mkdir -p $$(SIGNOFF_OUT)/clocks
 	@SIGNOFF_CORNER=$(1) SIGNOFF_MODE=$(2) SIGNOFF_DEF=$$(SIGNOFF_DEF) \
-	  SIGNOFF_RESULTS=$$(SIGNOFF_OUT)/clocks/$$(SIGNOFF_STAGE).$(2).$(1).txt \
+	  SIGNOFF_RESULTS=$$(SIGNOFF_OUT)/clocks/$$(SIGNOFF_STAGE).$(2).$(1).txt SIGNOFF_DESIGN_JSON=$$(DESIGN_JSON) \
 	  SIGNOFF_SDC='$$(call mode_sdc,$(2))' SIGNOFF_TECH_LEF='$$(TECH_LEF)' SIGNOFF_LEFS='$$(SIGNOFF_LEFS)' \
 	  SIGNOFF_LIBS='$$(call corner_libs,$(1))' SIGNOFF_RCX='$$(RCX_RULES)' SIGNOFF_WIRE_RC='$$(WIRE_RC)' \
 	  env -u QT_QPA_PLATFORM $$(OPENROAD) -threads $$(THREADS) -no_init -no_splash -exit \
@@ -159,18 +159,18 @@ endef
 
 signoff-reset-rtl: signoff-cell-models
 	@for file in $(SIGNOFF_RTL); do test -f $$file || { echo "FAIL reset X: no $$file"; exit 1; }; done
-	$(call reset_runs,rtl,sim_rtl,$(SIGNOFF_RTL) $(SIGNOFF_MODELS))
+	$(call reset_runs,rtl,sim_rtl,$(SIGNOFF_RTL) $(SIGNOFF_MODELS),+core_period_ns=$(BENCH_PERIOD))
 
 signoff-reset-netlist: signoff-cell-models
 	@test -f $(SIGNOFF_SYNTH) || { echo "FAIL reset X: no $(SIGNOFF_SYNTH)"; exit 1; }
-	$(call reset_runs,netlist,sim_gates,$(SIGNOFF_MODELS) $(SIGNOFF_SYNTH))
+	$(call reset_runs,netlist,sim_gates,$(SIGNOFF_MODELS) $(SIGNOFF_SYNTH),+core_period_ns=$(BENCH_PERIOD))
 
 # The routed netlist has its scan flops and chains. The testbench holds
 # scan_en low in every run, and its scan_out, the chain ends, is left
 # unjudged.
 signoff-reset-routed: signoff-cell-models
 	@test -f $(SIGNOFF_NETLIST) || { echo "FAIL reset X: no $(SIGNOFF_NETLIST)"; exit 1; }
-	$(call reset_runs,routed,sim_gates,$(SIGNOFF_MODELS) $(SIGNOFF_NETLIST),+watch_scan_out=0)
+	$(call reset_runs,routed,sim_gates,$(SIGNOFF_MODELS) $(SIGNOFF_NETLIST),+watch_scan_out=0 +core_period_ns=$(BENCH_PERIOD))
 
 signoff-reset:
 	@status=0; \

@@ -16,7 +16,7 @@ set skew_share      0.05
 set insertion_share 0.50
 
 package require json
-set file [open design.json]
+set file [open $::env(SIGNOFF_DESIGN_JSON)]
 set periods [dict create]
 foreach clock [dict get [json::json2dict [read $file]] clocks] {
     dict set periods [dict get $clock port] [expr {1000.0 * [dict get $clock period_ns]}]
