@@ -32,10 +32,11 @@ endif
 
 help:
 	@echo "make ci          checks of every landing: function, flow to placement, equivalence, early sign-off"
-	@echo "make signoff     rebuild 1.0 and the 1.1 ECO to GDS, the whole sign-off and own scripts of both"
+	@echo "make signoff     rebuild 1.0, the 1.1 ECO and the 140 GBd grade to GDS, the whole sign-off and own scripts of each"
 	@echo "make eco-final   release 1.1: patched copy, ECO stage on the 1.0 routed layout, GDS"
 	@echo "make place       synthesis and layout through detailed placement"
-	@echo "make handoff     hand-off views of release 1.1 from its passed sign-off run (RELEASE=1.0 for 1.0)"
+	@echo "make grade-place the 140 GBd grade through detailed placement (grade-final to GDS)"
+	@echo "make handoff     hand-off views of release 2.0 from its passed sign-off run (RELEASE=1.1 or 1.0 for those)"
 	@echo "make handoff-abstract  abstract LEF and its check alone, without the sign-off run"
 	@echo "make trial-synth synthesis at n = 12 and 14 for the window-length record"
 	@echo "make model-check reference model self-test"
@@ -59,8 +60,16 @@ signoff-early: 7_detail_place
 ci-eco: eco-signoff-function eco-model-check eco-synth eco-netlist
 	$(MAKE) --no-print-directory eco-equiv
 
-ci: kit-gds signoff-function signoff-reads model-check views-check place check_floorplan equiv signoff-early ci-eco
-	@echo "ci: 9 passed, 0 failed"
+# The 140 GBd speed grade: its function checks, its layout through detailed
+# placement with the floorplan check, the proof of its placed netlist and the
+# early sign-off on its placed DEF
+ci-grade: grade-signoff-function grade-place
+	$(MAKE) --no-print-directory grade-equiv
+	$(MAKE) --no-print-directory grade-signoff-early
+
+ci: kit-gds signoff-function signoff-reads model-check views-check place check_floorplan equiv signoff-early ci-eco \
+    ci-grade
+	@echo "ci: 10 passed, 0 failed"
 
 # ------------------------------------------------------------------------------
 #  Trial synthesis

@@ -163,19 +163,22 @@ eco-paths: $(foreach layout,release eco,$(ECO_PATH_CORNERS:%=$(ECO_PATH_DIR)/$(l
 # ------------------------------------------------------------------------------
 #  Hand-off views of a release
 # ------------------------------------------------------------------------------
-# make handoff writes the views of release 1.1 from its passed sign-off run
-# into build/handoff; RELEASE=1.0 writes those of release 1.0 into
-# build/handoff-1.0. Either reads only a signed layout and rebuilds nothing.
-RELEASE ?= 1.1
+# make handoff writes the views of release 2.0, the 140 GBd speed grade, from
+# its passed sign-off run into build/handoff; RELEASE=1.1 and RELEASE=1.0
+# write those of the 1.016 GHz layouts into build/handoff-1.1 and
+# build/handoff-1.0. Each reads only a signed layout and rebuilds nothing.
+RELEASE ?= 2.0
 
 .PHONY: handoff
 handoff:
 ifeq ($(RELEASE),1.0)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=1.0 HANDOFF_DIR=build/handoff-1.0
 else ifeq ($(RELEASE),1.1)
-	$(ECO_MAKE) handoff-views HANDOFF_RELEASE=1.1 HANDOFF_DIR=build/handoff HANDOFF_RUN=build/signoff/$(ECO_NAME)
+	$(ECO_MAKE) handoff-views HANDOFF_RELEASE=1.1 HANDOFF_DIR=build/handoff-1.1 HANDOFF_RUN=build/signoff/$(ECO_NAME)
+else ifeq ($(RELEASE),2.0)
+	$(GRADE_MAKE) handoff-views HANDOFF_RELEASE=2.0 HANDOFF_DIR=build/handoff HANDOFF_RUN=build/signoff/$(GRADE_NAME)
 else
-	@echo "handoff: no release $(RELEASE); releases are 1.0 and 1.1"; exit 1
+	@echo "handoff: no release $(RELEASE); releases are 1.0, 1.1 and 2.0"; exit 1
 endif
 
 # ------------------------------------------------------------------------------
