@@ -3,6 +3,7 @@
 # ==============================================================================
 
 set corner  $::env(CLASS_CORNER)
+set mode    $::env(CLASS_MODE)
 set results $::env(CLASS_RESULTS)
 
 foreach lib $::env(CLASS_LIBS) { read_liberty $lib }
@@ -84,6 +85,10 @@ proc worst_path {from to} {
 
 set report [open $results w]
 puts $report [format "%-14s %-3s %9s  %s" class "" slack_ps "start -> end"]
+
+# Scan enable holds every register on its scan input in shift mode, so only
+# the crossings are timed there.
+if {$mode eq "shift"} { set classes {} }
 
 foreach {name from to} $classes {
     set path [worst_path $from $to]

@@ -76,16 +76,17 @@ grade-equiv:
 #  Path classes
 # ------------------------------------------------------------------------------
 # The worst setup path of each core_clk path class under the grade's
-# functional constraints, at SS. CLASS_DEF names the layout; a routed one is
-# timed on extracted wires, anything else on placement estimates.
+# constraints of CLASS_MODE, at SS. CLASS_DEF names the layout; a routed one
+# is timed on extracted wires, anything else on placement estimates.
+CLASS_MODE       ?= func
 CLASS_DEF        ?= $(GRADE_FLOW)/final.def
 CLASS_PARASITICS ?= $(if $(filter %final.def,$(CLASS_DEF)),extracted,placement)
-CLASS_OUT        ?= $(GRADE_DIR)/classes/$(basename $(notdir $(CLASS_DEF)))
+CLASS_OUT        ?= $(GRADE_DIR)/classes/$(basename $(notdir $(CLASS_DEF)))_$(CLASS_MODE)
 
 grade-classes:
 	@mkdir -p $(CLASS_OUT)
-	CLASS_CORNER=SS CLASS_DEF=$(CLASS_DEF) CLASS_PARASITICS=$(CLASS_PARASITICS) CLASS_RESULTS=$(CLASS_OUT)/SS.txt \
-	CLASS_SDC=$(GRADE_SDC_DIR)/$(GRADE_NAME)_func.sdc CLASS_TECH_LEF=$(TECH_LEF) \
+	CLASS_CORNER=SS CLASS_MODE=$(CLASS_MODE) CLASS_DEF=$(CLASS_DEF) CLASS_PARASITICS=$(CLASS_PARASITICS) CLASS_RESULTS=$(CLASS_OUT)/SS.txt \
+	CLASS_SDC=$(GRADE_SDC_DIR)/$(GRADE_NAME)_$(CLASS_MODE).sdc CLASS_TECH_LEF=$(TECH_LEF) \
 	CLASS_LEFS='$(CELL_LEFS) $(MACRO_LEFS)' CLASS_LIBS='$(call corner_libs,SS)' CLASS_RCX=$(RCX_RULES) \
 	CLASS_WIRE_RC=$(WIRE_RC) \
 	$(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit -log $(CLASS_OUT)/SS.log flow/path_classes.tcl > /dev/null \
