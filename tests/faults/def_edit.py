@@ -153,6 +153,26 @@ def chain(lines, args):
     return ", ".join(done)
 
 
+# The port's placement point is moved, so that every shape of the port moves
+# with it and keeps its layer and size.
+def shift(lines, args):
+    start, end = section(lines, "PINS")
+    head = next((at for at in range(start, end) if lines[at].split()[:2] == ["-", args.pin]), None)
+    if head is None:
+        raise ValueError(f"no pin {args.pin}")
+    places = []
+    for at in range(head, end):
+        places += [(at, match) for match in re.finditer(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", lines[at])]
+        if lines[at].rstrip().endswith(";"):
+            break
+    if not 0 < args.port <= len(places):
+        raise ValueError(f"pin {args.pin} has {len(places)} placed ports, not {args.port}")
+    at, match = places[args.port - 1]
+    x, y = int(match.group(2)) + args.dx, int(match.group(3)) + args.dy
+    lines[at] = lines[at][:match.start()] + f"+ {match.group(1)} ( {x} {y} )" + lines[at][match.end():]
+    return f"port {args.port} of pin {args.pin} at {x} {y}"
+
+
 # ------------------------------------------------------------------------------
 #  Command line
 # ------------------------------------------------------------------------------
@@ -190,6 +210,13 @@ def main():
     step = edits.add_parser("chain", help="hang the branches of a clock tree one below the other")
     step.add_argument("clock", help="clock port net")
     step.set_defaults(run=chain)
+
+    step = edits.add_parser("shift", help="move one port of a pin by a step in DEF units")
+    step.add_argument("pin")
+    step.add_argument("dx", type=int)
+    step.add_argument("dy", type=int)
+    step.add_argument("--port", type=int, default=1, help="port of the pin, counted from 1")
+    step.set_defaults(run=shift)
 
     args = parser.parse_args()
     return rewrite(args.def_file, "def_edit", args.run, args, lines=True)
