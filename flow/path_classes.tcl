@@ -74,13 +74,18 @@ set classes [list \
                   [concat [data_pins {u_allocator.residual*}] [data_pins {u_allocator.window_*}]] \
     carry_loop    [macro_pins $threshold_macros rclk] \
                   [concat [macro_pins $threshold_macros {raddr*}] [data_pins {u_allocator.slack*}]] \
+    state_onward  [concat [clock_pins {u_allocator.residual*}] [clock_pins {u_allocator.slack*}]] \
+                  [concat [macro_pins $threshold_macros {raddr*}] [data_pins {u_allocator.window_*}]] \
     stall         [clock_pins {u_stall_control.*}] \
                   [concat [get_pins -quiet -hierarchical */ENA] [macro_pins $stage_macros rce] \
                           [macro_pins $threshold_macros rce]]]
 
+# A class whose end points are "any" takes every path from its start points.
 proc worst_path {from to} {
     if {![llength $from] || ![llength $to]} { return {} }
-    lindex [find_timing_paths -path_delay max -from $from -to $to -group_path_count 1] 0
+    set ends [expr {$to eq "any" ? {} : [list -to $to]}]
+    set paths [find_timing_paths -path_delay max -from $from {*}$ends -group_path_count 1]
+    lindex [lsort -real -index 0 [lmap path $paths { list [get_property $path slack] $path }]] 0 1
 }
 
 set report [open $results w]
@@ -96,7 +101,8 @@ foreach {name from to} $classes {
     set start [get_full_name [get_property $path startpoint]]
     set end   [get_full_name [get_property $path endpoint]]
     puts $report [format "%-14s %-3s %9.1f  %s -> %s" $name $corner [get_property $path slack] $start $end]
-    report_checks -path_delay max -from $from -to $to -fields {slew cap fanout} -digits 1 \
+    set ends [expr {$to eq "any" ? {} : [list -to $to]}]
+    report_checks -path_delay max -from $from {*}$ends -fields {slew cap fanout} -digits 1 \
         > [file rootname $results].$name.txt
 }
 

@@ -106,7 +106,7 @@ grade-signoff-%:
 	$(GRADE_MAKE) signoff-$*
 
 # Own checks of make signoff on the grade, each run even after one has failed
-GRADE_CHECKS := grade-signoff-scripts grade-equiv
+GRADE_CHECKS := grade-signoff-scripts grade-equiv grade-abstract-compare
 
 grade-checks:
 	@mkdir -p $(GRADE_DIR)

@@ -122,3 +122,16 @@ says    = "differs from the RTL"
 needs   = ["build/140gbd/flow/final.v", "build/140gbd/synth/stages/*.v", "build/140gbd/synth/inputs.sha256",
            "build/140gbd/src/rtl/*.sv"]
 release = true
+
+# ------------------------------------------------------------------------------
+#  Abstract against release 1.1
+# ------------------------------------------------------------------------------
+# One port of cfg_ack moved by 48 nm must show as a pin shape that no longer
+# fits the slot of release 1.1.
+[[fault]]
+name    = "abstract_grade_pin_shifted"
+build   = "python3 tests/faults/def_edit.py build/140gbd/flow/final.def shift cfg_ack 48 0"
+command = "make grade-abstract-compare"
+says    = "FAIL abstract pin shapes: 1 difference, first cfg_ack M5"
+needs   = ["build/eco1/flow/final.def", "build/140gbd/flow/final.def"]
+release = true
