@@ -53,11 +53,11 @@ endef
 # ------------------------------------------------------------------------------
 #  Layout
 # ------------------------------------------------------------------------------
-# $(1): stage name; the script is flow/$(1).tcl and the log lands beside the
-# database.
+# $(1): stage name; the script is flow/$(1).tcl, or the one that stage_script
+# names, and the log lands beside the database.
 define pnr_recipe
 mkdir -p $(FLOW_DIR)
-$(PNR_STEP) -log $(FLOW_DIR)/$(1).log flow/$(1).tcl > /dev/null \
+$(PNR_STEP) -log $(FLOW_DIR)/$(1).log $(call stage_script,$(1)) > /dev/null \
     || { grep -h 'ERROR\|Error' $(FLOW_DIR)/$(1).log | tail -5; exit 1; }
 endef
 
