@@ -26,7 +26,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(GRADE_JSON) CONFIG=$(GRA
              SDC_FUNC=$(GRADE_SDC_DIR)/$(GRADE_NAME)_func.sdc SDC_SHIFT=$(GRADE_SDC_DIR)/$(GRADE_NAME)_shift.sdc \
              SDC_FILES='$(sort $(wildcard $(GRADE_SDC_DIR)/*.sdc))' BENCH_PERIOD=$(GRADE_PERIOD) \
              SIGNOFF_OUT=$(GRADE_DIR)/signoff_scripts BENCH_DIR=$(GRADE_DIR)/tb EQUIV_DIR=$(GRADE_DIR)/equiv \
-             EARLY_OUT=build/signoff/$(GRADE)-early ABSTRACT_DIR=$(GRADE_DIR)/abstract
+             EARLY_OUT=build/signoff/$(GRADE)-early ABSTRACT_DIR=$(GRADE_DIR)/abstract STAGE_SCRIPT_DIR=flow/$(GRADE)
 
 .PHONY: grade-source grade-synth grade-place grade-route grade-final grade-equiv grade-bench \
         grade-checks grade-signoff-function grade-signoff-early grade-classes
