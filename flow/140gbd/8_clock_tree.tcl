@@ -20,7 +20,10 @@ set state_patterns {u_allocator.residual* u_allocator.slack*}
 proc state_insts {} {
     set insts {}
     foreach pattern $::state_patterns {
-        foreach cell [get_cells $pattern] { lappend insts [[block] findInst [get_full_name $cell]] }
+        foreach cell [get_cells $pattern] {
+            set inst [[block] findInst [get_full_name $cell]]
+            if {[$inst findITerm CLK] ne "NULL"} { lappend insts $inst }
+        }
     }
     return $insts
 }
