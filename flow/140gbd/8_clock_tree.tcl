@@ -10,10 +10,11 @@ source [file join [file dirname [info script]] .. 8_clock_tree.tcl]
 # The residual and slack registers end the one-cycle paths from the threshold
 # macros' read data, and their own outputs start paths that have a flip-flop's
 # clock to output instead of a macro's. Each step delays their clock pins by
-# one buffer on each leaf net, as long as the paths that they end are worse
-# than the paths that they start to the macros and the window registers.
-set skew_cell      BUFx2_ASAP7_75t_$clock_vt
-set skew_steps     3
+# one buffer on each leaf net. A step tries each buffer cell and keeps the one
+# that leaves the better of the paths that the registers end and the paths
+# that they start to the macros and the window registers, or none.
+set skew_cells     [lmap size {6f 4f 2} { string cat BUFx $size _ASAP7_75t_$clock_vt }]
+set skew_steps     2
 set skew_scene     func_SS
 set state_patterns {u_allocator.residual* u_allocator.slack*}
 
@@ -48,27 +49,50 @@ foreach cell [get_cells {u_allocator.window_*}] {
     lappend onward_ends {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
 }
 
-set skew_buffers {}
-set skew_report  {}
-estimate_parasitics -placement
-for {set step 1} {$step <= $skew_steps} {incr step} {
-    set ending [worst_to [get_pins $state_data]]
-    set onward [worst_from [get_pins $state_clocks] $onward_ends]
-    lappend skew_report [format "step %d: state ends %.1f ps, state starts %.1f ps" [expr {$step - 1}] $ending $onward]
-    if {$onward - $ending < 20} break
+proc state_slacks {} {
+    estimate_parasitics -placement
+    list [worst_to [get_pins $::state_data]] [worst_from [get_pins $::state_clocks] $::onward_ends]
+}
 
+# One buffer of the cell on each leaf net of the state registers' clock pins
+proc skew_step {cell} {
     set by_net [dict create]
     foreach inst [state_insts] {
         set iterm [$inst findITerm CLK]
         dict lappend by_net [[$iterm getNet] getName] $iterm
     }
+    set buffers {}
     dict for {net iterms} $by_net {
         set xy [lmap value [[[lindex $iterms 0] getInst] getLocation] { to_um $value }]
-        lappend skew_buffers [insert_buffer -buffer_cell $skew_cell \
+        lappend buffers [insert_buffer -buffer_cell $cell \
             -load_pins [lmap iterm $iterms { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] \
             -location $xy -buffer_name skew_ -net_name skew_]
     }
-    estimate_parasitics -placement
+    return $buffers
+}
+
+set skew_buffers {}
+lassign [state_slacks] ending onward
+set skew_report [list [format "start: state ends %.1f ps, state starts %.1f ps" $ending $onward]]
+for {set step 1} {$step <= $skew_steps && $onward > $ending} {incr step} {
+    set best_cell ""
+    set best [expr {min($ending, $onward)}]
+    foreach cell $skew_cells {
+        set buffers [skew_step $cell]
+        lassign [state_slacks] cell_ending cell_onward
+        lappend skew_report [format "step %d, %s: state ends %.1f ps, state starts %.1f ps" \
+            $step $cell $cell_ending $cell_onward]
+        foreach buffer $buffers { remove_last [[block] findInst [get_name $buffer]] }
+        if {min($cell_ending, $cell_onward) > $best + 1} {
+            set best_cell $cell
+            set best [expr {min($cell_ending, $cell_onward)}]
+        }
+    }
+    if {$best_cell eq ""} break
+    lappend skew_buffers {*}[skew_step $best_cell]
+    lassign [state_slacks] ending onward
+    lappend skew_report [format "step %d kept %s: state ends %.1f ps, state starts %.1f ps" \
+        $step $best_cell $ending $onward]
 }
 puts [join $skew_report \n]
 
