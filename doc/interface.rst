@@ -280,6 +280,13 @@ clock-aligned register reset is asserted. A reset of both domains together
 gives the state after power-up with the tables kept. The tables are never
 cleared by a reset.
 
+When both resets are asserted together, as at power-up, core_rst_n must stay
+low until reg_clk has risen twice after reg_rst_n fell, besides its own 4
+core_clk cycles. The register domain's access request is unknown until its
+clock-aligned reset has acted on the second reg_clk edge, and a core domain
+released earlier could take it as a request. The 4 core_clk cycles alone do
+not cover that at either core_clk period.
+
 7 Scan and test
 ===============
 

@@ -7,6 +7,7 @@
 module reset_x_tb;
 
   localparam int RESET_CYCLES   = 4;
+  localparam int TOGETHER_EDGES = 2;
   localparam int WATCH_CYCLES   = 400;
   localparam int FRAMER_WORDS   = 16;
   localparam logic [7:0] READS [5] = '{8'h00, 8'h01, 8'h02, 8'h05, 8'h20};
@@ -201,11 +202,19 @@ module reset_x_tb;
     judge();
   endtask
 
-  // Each reset is released half a period after its fourth rising edge.
+  // Each reset is released half a period after its fourth rising edge. Both
+  // asserted together, core_rst_n is also held until reg_clk has risen twice,
+  // because the register domain's access request is unknown until its
+  // clock-aligned reset has acted (interface description, section 6).
+  int reg_edges;
+
+  always @(posedge reg_clk) reg_edges++;
+
   task automatic release_both();
     fork
       begin
         repeat (RESET_CYCLES) @(posedge core_clk);
+        while (reg_edges < TOGETHER_EDGES) @(posedge core_clk);
         #(core_period_ns / 2) core_rst_n = 1'b1;
         core_released = 1'b1;
       end
