@@ -6,7 +6,9 @@ The architecture was reviewed against the requirements before design work, by
 reviewers who had no part in it and worked concrete cases through it. A second
 set of cases came from a later reading of the plan and the requirements. Each
 fault below was shown with a failing case, and the fix is part of the
-Bridgton-ESS specification and interface description. No requirement was
+Bridgton-ESS specification and interface description. The speed grade for
+140 GBd (specification, section 14) was reviewed the same way, and its
+findings are S1 to S5. No requirement was
 eased. The last column names the test or run that covers the fault, with its
 result at the commit that carries this file.
 
@@ -120,6 +122,36 @@ argument, and layout runs by their record under runs/.
      - The timing model gave the reset inputs a hold check that the constraints waive, dropped exceptions with -through and -to, covered the functional mode only, and differed from the flat block by up to 15.6 ps, because the router's timer takes a gate's inputs as switching together. The hand-off SDCs needed a file of the sign-off command.
      - Models for both modes at three corners, the functional resets left to a bound that the integration notes give the top, inputs timed one at a time, and self-contained SDCs with the clock arrival per corner.
      - make handoff in run 2026-12-25-release: every port within 1.3 ps of the flat block, SDC read-back within 0.001 ps of the sign-off's slack.
+   * - R20
+     - medium
+     - With both resets asserted together for their minimum lengths from an unknown start, the core domain leaves reset before the register domain's clock-aligned reset has cleared its access request, so the core can take an unknown request. The four-state reset check showed it on the synthesized and routed netlists of release 1.1 and of the speed grade at 0.914 ns (ERROR_COUNT0 reads X). At 0.984 ns the core's first active edge came 0.05 ns after the register domain's second edge in the check's clock phase, so the check passed there by phase alone.
+     - The interface description, section 6, requires core_rst_n to stay low until reg_clk has risen twice when both resets are asserted together, and the four-state reset check holds it so in its runs with both resets.
+     - make grade-signoff-scripts: reset X passes on the RTL, synthesized and routed netlists of the speed grade. The 1.x configurations' reset checks pass in make signoff.
+   * - S1
+     - high
+     - For the 140 GBd speed grade, a fourth cycle per stage raises the label words owed after a block is taken to 74, past the 6-bit drained counter, so drained could rise under eight blocks in flight and a table write land under them.
+     - No fourth cycle. Any change of pipeline depth sizes the drained counter from the same constant as the label delay lines. The speed grade's two RTL changes keep the depth.
+     - The locked testbench's table_drop and pause runs pass on the speed grade at 0.914 ns (sign-off bench, 15 of 15 items). Latency 67 cycles and the unchanged depth in runs/2026-12-25-140gbd-trial-placement.
+   * - S2
+     - medium
+     - A fourth cycle that splits the stage compare adds about 2,219 flip-flops, 56% of the core, past the floorplan's stop at 54%.
+     - The mantissa shift moves ahead of the counts register, into the read cycle (patch speed_grade/01_stage_shift, 528 flip-flops).
+     - runs/2026-12-25-140gbd-trial-placement: synthesized fill 53.2%, placed 56.7%, stage compare +61.4 ps and stage read +138.0 ps placed at 0.914 ns, against +30.6 ps and +441.8 ps before.
+   * - S3
+     - medium
+     - The 0.914 ns period and its crossing and reset bounds reached no timer, because the 1.x constraints set 984 ps literally and are inputs of both released databases.
+     - The speed grade has its own constraints, design file, sign-off configuration, flow stages and build folder. Own checks and the hand-off take the period of the configuration that they judge. make signoff compares the 1.x final DEF, netlist and GDS with the release 1.1 record.
+     - Sign-off of bridgton_ess_140gbd: period_ns 0.914 and max_delays_ns 0.914, sdc and slack items pass. make release-sums passes, and fails on fault release_1_0_netlist_changed.
+   * - S4
+     - medium
+     - The testbench also reads tests/cases, so raising ESS_E_MAX there would loosen the energy check while the locked bench files stay equal.
+     - tests/cases is locked with tb/ and eco/eco1/tb.patch.
+     - signoff lock passes on every configuration (3 of 3 items on the speed grade).
+   * - S5
+     - medium
+     - The allocator's one-cycle paths were budgeted from an ideal-clock placement of an older netlist, and the residual update would land near -40 ps at 0.914 ns.
+     - The routed 1.1 layout is timed at 0.914 ns first. The class is picked one-hot from adjacent borrows (patch speed_grade/02_class_select), the placed paths are repaired before the clock tree, and the residual and slack registers get useful skew after it.
+     - runs/2026-12-25-140gbd-timing (residual -21.3 ps, carry loop -7.6 ps on the 1.1 layout). Placed +67.2 and +72.3 ps with both changes. Sign-off setup at SS +18.7 ps on the speed grade (bridgton_ess_140gbd). The locked bench's parity run passes on the changed select.
 
 2 Checked and found sound
 =========================

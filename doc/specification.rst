@@ -538,3 +538,116 @@ synthesized area (section 7), so the block is smaller than the plan's
 The RTL was frozen at commit 90eac2f, whose layout passed the whole sign-off.
 Every later change to rtl/ needs a reason from a report, a review finding or
 a failing test, and is recorded under runs/.
+
+14 Speed grade for 140 GBd
+==========================
+
+14.1 What differs
+-----------------
+
+The DSP's 140 GBd product runs the same 128-symbol bus at 1.094 GHz, so
+core_clk has a period of 0.914 ns. The speed grade is a second layout of the
+block, named ``bridgton_ess_140gbd``, with the function of release 1.1. It
+drops into the slot of the 1.016 GHz grade, so the outline, the keep-out, the
+pin names, sides and positions, the macros and their orientation, the modes,
+the port budgets in ns, reg_clk, the scan shift clock, the latency limit and
+the carry loop's single cycle are those of sections 5 to 9. The differences
+are given in the following table.
+
+============================== ========================== ===========================
+Item                           1.016 GHz grade            140 GBd grade
+============================== ========================== ===========================
+core_clk period, func          0.984 ns                   0.914 ns
+Crossing and reset bounds      984 ps                     914 ps
+Test port budget, func         197 ps (20% of the period) 183 ps
+Counts register of a stage     63-bit table word          three 31-bit counts and
+                                                          three parity flags
+Class select in the allocator  count of reached           one-hot from adjacent
+                               thresholds, decoded        borrows
+Macro power at full read rate  1.5 and 2.5 mW             1.62 and 2.70 mW
+============================== ========================== ===========================
+
+The speed grade's sources are those of release 1.1 with two changes, which
+are applied as patches (speed_grade/ in the repository). Its constraints,
+design file, sign-off configuration and layout are its own, so neither
+release 1.x layout changes.
+
+14.2 Stage pipeline
+-------------------
+
+A stage still takes three cycles. The mantissa shift of each count moves from
+the compare cycle into the read cycle, ahead of the counts register. The
+register beside the macro then holds the three counts in their 31-bit form
+and the parity of each 21-bit field, 96 bits where it held 63, so the
+16 stages hold 528 more flip-flops. The read cycle holds the macro's clock to
+output, the shift by up to 15 places with the exponent's fan-out, and the
+parity trees. The compare cycle holds the three 32-bit subtracts and the
+select. A parity error is flagged in the same cycle as in the 1.016 GHz grade,
+from the registered parity.
+
+14.3 Class select
+-----------------
+
+The thresholds of a word ascend, so the seven borrows of the subtractions
+I_field - T(j) form a thermometer code. Class c is picked where the borrow of
+T(c) is clear and that of T(c+1) is set, with T(0) reached and T(8) never
+reached. The picked class drives AND-OR selects of the candidate address, the
+next slack, the next residual and the sub-index, and the class number is
+formed from it off the loop. For every word whose thresholds ascend the
+outcome equals the count of section 3.1.
+
+A word whose thresholds do not ascend can only come from a corrupted table,
+which its parity normally flags. Such a word is still used, as in the
+1.016 GHz grade, but class c is then picked for every c whose borrow is clear
+while that of c + 1 is set. More than one class can be picked, and the
+address, slack, residual and sub-index are then the bitwise OR of the picked
+classes' candidates. The labels of that window follow from those values, and
+the error counter counts the window as in section 4.
+
+14.4 Latency
+------------
+
+Neither change alters the pipeline depth. The latency budget of section 3.4
+holds unchanged, 59 to 74 cycles by design against the limit of 96, and the
+drained counter keeps its size, since the windows in flight are the same.
+The testbench's workload run measures 67 cycles at 0.914 ns, as in the
+1.016 GHz grade.
+
+14.5 Timing budget
+------------------
+
+The period falls by 70 ps. The routed layout of release 1.1, timed at
+0.914 ns with the speed grade's constraints before any change, gave the slack
+of each path class below. The right column is the speed grade's own routed
+layout, timed the same way.
+
+=================================== =================== ===================== ====================
+Path class                          1.016 GHz, routed   Release 1.1 layout    Speed grade layout
+                                    at 0.984 ns         at 0.914 ns           at 0.914 ns
+=================================== =================== ===================== ====================
+Stage compare                       +33.6 ps            -32.9 ps              +35.6 ps
+Threshold read data to residual     not reported        -21.3 ps              +32.4 ps
+Carry loop                          not reported        -7.6 ps               +51.0 ps
+Stall to gate and read enables      not critical        +273.3 ps             +347.3 ps
+Crossings under the period bound    +176.3 ps (shift)   +112.9 ps             +190.9 ps
+=================================== =================== ===================== ====================
+
+On the speed grade's layout the worst path is none of these classes but the
+label stream's out_ready input into the drained counter, at +21.6 ps, within
+its 440 ps port budget.
+
+The carry loop and the residual update stay single-cycle, with no multicycle
+path. They close by the class select of section 14.3, SLVT and sizing on the
+loop, and the allocator's place between its macros. The residual and slack
+registers launch their own paths from flip-flops, not macros, so their clock
+pins get a buffer of useful skew after the clock tree where their outgoing
+paths to the macros keep the slack. The SLVT share stays within 32% of
+instances.
+
+14.6 Power and drop
+-------------------
+
+Dynamic power rises with the clock. The macro power at full read rate is
+1.62 mW for each 64x64 macro and 2.70 mW for each 128x64 macro, scaled with
+the read clock, and the grid of section 8 is unchanged. The expected figures
+are about 53 mW and 2.1% of static drop, within the 3% limit.
