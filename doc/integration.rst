@@ -148,7 +148,10 @@ insertion delay of the corner at which it is closed.
 Each domain has an active-low reset port, core_rst_n and reg_rst_n, which
 asserts asynchronously and is released through a synchronizer. Each reset
 must be held low for at least 4 cycles of its domain's clock, with both
-clocks running. While core_rst_n is in effect, in_ready and out_valid are 0,
+clocks running. When both are asserted together, as at power-up, core_rst_n
+must also stay low until reg_clk has risen twice, so that the register
+domain's access request is cleared before the core domain can take it. While
+core_rst_n is in effect, in_ready and out_valid are 0,
 and while reg_rst_n is in effect, cfg_ack is 0. A core reset alone clears the
 packer, allocator, pipeline, output buffer and error counters and keeps the
 pause state and the tables. A register reset alone sets CONTROL.pause to 1
@@ -308,9 +311,9 @@ written. Every worst slack of the sign-off command and the static drop are
 the same as in release 1.0 to 0.1 ps and 0.01%, and the clock insertion
 delays and skews are unchanged.
 
-``make handoff`` writes the views of release 1.1 into build/handoff, and
-``make handoff RELEASE=1.0`` those of release 1.0 into build/handoff-1.0.
-The views of release 1.1 are compared with those of release 1.0 in the
+``make handoff RELEASE=1.1`` writes the views of release 1.1 into
+build/handoff-1.1, and ``make handoff RELEASE=1.0`` those of release 1.0 into
+build/handoff-1.0. The views of release 1.1 are compared with those of release 1.0 in the
 following table.
 
 ================================== ===============================================================
@@ -328,3 +331,57 @@ manifest.txt                       Names release 1.1, its sign-off run and commi
 
 The release runs of both releases are given in the release records named in
 the README's release table.
+
+12 Release 2.0, the 140 GBd speed grade
+=======================================
+
+Release 2.0 adds a second layout of the block, ``bridgton_ess_140gbd``, for
+the DSP's 140 GBd product, with core_clk at 1.094 GHz (0.914 ns) and the
+function of release 1.1. It drops into the slot of the 1.016 GHz grade
+without a change of the top level's floorplan. The following items are equal
+in both grades, and sections 2, 5 and 6 and the register map of the
+interface description hold for the speed grade as written.
+
+* Outline, keep-out, pin names, sides, layers and positions, and the macro
+  positions and orientation. The own abstract compare (``make
+  grade-abstract-compare``) holds the speed grade's abstract to release
+  1.1's in outline, pin names, directions, uses and pin shapes.
+* The power grid and its feed array (section 3).
+* Scan: eight chains in the same clock domains, shifted at 100 MHz. The
+  chains are longer by the 528 flip-flops of the counts registers (694 or
+  695 flip-flops on chains 0 to 6, 123 on chain 7).
+* Resets, their minimum lengths and the rule for both together (section 5).
+* The register map and every outcome at the ports, which are those of
+  release 1.1 (section 11).
+
+The differences are given in the following table. The speed grade's views
+come from its own sign-off run, and a top level that uses it must take all
+of them from its hand-off, never mix them with the 1.016 GHz grade's.
+
+============================== ================================== ==================================
+Item                           1.016 GHz grade (1.0 and 1.1)      140 GBd grade (2.0)
+============================== ================================== ==================================
+core_clk, func                 0.984 ns                           0.914 ns
+Crossing and reset bounds      984 ps                             914 ps
+Test ports' budget, func       197 ps                             183 ps
+Constraints                    bridgton_ess_func.sdc, _shift.sdc  the same names in the 2.0 hand-off,
+                                                                  with 0.914 ns and the arrival of
+                                                                  the 2.0 layout
+Liberty models                 six, at 0.984 ns                   six, at 0.914 ns, from the 2.0
+                                                                  layout
+Clock insertion, core_clk SS   216.4 to 231.7 ps, skew 15.3 ps    @INSERTION@
+Power at SS, workload          49.2 mW                            @POWER@
+Static drop, worst rail, SS    1.95%                              @DROP@
+============================== ================================== ==================================
+
+The reset budget that the top level applies to core_rst_n and reg_rst_n in
+functional mode (section 7) is 914 ps less the block's delay d for the speed
+grade, where d is the figure of its own hand-off. The residual and slack
+registers of the allocator are clocked one buffer later than the rest of
+the core_clk tree (useful skew), so the speed grade's core_clk skew is wider
+than the 1.016 GHz grade's. It stays within 5% of the period, and no port
+register is among those registers.
+
+``make handoff`` writes the views of release 2.0 into build/handoff, and
+``make handoff RELEASE=1.1`` and ``RELEASE=1.0`` those of the 1.016 GHz
+layouts into build/handoff-1.1 and build/handoff-1.0.

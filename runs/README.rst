@@ -101,3 +101,21 @@ core_clk unless noted, and area is the die area.
      - 0
      - 0
      - 18,291
+   * - 2026-12-25-140gbd-timing (1.1 layout at 0.914 ns)
+     - 0036026
+     - timing of the routed release 1.1 layout with the speed grade's constraints, no new layout
+     - -32.9
+     - not read
+     - not timed
+     - not run
+     - not run
+     - 18,291
+   * - 2026-12-25-140gbd-trial-placement
+     - d8e2d53
+     - detailed placement at 0.914 ns, ideal clocks, four variants
+     - +61.4 (+15.0 before)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 18,291
