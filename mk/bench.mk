@@ -26,10 +26,11 @@ BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 VERILATOR      ?= verilator
 BENCH_VL_DIR   := $(BENCH_DIR)/verilator
 # The testbench's tests compile to one very large function, which takes half
-# an hour at the compiler's default optimization. Split into groups and
-# compiled at -O1, as the sign-off command builds it, it takes minutes.
+# an hour or more at the compiler's default optimization, and about as long
+# at -O1 with the macro read monitor. Split into groups and compiled at -O0
+# it takes minutes, and the runs take under a minute together.
 BENCH_VL_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-                  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
+                  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O0 OPT_GLOBAL=-O0' \
                   --top-module $(BENCH_TOP) -Mdir $(BENCH_VL_DIR)
 
 .PHONY: bench bench-build bench-sim
