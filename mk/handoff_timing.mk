@@ -49,7 +49,7 @@ $(HANDOFF_TIMING)/facts_$(call handoff_tag,$(1),$(2)).txt: $(HANDOFF_DIR)/inputs
         $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_$(2).spef flow/handoff_sdc.tcl \
         $(filter $(TIMER_LIB_DIR)/%,$(call timer_libs,$(2)))
 	@mkdir -p $(HANDOFF_TIMING)
-	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(call mode_sdc,$(1)) \
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$$(call mode_sdc,$(1)) \
 	HANDOFF_LIBS='$(call timer_libs,$(2))' HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
 	HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(2).spef HANDOFF_FACTS=$$@ \
 	$$(DEF_STEP) -log $(HANDOFF_TIMING)/facts_$(call handoff_tag,$(1),$(2)).log flow/handoff_sdc.tcl > /dev/null 2>&1 \
@@ -61,7 +61,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 define sdc_mode
 $(HANDOFF_DIR)/$(DESIGN)_$(1).sdc: scripts/handoff/sdc_resolve.py $(SDC_FILES) \
         $(HANDOFF_CORNERS:%=$(HANDOFF_TIMING)/facts_$(1)_%.txt)
-	python3 scripts/handoff/sdc_resolve.py --sdc $(call mode_sdc,$(1)) --corners '$(HANDOFF_CORNERS)' \
+	python3 scripts/handoff/sdc_resolve.py --sdc $$(call mode_sdc,$(1)) --corners '$(HANDOFF_CORNERS)' \
 	    --out $$@ $(HANDOFF_CORNERS:%=$(HANDOFF_TIMING)/facts_$(1)_%.txt) || { rm -f $$@; exit 1; }
 endef
 
