@@ -16,8 +16,10 @@ clock cycle.
 
 The block is built in ASAP7 on a seven-layer metal stack (M1 to M7) at
 1.016 GHz, with about 48,000 standard cells and 20 SRAM macros, as one flat
-level named ``bridgton_ess``. The ports, registers and protocols are given in
-the Bridgton-ESS interface description.
+level named ``bridgton_ess``. A second speed grade for 140 GBd,
+``bridgton_ess_140gbd``, runs the same function at 1.094 GHz in the same
+outline (section 14). The ports, registers and protocols are given in the
+Bridgton-ESS interface description.
 
 2 Function
 ==========
@@ -650,4 +652,7 @@ instances.
 Dynamic power rises with the clock. The macro power at full read rate is
 1.62 mW for each 64x64 macro and 2.70 mW for each 128x64 macro, scaled with
 the read clock, and the grid of section 8 is unchanged. The expected figures
-are about 53 mW and 2.1% of static drop, within the 3% limit.
+were about 53 mW and 2.1% of static drop, within the 3% limit. The speed
+grade's sign-off gives 53.0 mW at SS on the testbench's workload at
+0.914 ns, 37.1 mW of it in the macros, and 1.99% of drop (12.5 mV) on the
+worst rail. Both rest on the estimated macro views and power of section 4.
