@@ -125,3 +125,17 @@ grade-signoff-function: grade-source kit macros
 
 grade-signoff-early: grade-synth
 	$(GRADE_MAKE) signoff-early
+
+# ------------------------------------------------------------------------------
+#  Picture for the run records
+# ------------------------------------------------------------------------------
+# The routed layout of the grade at 0.1555 um per pixel, about 1,100 pixels
+# wide, as for release 1.1
+.PHONY: grade-picture
+
+grade-picture: $(GRADE_DIR)/layout.png
+
+$(GRADE_DIR)/layout.png: $(GRADE_FLOW)/final.def flow/route_picture.tcl
+	FLOW_DIR=$(GRADE_FLOW) FLOW_STAGE=final FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=0.1555 \
+	$(DEF_STEP) -log $(GRADE_DIR)/layout_picture.log flow/route_picture.tcl > /dev/null \
+	    || { tail -5 $(GRADE_DIR)/layout_picture.log; exit 1; }
