@@ -119,3 +119,12 @@ core_clk unless noted, and area is the die area.
      - not run
      - not run
      - 18,291
+   * - 2026-12-25-140gbd-route
+     - 969ca70
+     - GDS of the speed grade, whole sign-off with --record, SIGNOFF PASS
+     - +18.7
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 18,291
