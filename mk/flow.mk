@@ -127,9 +127,13 @@ CORNER_INPUTS := $(FAST_CELL_LIBS) $(FAST_MACRO_LIBS) $(RCX_RULES) $(PNR_HOOKS)
 12_eco_inputs          := $(FLOW_DIR)/11_fill.odb flow/12_eco.tcl $(CORNER_INPUTS)
 
 # A layout of its own may replace a stage's script by one of the same name in
-# STAGE_SCRIPT_DIR, which then joins the stage's inputs.
+# STAGE_SCRIPT_DIR, which then joins the stage's inputs, and may add inputs to
+# a stage as STAGE_EXTRA_<stage>. FLOW_PIN_DEF names a DEF whose pins such a
+# script copies.
 STAGE_SCRIPT_DIR ?=
 stage_script = $(or $(wildcard $(if $(STAGE_SCRIPT_DIR),$(STAGE_SCRIPT_DIR)/$(1).tcl)),flow/$(1).tcl)
+stage_extra  = $(filter-out $($(1)_inputs),$(call stage_script,$(1))) $(STAGE_EXTRA_$(1))
+export FLOW_PIN_DEF
 
 # Stages from the clock tree on run on eight threads.
 $(ROUTE_STAGES:%=$(FLOW_DIR)/%.odb): private THREADS = 8
@@ -141,8 +145,8 @@ $(1): $(FLOW_DIR)/$(1).odb
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha256
 	$$(call pnr_recipe,$(1))
 
-$(FLOW_DIR)/$(1).sha256: FORCE $$($(1)_inputs) $$(FLOW_COMMON) $$(filter-out $$($(1)_inputs),$$(call stage_script,$(1)))
-	@$$(call refresh_sums,$$@,$$($(1)_inputs) $$(FLOW_COMMON) $$(filter-out $$($(1)_inputs),$$(call stage_script,$(1))))
+$(FLOW_DIR)/$(1).sha256: FORCE $$($(1)_inputs) $$(FLOW_COMMON) $$(call stage_extra,$(1))
+	@$$(call refresh_sums,$$@,$$($(1)_inputs) $$(FLOW_COMMON) $$(strip $$(call stage_extra,$(1))))
 endef
 
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))

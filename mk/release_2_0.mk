@@ -16,6 +16,9 @@ GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard speed_grade/*.patch))
 GRADE_SDC_DIR := constraints/$(GRADE)
 GRADE_FLOW    := $(GRADE_DIR)/flow
 
+# The grade keeps the pins of the 1.x layouts, which the 1.0 floorplan gives.
+GRADE_PIN_DEF := $(RELEASE_FLOW_DIR)/1_floorplan.def
+
 # Period of the grade's bench and own checks, from its design file
 GRADE_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(GRADE_JSON)"))["clocks"][0]["period_ns"])')
 
@@ -26,7 +29,8 @@ GRADE_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(GRADE_JSON) CONFIG=$(GRA
              SDC_FUNC=$(GRADE_SDC_DIR)/$(GRADE_NAME)_func.sdc SDC_SHIFT=$(GRADE_SDC_DIR)/$(GRADE_NAME)_shift.sdc \
              SDC_FILES='$(sort $(wildcard $(GRADE_SDC_DIR)/*.sdc))' BENCH_PERIOD=$(GRADE_PERIOD) \
              SIGNOFF_OUT=$(GRADE_DIR)/signoff_scripts BENCH_DIR=$(GRADE_DIR)/tb EQUIV_DIR=$(GRADE_DIR)/equiv \
-             EARLY_OUT=build/signoff/$(GRADE)-early ABSTRACT_DIR=$(GRADE_DIR)/abstract STAGE_SCRIPT_DIR=flow/$(GRADE)
+             EARLY_OUT=build/signoff/$(GRADE)-early ABSTRACT_DIR=$(GRADE_DIR)/abstract STAGE_SCRIPT_DIR=flow/$(GRADE) \
+             FLOW_PIN_DEF=$(GRADE_PIN_DEF) STAGE_EXTRA_1_floorplan=$(GRADE_PIN_DEF)
 
 .PHONY: grade-source grade-synth grade-place grade-route grade-final grade-equiv grade-bench \
         grade-checks grade-signoff-function grade-signoff-early grade-classes
@@ -57,13 +61,13 @@ $(GRADE_DIR)/source.sha256: FORCE $(GRADE_TREE_FILES) $(GRADE_PATCHES)
 grade-synth: grade-source kit macros
 	$(GRADE_MAKE) synth
 
-grade-place: grade-synth
+grade-place: grade-synth 1_floorplan
 	$(GRADE_MAKE) place
 
-grade-route: grade-synth
+grade-route: grade-synth 1_floorplan
 	$(GRADE_MAKE) route
 
-grade-final: grade-synth
+grade-final: grade-synth 1_floorplan
 	$(GRADE_MAKE) final
 
 grade-bench: grade-source kit macros
@@ -123,7 +127,7 @@ grade-checks:
 grade-signoff-function: grade-source kit macros
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/$(GRADE)-function -j $(JOBS)
 
-grade-signoff-early: grade-synth
+grade-signoff-early: grade-synth 1_floorplan
 	$(GRADE_MAKE) signoff-early
 
 # ------------------------------------------------------------------------------
