@@ -58,9 +58,12 @@ says    = "FAIL clock tree: final.def func SS: core_clk skew"
 needs   = ["build/140gbd/flow/final.def"]
 release = true
 
+# The first fork of the speed grade's tree also feeds the macro clock chains,
+# so branches in series there raise the skew but keep the insertion delay
+# within half the period. The same edit one fork further down takes it past.
 [[fault]]
 name    = "grade_clocks_branches_in_series"
-build   = "python3 tests/faults/def_edit.py build/140gbd/flow/final.def chain core_clk"
+build   = "python3 tests/faults/def_edit.py build/140gbd/flow/final.def chain core_clk && python3 tests/faults/def_edit.py build/140gbd/flow/final.def chain core_clk"
 command = "make grade-signoff-clocks-SS-func"
 says    = "FAIL clock tree: final.def func SS: core_clk insertion"
 needs   = ["build/140gbd/flow/final.def"]
