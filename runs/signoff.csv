@@ -37,16 +37,16 @@ bridgton_ess_140gbd,bench_block_latency_cycles,67
 bridgton_ess_140gbd,bench_traffic_end_ns,51427.1
 bridgton_ess_140gbd,bench_traffic_start_ns,46748.4
 bridgton_ess_140gbd,bench_window_rate_pct,100
-bridgton_ess_140gbd,cell_area_um2,4291.86
+bridgton_ess_140gbd,cell_area_um2,4339.71
 bridgton_ess_140gbd,core_area_um2,17108.8
 bridgton_ess_140gbd,die_area_um2,18291
 bridgton_ess_140gbd,excepted_endpoints,2588
 bridgton_ess_140gbd,exceptions,10
-bridgton_ess_140gbd,hold_slack_ns,0.00435
+bridgton_ess_140gbd,hold_slack_ns,0.006713
 bridgton_ess_140gbd,max_delays_ns,0.914
 bridgton_ess_140gbd,period_ns,0.914
-bridgton_ess_140gbd,power_mw,52.9821
-bridgton_ess_140gbd,setup_slack_ns,0.018677
+bridgton_ess_140gbd,power_mw,53.0645
+bridgton_ess_140gbd,setup_slack_ns,0.027421
 bridgton_ess_140gbd,synth_cells,25572
 bridgton_ess_140gbd,timed_endpoints,23238
-bridgton_ess_140gbd,wire_length_um,197614
+bridgton_ess_140gbd,wire_length_um,211706
