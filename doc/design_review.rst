@@ -151,7 +151,7 @@ argument, and layout runs by their record under runs/.
      - medium
      - The allocator's one-cycle paths were budgeted from an ideal-clock placement of an older netlist, and the residual update would land near -40 ps at 0.914 ns.
      - The routed 1.1 layout is timed at 0.914 ns first. The class is picked one-hot from adjacent borrows (patch speed_grade/02_class_select), the placed paths are repaired before the clock tree, and the residual and slack registers get useful skew after it.
-     - runs/2026-12-25-140gbd-timing (residual -21.3 ps, carry loop -7.6 ps on the 1.1 layout). Placed +67.2 and +72.3 ps with both changes. Sign-off setup at SS +18.7 ps on the speed grade (bridgton_ess_140gbd). The locked bench's parity run passes on the changed select.
+     - runs/2026-12-25-140gbd-timing (residual -21.3 ps, carry loop -7.6 ps on the 1.1 layout). Placed +67.2 and +72.3 ps with both changes. Sign-off setup at SS +27.4 ps on the speed grade (bridgton_ess_140gbd), the residual update its worst path. The locked bench's parity run passes on the changed select.
 
 2 Checked and found sound
 =========================

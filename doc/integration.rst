@@ -369,13 +369,13 @@ Constraints                    bridgton_ess_func.sdc, _shift.sdc  the same names
                                                                   the 2.0 layout
 Liberty models                 six, at 0.984 ns                   six, at 0.914 ns, from the 2.0
                                                                   layout
-Clock insertion, core_clk SS   216.4 to 231.7 ps, skew 15.3 ps    221.4 to 255.4 ps, skew 34.0 ps
-Power at SS, workload          49.2 mW                            53.0 mW (37.1 mW macros)
-Static drop, worst rail, SS    1.95%                              1.99%
+Clock insertion, core_clk SS   216.4 to 231.7 ps, skew 15.3 ps    220.3 to 256.2 ps, skew 35.9 ps
+Power at SS, workload          49.2 mW                            53.1 mW (37.1 mW macros)
+Static drop, worst rail, SS    1.95%                              1.98%
 ============================== ================================== ==================================
 
-The speed grade's own drop of 1.99% (12.5 mV) leaves the levels above it
-1.01% (6.4 mV) of the 3% per rail, less than the 1.05% that the 1.016 GHz
+The speed grade's own drop of 1.98% (12.5 mV) leaves the levels above it
+1.02% (6.4 mV) of the 3% per rail, less than the 1.05% that the 1.016 GHz
 grade leaves, at the same feed points (section 3).
 
 The reset budget that the top level applies to core_rst_n and reg_rst_n in

@@ -627,16 +627,15 @@ layout, timed the same way.
 Path class                          1.016 GHz, routed   Release 1.1 layout    Speed grade layout
                                     at 0.984 ns         at 0.914 ns           at 0.914 ns
 =================================== =================== ===================== ====================
-Stage compare                       +33.6 ps            -32.9 ps              +35.6 ps
-Threshold read data to residual     not reported        -21.3 ps              +32.4 ps
-Carry loop                          not reported        -7.6 ps               +51.0 ps
-Stall to gate and read enables      not critical        +273.3 ps             +347.3 ps
-Crossings under the period bound    +176.3 ps (shift)   +112.9 ps             +190.9 ps
+Stage compare                       +33.6 ps            -32.9 ps              +36.0 ps
+Threshold read data to residual     not reported        -21.3 ps              +30.5 ps
+Carry loop                          not reported        -7.6 ps               +53.1 ps
+Stall to gate and read enables      not critical        +273.3 ps             +406.5 ps
+Crossings under the period bound    +176.3 ps (shift)   +112.9 ps             +171.4 ps
 =================================== =================== ===================== ====================
 
-On the speed grade's layout the worst path is none of these classes but the
-label stream's out_ready input into the drained counter, at +21.6 ps, within
-its 440 ps port budget.
+On the speed grade's layout the worst path of the sign-off is the residual
+update, at +27.4 ps, from threshold macro 0 to a residual register.
 
 The carry loop and the residual update stay single-cycle, with no multicycle
 path. They close by the class select of section 14.3, SLVT and sizing on the
@@ -653,6 +652,6 @@ Dynamic power rises with the clock. The macro power at full read rate is
 1.62 mW for each 64x64 macro and 2.70 mW for each 128x64 macro, scaled with
 the read clock, and the grid of section 8 is unchanged. The expected figures
 were about 53 mW and 2.1% of static drop, within the 3% limit. The speed
-grade's sign-off gives 53.0 mW at SS on the testbench's workload at
-0.914 ns, 37.1 mW of it in the macros, and 1.99% of drop (12.5 mV) on the
+grade's sign-off gives 53.1 mW at SS on the testbench's workload at
+0.914 ns, 37.1 mW of it in the macros, and 1.98% of drop (12.5 mV) on the
 worst rail. Both rest on the estimated macro views and power of section 4.

@@ -71,37 +71,67 @@ interface description now requires core_rst_n to stay low until reg_clk has
 risen twice when both resets are asserted together, and the check holds it
 so (review finding R20). The RTL was not changed.
 
-4 Results
+4 Pins
+======
+
+The first release run of 2.0 (commit 1764c44) failed the own abstract
+compare on the speed grade, and with it the compare's fault, whose clean run
+must pass:
+
+::
+
+    FAIL abstract pin shapes: 152 differences, first cfg_ack M5
+      cfg_ack M5: new 115.632 0 115.656 0.084, released 107.088 0 107.112 0.084
+    FAIL abstract compare: build/140gbd/abstract/bridgton_ess.lef differs from build/eco1/abstract/bridgton_ess.lef in 152 places
+
+The floorplan script keeps each interface on its edge and region, but the
+pin placer then orders the pins by the netlist's connections, and the speed
+grade's netlist is not the 1.x netlist. The outline, keep-out, macros and
+grid were equal; 152 of the 166 signal pins had moved along their edge.
+The speed grade's floorplan stage (flow/140gbd/1_floorplan.tcl) now runs the
+1.x floorplan script and then gives every signal pin the layer, shape and
+place of the 1.0 floorplan DEF, so the PINS sections of the two floorplans
+are equal. The same run's fault grade_clocks_branches_in_series printed the
+skew finding instead of the insertion finding, because the first fork of the
+speed grade's tree also feeds the macro clock chains. The fault now applies
+its edit twice, which takes the insertion delay to 1,039 ps against the
+457 ps bound.
+
+The layout was then built again with the 1.x pins, which changed the
+figures in section 5.
+
+5 Results
 =========
 
 The main sign-off figures of the speed grade are given in the following
-table, from the whole sign-off with ``--record``.
+table, first with the pins that the pin placer chose (whole sign-off with
+``--record`` at 969ca70), then with the 1.x pins (timing, layout and power
+checks with ``--record`` at ca9bf1d, the layout of the release).
 
-=================================== =============== ===============
-Figure                              140 GBd grade   Limit
-=================================== =============== ===============
-Setup slack, func SS                +18.7 ps        >= 0
-Setup slack, shift SS               +188.7 ps       >= 0
-Hold slack, func and shift FF       +4.35 ps        >= 0
-Clock skew, core_clk, sign-off      34.7 ps         report
-Port registers from the mean        25.7 ps         clocks check
-Power, workload at SS               53.0 mW         estimate
-Macro power                         37.1 mW         estimate
-Static drop, worst rail             1.99%           3%
-Synthesized cells                   25,572          52,000
-Placed cells                        29,211          report
-SLVT share                          9.7%            32%
-Coverage, lines and branches        100%, 100%      90%
-Mutants, all and control            29/30, 20/20    26/30, 14/20
-=================================== =============== ===============
+=================================== =============== =============== ===============
+Figure                              Own pins        1.x pins        Limit
+=================================== =============== =============== ===============
+Setup slack, func SS                +18.7 ps        +27.4 ps        >= 0
+Setup slack, shift SS               +188.7 ps       +163.3 ps       >= 0
+Hold slack, func and shift FF       +4.35 ps        +6.71 ps        >= 0
+Clock skew, core_clk, sign-off      34.7 ps         35.5 ps         report
+Port registers from the mean        25.7 ps         28.9 ps         clocks check
+Power, workload at SS               53.0 mW         53.1 mW         estimate
+Macro power                         37.1 mW         37.1 mW         estimate
+Static drop, worst rail             1.99%           1.98%           3%
+Wire length                         197,614 um      211,706 um      report
+Synthesized cells                   25,572          25,572          52,000
+Placed cells                        29,211          29,756          report
+SLVT share                          9.7%            7.9%            32%
+=================================== =============== =============== ===============
 
-The worst setup path is the label stream's out_ready input into the drained
-counter (+21.6 ps on the flow's own extraction), outside the path classes
-that the RTL changes touched. The sign-off report is in
-build/signoff/bridgton_ess_140gbd, and the route picture of the release is
-in runs/2026-12-25-release-2.0.
+Coverage (100% of lines and branches) and mutants (29 of 30, 20 of 20) rest
+on the RTL and are the same for both. With the 1.x pins the nets to the pins
+are 7% longer, and the worst setup path is the residual update from
+threshold macro 0 (+27.4 ps). The out_ready path into the drained counter,
+the worst with the placer's pins, is no longer the worst.
 
-5 Not checked
+6 Not checked
 =============
 
 The skew stage judges by placement estimates after the clock tree, not by

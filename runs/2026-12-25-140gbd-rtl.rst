@@ -32,8 +32,10 @@ The worst setup path of each class that the changes touch is given in the
 following table, at SS and 0.914 ns. The placed figures are from the trial
 placement (run 2026-12-25-140gbd-trial-placement), with ideal clocks and no
 repair on placement, so that they show the RTL alone. The routed figures are
-the release 1.1 layout before and the speed grade's layout after, timed the
-same way on extracted wires with the clock tree.
+the release 1.1 layout before and the speed grade's first routed layout
+after (with the pins that the pin placer chose, run 2026-12-25-140gbd-route),
+timed the same way on extracted wires with the clock tree. The release
+layout, with the 1.x pins, gives +36.0, +106.9, +30.5 and +53.1 ps.
 
 =========================== ============ ============ ============ ============
 Class                       Placed,      Placed,      Routed,      Routed,

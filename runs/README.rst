@@ -120,11 +120,11 @@ core_clk unless noted, and area is the die area.
      - not run
      - 18,291
    * - 2026-12-25-140gbd-route
-     - 969ca70
-     - GDS of the speed grade, whole sign-off with --record, SIGNOFF PASS
-     - +18.7
+     - 969ca70, ca9bf1d
+     - GDS of the speed grade, whole sign-off with --record, SIGNOFF PASS; again with the 1.x pins
+     - +18.7, then +27.4
      - 0
-     - +4.4 (FF)
+     - +4.4, then +6.7 (FF)
      - 0
      - 0
      - 18,291

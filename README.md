@@ -4,12 +4,18 @@ Bridgton-ESS is the enumerative sphere shaper slice of a coherent transponder
 DSP. It turns each 208-bit block from the framer into 128 amplitude labels
 from {1, 3, 5, 7} under a block energy bound, one window of 16 amplitudes per
 cycle, and is built as one flat ASAP7 block on a seven-layer stack (M1 to M7)
-at 1.016 GHz, with 16 stage-table and 4 threshold-table SRAM macros.
+with 16 stage-table and 4 threshold-table SRAM macros. It comes in two speed
+grades with the same outline, pins and register map:
 
-![Routed layout of bridgton_ess](runs/2026-12-25-release-1.1/layout.png)
+- the 1.016 GHz grade for 130 GBd, core_clk 0.984 ns (`bridgton_ess`),
+  releases 1.0 and 1.1;
+- the 140 GBd grade at 1.094 GHz, core_clk 0.914 ns (`bridgton_ess_140gbd`),
+  release 2.0, with the function of release 1.1.
 
-The picture is the routed layout of release 1.1 from run
-2026-12-25-release-1.1 (171 x 107 um, the north-east keep-out at the top
+![Routed layout of bridgton_ess_140gbd](runs/2026-12-25-release-2.0/layout.png)
+
+The picture is the routed layout of the 140 GBd grade from run
+2026-12-25-release-2.0 (171 x 107 um, the north-east keep-out at the top
 right).
 
 ## Releases
@@ -20,73 +26,77 @@ gives.
 
 | Release | Commit | Run | Verdict | Content |
 |---|---|---|---|---|
-| 1.0 | 4de42a2 | 2026-12-25-release | SIGNOFF PASS, release bars | first release; RTL frozen at 90eac2f |
+| 1.0 | 4de42a2 | 2026-12-25-release | SIGNOFF PASS, release bars | first release at 1.016 GHz; RTL frozen at 90eac2f |
 | 1.1 | f02b78a | 2026-12-25-release-1.1 | SIGNOFF PASS, release bars, both configurations | ECO on the 1.0 routed layout: a table write to table number 20 to 31 sets STATUS.write_dropped |
+| 2.0 | @COMMIT@ | 2026-12-25-release-2.0 | @VERDICT@ | the 140 GBd speed grade, a new layout of the 1.1 function at 0.914 ns; 1.0 and 1.1 rebuilt and signed off again |
 
-Release 1.1 changes one outcome at the register port (interface
-description, section 3.3). rtl/, tb/ and model/ stay those of release 1.0,
-so that make rebuilds the 1.0 database byte for byte. The ECO's RTL, model
-and testbench changes are the patches in eco/eco1, which make applies to a
-copy under build/eco1, and the layout change is a scripted stage on the 1.0
-routed database (flow/eco1_write_dropped.tcl) that adds two gates on filler
-sites and reroutes the eight nets that they join
-(runs/2026-12-25-eco1). Its sign-off configuration,
-signoff/eco1/bridgton_ess.toml, includes the locked limits unchanged and adds
-a frozen table and the ECO's own targets.
+rtl/, tb/, model/ and the constraints, sign-off includes and flow settings of
+the 1.x layouts stay as released, so that make rebuilds both 1.x databases
+byte for byte. `make signoff` checks that their final DEF, netlist and GDS
+keep the sha256 of the release 1.1 record (`make release-sums`).
 
-The release 1.1 run rebuilt and signed off the 1.0 layout too, on a machine
-whose kit SLVT cell layout is the installed release (sha256 f4f46782...).
-Its final GDS equals the one that the 1.0 release manifest lists, and the
-release record gives the sha256 of the final DEF, netlist and GDS of both
-layouts. The condition that release 1.0 carried (GDS merge, DRC and LVS on a
-rebuilt SLVT library) is therefore settled. `make kit-gds` says which file a machine
-has.
+Release 1.1 is an ECO on the 1.0 routed database. Its RTL, model and
+testbench changes are the patches in eco/eco1, which make applies to a copy
+under build/eco1, and its layout change is a scripted stage
+(flow/eco1_write_dropped.tcl) with a sign-off configuration of its own,
+signoff/eco1/bridgton_ess.toml.
+
+The 140 GBd grade is the release 1.1 copy with two RTL changes, the patches
+in speed_grade/ (the mantissa shift moves into the stage's read cycle, and
+the allocator picks its class one-hot from adjacent borrows), laid out anew
+in the 1.x outline. Its constraints (constraints/140gbd), design file
+(designs/bridgton_ess_140gbd.json), flow stages (flow/140gbd: setup repair
+on placement, useful skew on the allocator's state registers), sign-off
+configuration (signoff/bridgton_ess_140gbd.toml with its includes in
+signoff/140gbd) and build folder (build/140gbd) are its own. The
+specification, section 14, gives its timing budget and pipeline.
 
 ## Targets and results
 
-The figures of 1.0 come from run 2026-12-25-release at commit 4de42a2 and
-those of 1.1 from run 2026-12-25-release-1.1 at commit f02b78a, which gave
-the 1.0 figures again. Slack is the sign-off command's, with extracted
-parasitics.
+The figures of 1.0 come from run 2026-12-25-release at commit 4de42a2, those
+of 1.1 from run 2026-12-25-release-1.1 at commit f02b78a, and those of the
+140 GBd grade from run 2026-12-25-release-2.0 at commit @COMMIT@, which
+gave the 1.0 and 1.1 figures again. Slack is the sign-off command's, with
+extracted parasitics.
 
-| Target | Specification | Release 1.0: run 2026-12-25-release, 4de42a2 | Release 1.1: run 2026-12-25-release-1.1, f02b78a | Source |
-|---|---|---|---|---|
-| Throughput | 100% window rate | 100% | 100% | bench workload |
-| Latency, last input word to last label | at most 96 cycles | 67 (design 59 to 74) | 67 | bench workload |
-| core_clk 1.016 GHz, setup at SS, 5% OCV, 30 ps | slack >= 0 | +33.6 ps | +33.6 ps | sign-off |
-| Hold, SS and FF, both modes | slack >= 0 | +6.4 ps (FF) | +6.4 ps (FF) | sign-off |
-| Scan shift at 100 MHz, setup at SS | slack >= 0 | +176.3 ps | +176.3 ps | sign-off |
-| Port budgets 390, 440 ps and 2.0 ns | met | met, port registers within 7.1 ps of the mean | met | sign-off |
-| Outline | 1.6:1 at 52%, 18,200 to 18,300 um2 | 171.072 x 106.920 um, 18,291 um2 | unchanged | sign-off, frozen |
-| Keep-out, north-east, no cells or M1 to M5 | 10% of the outline | 10.2% | 10.2% | own script |
-| SLVT share | at most 32% of instances | 10.6% | 10.6% | own script |
-| Static IR drop at SS | at most 3% per rail | 1.95% (12.3 mV of 0.63 V) | 1.95% | sign-off |
-| Power, workload at SS | estimate | 49.2 mW (34.2 mW macros) | 49.3 mW (the 1.1 workload run) | sign-off |
-| Cells | about 48,000 planned, at most 52,000 | 25,705 synthesized, 29,735 placed | 29,737 placed (2 added) | sign-off |
-| ECO: cells added, removed, moved; nets rerouted | ECO targets: at most 6, 16, 0; 8 | not applicable | 2, 0, 0; 8 | sign-off, frozen |
-| GDS and DEF without M8, M9, V7, V8 | none | none | none | own script |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | sign-off |
-| Own checks seen to fail | every check | 18 of 18 faults caught (19 of 19 in the 1.1 run) | 19 of 19 (1.0 configuration), 2 of 2 (1.1) | sign-off |
-| Hand-off timing models against the flat block | within 5 ps, 1% and 1 ps | within 1.3 ps, worst port only | within 1.3 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | make handoff |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | sign-off |
+| Target | Specification | Release 1.0: run 2026-12-25-release, 4de42a2 | Release 1.1: run 2026-12-25-release-1.1, f02b78a | Release 2.0, 140 GBd: run 2026-12-25-release-2.0, @COMMIT@ | Source |
+|---|---|---|---|---|---|
+| Throughput | 100% window rate | 100% | 100% | 100% | bench workload |
+| Latency, last input word to last label | at most 96 cycles | 67 (design 59 to 74) | 67 | 67 | bench workload |
+| core_clk setup at SS, 5% OCV, 30 ps | slack >= 0 at 0.984 ns (1.x), 0.914 ns (2.0) | +33.6 ps | +33.6 ps | +27.4 ps | sign-off |
+| Hold, SS and FF, both modes | slack >= 0 | +6.4 ps (FF) | +6.4 ps (FF) | +6.7 ps (FF) | sign-off |
+| Scan shift at 100 MHz, setup at SS | slack >= 0 | +176.3 ps | +176.3 ps | +163.3 ps | sign-off |
+| Port budgets 390, 440 ps and 2.0 ns | met | met, port registers within 7.1 ps of the mean | met | met, port registers within 28.9 ps of the mean | sign-off |
+| Outline | 1.6:1 at 52%, 18,200 to 18,300 um2 | 171.072 x 106.920 um, 18,291 um2 | unchanged | unchanged, abstract equal to 1.1's in outline and pins | sign-off, own script |
+| Keep-out, north-east, no cells or M1 to M5 | 10% of the outline | 10.2% | 10.2% | 10.2% | own script |
+| SLVT share | at most 32% of instances | 10.6% | 10.6% | 7.9% | own script |
+| Static IR drop at SS | at most 3% per rail | 1.95% (12.3 mV of 0.63 V) | 1.95% | 1.98% (12.5 mV) | sign-off |
+| Power, workload at SS | estimate (2.0: about 53 mW) | 49.2 mW (34.2 mW macros) | 49.3 mW (the 1.1 workload run) | 53.1 mW (37.1 mW macros) | sign-off |
+| Cells | about 48,000 planned, at most 52,000 | 25,705 synthesized, 29,735 placed | 29,737 placed (2 added) | 25,572 synthesized, 29,756 placed | sign-off |
+| ECO: cells added, removed, moved; nets rerouted | ECO targets: at most 6, 16, 0; 8 | not applicable | 2, 0, 0; 8 | not applicable | sign-off, frozen |
+| GDS and DEF without M8, M9, V7, V8 | none | none | none | none | own script |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | sign-off |
+| Own checks seen to fail | every check | 18 of 18 faults caught (19 of 19 in the 1.1 run) | 19 of 19 (1.0 configuration), 2 of 2 (1.1) | @FAULTS@ | sign-off |
+| Hand-off timing models against the flat block | within 5 ps, 1% and 1 ps | within 1.3 ps, worst port only | within 1.3 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | @MODELS@ | make handoff |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | @VERDICT@ | sign-off |
 
 Power, drop and macro timing rest on the project's generated macro views
 (scaled from the kit's fakeram7 figures) and the specification's macro power,
 so they are estimates. DRC ran the flow's deck on 40 of the die's 198 windows
 in each run, as the command samples them, and on five more draws of the 1.1
-layout (runs/2026-12-25-release-1.1). The flow's own drop estimate reads
-1.98% on the routed 1.0 database (runs/2026-12-25-static-drop). Flat timing
-across a hierarchy does not apply to this one flat level.
+layout (runs/2026-12-25-release-1.1). Flat timing across a hierarchy does not
+apply to this one flat level.
 
 ## Closed and open
 
 Closed: the specification, interface description and integration notes, the
-reference model, the RTL at n = 16 (frozen), the testbench and the macro
-read check beside it, the seven-layer kit setup and macro views, the
+reference model, the RTL at n = 16 (frozen for 1.x), the testbench and the
+macro read check beside it, the seven-layer kit setup and macro views, the
 constraints of both modes, the flow from synthesis to GDS on the fixed
 outline with scan, clock trees and an ECO stage, the own sign-off scripts
-with a fault for each, the whole sign-off with the release bars, and the
-hand-off views, for release 1.0 and for the ECO of release 1.1.
+with a fault for each, the whole sign-off with the release bars and the
+hand-off views, for release 1.0, the ECO of release 1.1 and the 140 GBd grade
+of release 2.0.
 
 Open:
 
@@ -94,28 +104,37 @@ Open:
   boxes and their timing, power and drop are estimates. The memory
   compiler's views must replace them before tape-out.
 - One mutant survives in the sign-off command's figure at its default draw
-  (idle reads of threshold word 0, which no port shows). The own check `make
-  signoff-reads` catches it, but the command's bench may not reach inside
-  the design. Other draws leave survivors that no port shows, listed in the
-  release record of 1.1.
+  in every configuration (idle reads of threshold word 0, which no port
+  shows). The own check `make signoff-reads` catches it, but the command's
+  bench may not reach inside the design.
 - The test_mode bypass of the reset synchronizers is a crossing that the
   command does not verify. The own reset_bypass test covers it on the RTL,
-  the synthesized netlist and the routed netlist.
+  the synthesized netlist and the routed netlist of each layout.
 - DRC is sampled on 40 of 198 windows a run by the command, and its reports
   do not name the windows, so the number of windows checked over all draws
   is not known.
 - The timing models are compared with the flat block at the constraints'
   one drive and load. Their pulse widths and insertion delay follow the
   model writer's definitions (no reconvergence credit, no OCV derate).
+- The 140 GBd grade closes with +27.4 ps of setup slack at SS, against
+  +33.6 ps for the 1.016 GHz grade, and its worst path is the allocator's
+  residual update. For a threshold word whose
+  thresholds do not ascend (a corrupted table), its class select differs
+  from the 1.016 GHz grade's (specification, section 14.3).
+- With both resets asserted together, core_rst_n must stay low until
+  reg_clk has risen twice (interface description, section 6). The 1.x
+  layouts passed the four-state reset check at 0.984 ns only because of the
+  check's clock phase, and the rule applies to them as well.
 
-There is no signoff/pending file, because nothing fails.
+There is no signoff/pending or tb/pending file, because nothing fails.
 
 ## Hand-off views
 
-`make handoff` writes the views of release 1.1 into build/handoff from its
+`make handoff` writes the views of release 2.0 into build/handoff from its
 passing sign-off run, after checking that every input listed in the run's
-report is unchanged, and reads each back; `make handoff RELEASE=1.0` writes
-those of release 1.0 into build/handoff-1.0. The views are not committed.
+report is unchanged, and reads each back. `make handoff RELEASE=1.1` and
+`make handoff RELEASE=1.0` write those of the 1.016 GHz layouts into
+build/handoff-1.1 and build/handoff-1.0. The views are not committed.
 
 | View | Files |
 |---|---|
@@ -126,7 +145,8 @@ those of release 1.0 into build/handoff-1.0. The views are not committed.
 | Self-contained constraints, per mode | bridgton_ess_func.sdc, bridgton_ess_shift.sdc |
 | Manifest with the release, each view's sha256, run and commit | manifest.txt |
 
-doc/integration.rst tells chip integration how to use them.
+doc/integration.rst tells chip integration how to use them, and its section
+12 what differs between the grades.
 
 ## Use
 
@@ -143,11 +163,16 @@ fails the early sign-off, an illegal macro fails the floorplan check, and a
 supply pin off its net stops the flow. For release 1.1 it then runs lock,
 design and bench on the ECO configuration and the patched model's self-test,
 routes the 1.0 layout, runs the ECO stage on it and proves the ECO netlist
-equal to the patched RTL.
+equal to the patched RTL. For the 140 GBd grade it runs lock, design and
+bench on its configuration, its flow through detailed placement with the
+floorplan check, the equivalence proof of its placed netlist and the early
+sign-off on its placed DEF. From a clean clone it took 32 minutes with
+other runs on the machine (record 2026-12-25-release-2.0).
 
-`make signoff` rebuilds both releases to GDS from a clean checkout (about 5
-minutes for the layouts, the ECO stage included) and runs the own sign-off
-scripts and the whole sign-off command on each; a release run passes
+`make signoff` rebuilds the three layouts to GDS from a clean checkout,
+checks the 1.x final files against the release 1.1 record, and then runs the
+own sign-off scripts and the whole sign-off command on each of the three
+configurations side by side; a release run passes
 `SIGNOFF_FLAGS=--release`, and a run that records the figures
 `SIGNOFF_FLAGS=--record`. `make handoff` then writes the hand-off views.
 `make help` lists the other targets.
@@ -161,7 +186,7 @@ is not committed.
 
 ## Documents
 
-- doc/specification.rst: function, units, memories, clocks, floorplan, power and timing budget
+- doc/specification.rst: function, units, memories, clocks, floorplan, power and timing budget, and the 140 GBd grade (section 14)
 - doc/interface.rst: ports, register map, protocols and the outcome of every collision
 - doc/integration.rst: views, pins, power, clocks, resets, scan and timing exceptions for chip integration
 - doc/design_review.rst: the review findings and the tests that cover them
