@@ -335,6 +335,9 @@ the README's release table.
 12 Release 2.0, the 140 GBd speed grade
 =======================================
 
+The figures of this section come from run 2026-12-25-release-2.0 at commit
+b9c6c85, which gave SIGNOFF PASS with the release bars on all three layouts.
+
 Release 2.0 adds a second layout of the block, ``bridgton_ess_140gbd``, for
 the DSP's 140 GBd product, with core_clk at 1.094 GHz (0.914 ns) and the
 function of release 1.1. It drops into the slot of the 1.016 GHz grade

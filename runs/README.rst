@@ -128,3 +128,12 @@ core_clk unless noted, and area is the die area.
      - 0
      - 0
      - 18,291
+   * - 2026-12-25-release-2.0 (1.0, 1.1 and 2.0)
+     - b9c6c85
+     - the three layouts rebuilt, whole sign-off with release bars on each, SIGNOFF PASS, and hand-off of 2.0, 1.1 and 1.0
+     - +27.4 (2.0), +33.6 (1.x)
+     - 0
+     - +6.7 (2.0), +6.4 (1.x) (FF)
+     - 0
+     - 0
+     - 18,291

@@ -28,7 +28,7 @@ gives.
 |---|---|---|---|---|
 | 1.0 | 4de42a2 | 2026-12-25-release | SIGNOFF PASS, release bars | first release at 1.016 GHz; RTL frozen at 90eac2f |
 | 1.1 | f02b78a | 2026-12-25-release-1.1 | SIGNOFF PASS, release bars, both configurations | ECO on the 1.0 routed layout: a table write to table number 20 to 31 sets STATUS.write_dropped |
-| 2.0 | @COMMIT@ | 2026-12-25-release-2.0 | @VERDICT@ | the 140 GBd speed grade, a new layout of the 1.1 function at 0.914 ns; 1.0 and 1.1 rebuilt and signed off again |
+| 2.0 | b9c6c85 | 2026-12-25-release-2.0 | SIGNOFF PASS, release bars, all three configurations | the 140 GBd speed grade, a new layout of the 1.1 function at 0.914 ns; 1.0 and 1.1 rebuilt and signed off again |
 
 rtl/, tb/, model/ and the constraints, sign-off includes and flow settings of
 the 1.x layouts stay as released, so that make rebuilds both 1.x databases
@@ -55,11 +55,11 @@ specification, section 14, gives its timing budget and pipeline.
 
 The figures of 1.0 come from run 2026-12-25-release at commit 4de42a2, those
 of 1.1 from run 2026-12-25-release-1.1 at commit f02b78a, and those of the
-140 GBd grade from run 2026-12-25-release-2.0 at commit @COMMIT@, which
+140 GBd grade from run 2026-12-25-release-2.0 at commit b9c6c85, which
 gave the 1.0 and 1.1 figures again. Slack is the sign-off command's, with
 extracted parasitics.
 
-| Target | Specification | Release 1.0: run 2026-12-25-release, 4de42a2 | Release 1.1: run 2026-12-25-release-1.1, f02b78a | Release 2.0, 140 GBd: run 2026-12-25-release-2.0, @COMMIT@ | Source |
+| Target | Specification | Release 1.0: run 2026-12-25-release, 4de42a2 | Release 1.1: run 2026-12-25-release-1.1, f02b78a | Release 2.0, 140 GBd: run 2026-12-25-release-2.0, b9c6c85 | Source |
 |---|---|---|---|---|---|
 | Throughput | 100% window rate | 100% | 100% | 100% | bench workload |
 | Latency, last input word to last label | at most 96 cycles | 67 (design 59 to 74) | 67 | 67 | bench workload |
@@ -76,9 +76,9 @@ extracted parasitics.
 | ECO: cells added, removed, moved; nets rerouted | ECO targets: at most 6, 16, 0; 8 | not applicable | 2, 0, 0; 8 | not applicable | sign-off, frozen |
 | GDS and DEF without M8, M9, V7, V8 | none | none | none | none | own script |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | sign-off |
-| Own checks seen to fail | every check | 18 of 18 faults caught (19 of 19 in the 1.1 run) | 19 of 19 (1.0 configuration), 2 of 2 (1.1) | @FAULTS@ | sign-off |
-| Hand-off timing models against the flat block | within 5 ps, 1% and 1 ps | within 1.3 ps, worst port only | within 1.3 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | @MODELS@ | make handoff |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | @VERDICT@ | sign-off |
+| Own checks seen to fail | every check | 18 of 18 faults caught (19 of 19 in the 1.1 run) | 19 of 19 (1.0 configuration), 2 of 2 (1.1) | 13 of 13 (19 of 19 and 2 of 2 for 1.0 and 1.1 in the same run) | sign-off |
+| Hand-off timing models against the flat block | within 5 ps, 1% and 1 ps | within 1.3 ps, worst port only | within 1.3 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | within 1.6 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | make handoff |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | SIGNOFF PASS, release bars, 30 checks | sign-off |
 
 Power, drop and macro timing rest on the project's generated macro views
 (scaled from the kit's fakeram7 figures) and the specification's macro power,
@@ -166,8 +166,8 @@ routes the 1.0 layout, runs the ECO stage on it and proves the ECO netlist
 equal to the patched RTL. For the 140 GBd grade it runs lock, design and
 bench on its configuration, its flow through detailed placement with the
 floorplan check, the equivalence proof of its placed netlist and the early
-sign-off on its placed DEF. From a clean clone it took 32 minutes with
-other runs on the machine (record 2026-12-25-release-2.0).
+sign-off on its placed DEF. From a clean clone it took 22 minutes while a
+release run used the machine (record 2026-12-25-release-2.0).
 
 `make signoff` rebuilds the three layouts to GDS from a clean checkout,
 checks the 1.x final files against the release 1.1 record, and then runs the
