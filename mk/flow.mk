@@ -106,7 +106,12 @@ export FLOW_SHIFT_SDC  = $(SDC_SHIFT)
 export FLOW_RCX_RULES  = $(RCX_RULES)
 export FLOW_TOOL_HOOKS = $(PNR_HOOKS)
 
-FLOW_COMMON := flow/lib.tcl flow/settings.tcl $(LAYERS_TCL) $(SDC_FILES)
+# A layout of its own may add a settings file, which its stage scripts read
+# after the shared one.
+FLOW_SETTINGS ?=
+export FLOW_SETTINGS
+
+FLOW_COMMON := flow/lib.tcl flow/settings.tcl $(LAYERS_TCL) $(SDC_FILES) $(FLOW_SETTINGS)
 
 1_floorplan_inputs    := $(SYNTH_NETLIST) flow/1_floorplan.tcl flow/macros.tcl flow/pdn.tcl \
                          $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_MACRO_LIBS) $(WIRE_RC) $(TRACKS_TCL)

@@ -1,0 +1,66 @@
+# ==============================================================================
+#  release_3_0.mk               compact derivative, a third layout
+# ==============================================================================
+
+# The compact derivative takes the sources of the 140 GBd grade (its patched
+# copy under build/140gbd/src) at the 1.x period and constraints, and lays
+# them out in a smaller outline with spare cells. Its design file, sign-off
+# configuration, layout settings, stage scripts and build folder are its own.
+COMPACT        := compact
+COMPACT_NAME   := $(DESIGN)_$(COMPACT)
+COMPACT_DIR    := build/$(COMPACT)
+COMPACT_JSON   := designs/$(COMPACT_NAME).json
+COMPACT_CONFIG := signoff/$(COMPACT_NAME).toml
+COMPACT_FLOW   := $(COMPACT_DIR)/flow
+
+COMPACT_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(COMPACT_JSON)"))["clocks"][0]["period_ns"])')
+
+# The sub-makes see the patched sources, the 1.x constraints, and the
+# derivative's synthesis, layout and check folders. Its layout settings come
+# on top of the shared ones.
+COMPACT_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(COMPACT_JSON) CONFIG=$(COMPACT_CONFIG) \
+               SYNTH_DIR=$(COMPACT_DIR)/synth FLOW_DIR=$(COMPACT_FLOW) BENCH_PERIOD=$(COMPACT_PERIOD) \
+               SIGNOFF_OUT=$(COMPACT_DIR)/signoff_scripts BENCH_DIR=$(COMPACT_DIR)/tb EQUIV_DIR=$(COMPACT_DIR)/equiv \
+               EARLY_OUT=build/signoff/$(COMPACT)-early ABSTRACT_DIR=$(COMPACT_DIR)/abstract \
+               STAGE_SCRIPT_DIR=flow/$(COMPACT) FLOW_SETTINGS=flow/$(COMPACT)/settings.tcl \
+               FLOW_PIN_DEF=$(GRADE_PIN_DEF) STAGE_EXTRA_1_floorplan='$(COMPACT_FLOOR_INPUTS)'
+
+# The floorplan's own parts, and the 1.x floorplan whose pin order it keeps
+COMPACT_FLOOR_INPUTS = $(GRADE_PIN_DEF) flow/$(COMPACT)/macros.tcl flow/$(COMPACT)/spares.tcl
+
+.PHONY: compact-synth compact-place compact-route compact-final compact-equiv compact-checks \
+        compact-signoff-function compact-signoff-early compact-outline
+
+# ------------------------------------------------------------------------------
+#  Synthesis and layout
+# ------------------------------------------------------------------------------
+compact-synth: grade-source kit macros
+	$(COMPACT_MAKE) synth
+
+compact-place: compact-synth
+	$(COMPACT_MAKE) place
+
+compact-route: compact-synth
+	$(COMPACT_MAKE) route
+
+compact-final: compact-synth
+	$(COMPACT_MAKE) final
+
+compact-equiv:
+	$(COMPACT_MAKE) equiv
+
+compact-signoff-function: grade-source kit macros
+	$(SIGNOFF) run $(COMPACT_CONFIG) --only lock,design,bench --out build/signoff/$(COMPACT)-function -j $(JOBS)
+
+compact-signoff-early: compact-synth
+	$(COMPACT_MAKE) signoff-early
+
+# Each own sign-off script on the derivative's layout, as make
+# compact-signoff-NAME
+compact-signoff-%:
+	$(COMPACT_MAKE) signoff-$*
+
+# Any target of the shared rules on the derivative, as make compact-make-NAME
+# (compact-make-3_global_place, compact-make-route and so on)
+compact-make-%:
+	$(COMPACT_MAKE) $*
