@@ -163,11 +163,12 @@ eco-paths: $(foreach layout,release eco,$(ECO_PATH_CORNERS:%=$(ECO_PATH_DIR)/$(l
 # ------------------------------------------------------------------------------
 #  Hand-off views of a release
 # ------------------------------------------------------------------------------
-# make handoff writes the views of release 2.0, the 140 GBd speed grade, from
-# its passed sign-off run into build/handoff; RELEASE=1.1 and RELEASE=1.0
-# write those of the 1.016 GHz layouts into build/handoff-1.1 and
-# build/handoff-1.0. Each reads only a signed layout and rebuilds nothing.
-RELEASE ?= 2.0
+# make handoff writes the views of release 3.0, the compact derivative, from
+# its passed sign-off run into build/handoff; RELEASE=2.0, RELEASE=1.1 and
+# RELEASE=1.0 write those of the earlier layouts into build/handoff-2.0,
+# build/handoff-1.1 and build/handoff-1.0. Each reads only a signed layout and
+# rebuilds nothing.
+RELEASE ?= 3.0
 
 .PHONY: handoff
 handoff:
@@ -176,9 +177,11 @@ ifeq ($(RELEASE),1.0)
 else ifeq ($(RELEASE),1.1)
 	$(ECO_MAKE) handoff-views HANDOFF_RELEASE=1.1 HANDOFF_DIR=build/handoff-1.1 HANDOFF_RUN=build/signoff/$(ECO_NAME)
 else ifeq ($(RELEASE),2.0)
-	$(GRADE_MAKE) handoff-views HANDOFF_RELEASE=2.0 HANDOFF_DIR=build/handoff HANDOFF_RUN=build/signoff/$(GRADE_NAME)
+	$(GRADE_MAKE) handoff-views HANDOFF_RELEASE=2.0 HANDOFF_DIR=build/handoff-2.0 HANDOFF_RUN=build/signoff/$(GRADE_NAME)
+else ifeq ($(RELEASE),3.0)
+	$(COMPACT_MAKE) handoff-views HANDOFF_RELEASE=3.0 HANDOFF_DIR=build/handoff HANDOFF_RUN=build/signoff/$(COMPACT_NAME)
 else
-	@echo "handoff: no release $(RELEASE); releases are 1.0, 1.1 and 2.0"; exit 1
+	@echo "handoff: no release $(RELEASE); releases are 1.0, 1.1, 2.0 and 3.0"; exit 1
 endif
 
 # ------------------------------------------------------------------------------

@@ -23,7 +23,8 @@ COMPACT_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(COMPACT_JSON) CONFIG=$
                SIGNOFF_OUT=$(COMPACT_DIR)/signoff_scripts BENCH_DIR=$(COMPACT_DIR)/tb EQUIV_DIR=$(COMPACT_DIR)/equiv \
                EARLY_OUT=build/signoff/$(COMPACT)-early ABSTRACT_DIR=$(COMPACT_DIR)/abstract \
                STAGE_SCRIPT_DIR=flow/$(COMPACT) FLOW_SETTINGS=flow/$(COMPACT)/settings.tcl \
-               FLOW_PIN_DEF=$(GRADE_PIN_DEF) STAGE_EXTRA_1_floorplan='$(COMPACT_FLOOR_INPUTS)'
+               FLOW_PIN_DEF=$(GRADE_PIN_DEF) STAGE_EXTRA_1_floorplan='$(COMPACT_FLOOR_INPUTS)' \
+               SIGNOFF_EXTRA_CHECKS=signoff-spares
 
 # The floorplan's own parts, and the 1.x floorplan whose pin order it keeps
 COMPACT_FLOOR_INPUTS = $(GRADE_PIN_DEF) flow/$(COMPACT)/macros.tcl flow/$(COMPACT)/spares.tcl
@@ -48,6 +49,29 @@ compact-final: compact-synth
 
 compact-equiv:
 	$(COMPACT_MAKE) equiv
+
+# ------------------------------------------------------------------------------
+#  Sign-off inputs and checks
+# ------------------------------------------------------------------------------
+# The derivative's power sources follow its own floorplan's feed array.
+signoff/$(COMPACT)/power.toml: $(COMPACT_FLOW)/1_floorplan.odb scripts/feed_points_toml.py
+	python3 scripts/feed_points_toml.py $(COMPACT_FLOW)/feed_points.json $@
+
+# Own checks of make signoff on the derivative, each run even after one has
+# failed
+COMPACT_CHECKS := compact-signoff-scripts compact-equiv
+
+compact-checks:
+	@mkdir -p $(COMPACT_DIR)
+	@failed=""; \
+	for check in $(COMPACT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check EQUIV_NETLIST=$(COMPACT_FLOW)/final.v > $(COMPACT_DIR)/$$check.log 2>&1 \
+	    || failed="$$failed $$check"; \
+	  grep -h '^PASS\|^FAIL\|passed, .* failed' $(COMPACT_DIR)/$$check.log \
+	    || echo "FAIL $$check: no verdict, see $(COMPACT_DIR)/$$check.log"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "compact-checks: failed:$$failed"; exit 1; fi; \
+	echo "compact-checks: all passed"
 
 compact-signoff-function: grade-source kit macros
 	$(SIGNOFF) run $(COMPACT_CONFIG) --only lock,design,bench --out build/signoff/$(COMPACT)-function -j $(JOBS)

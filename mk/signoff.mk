@@ -37,6 +37,10 @@ CLOCK_MODES   := func shift
 # Every check runs even after one has failed, and the target fails if any did.
 SIGNOFF_CHECKS := signoff-slvt signoff-layers signoff-floorplan signoff-clocks signoff-scan signoff-reset
 
+# A layout of its own may add checks of its own.
+SIGNOFF_EXTRA_CHECKS ?=
+SIGNOFF_CHECKS += $(SIGNOFF_EXTRA_CHECKS)
+
 signoff-scripts:
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \

@@ -81,6 +81,35 @@ def place(lines, args):
     return f"{args.instance} at {x} {y} {orient}"
 
 
+def move(lines, args):
+    at = component(lines, args.instance)
+    match = re.search(r"\+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \)", lines[at])
+    if not match:
+        raise ValueError(f"{args.instance} is not placed")
+    x, y = int(match.group(2)) + args.dx, int(match.group(3)) + args.dy
+    lines[at] = lines[at][:match.start()] + f"+ {match.group(1)} ( {x} {y} )" + lines[at][match.end():]
+    return f"{args.instance} at {x} {y}"
+
+
+# Every blockage that shares the placement blockage's west edge, so the
+# obstructions follow the keep-out.
+def keepout(lines, args):
+    start, end = section(lines, "BLOCKAGES")
+    rects = re.compile(r"(- (?:PLACEMENT|LAYER \S+) RECT \( )(-?\d+)( -?\d+ \))")
+    west = next((match.group(2) for match in map(rects.search, lines[start:end])
+                 if match and "PLACEMENT" in match.group(1)), None)
+    if west is None:
+        raise ValueError("no placement blockage")
+    changed = 0
+    for at in range(start, end):
+        match = rects.search(lines[at])
+        if match and match.group(2) == west:
+            x = int(west) + args.dx
+            lines[at] = lines[at][:match.start()] + f"{match.group(1)}{x}{match.group(3)}" + lines[at][match.end():]
+            changed += 1
+    return f"west edge of {changed} blockages from {west} to {int(west) + args.dx}"
+
+
 def wire(lines, args):
     start, end = section(lines, "NETS")
     for at in range(start, end):
@@ -105,6 +134,41 @@ def move_pin(lines, instance, pin, net):
 
 def connect(lines, args):
     return move_pin(lines, args.instance, args.pin, args.net)
+
+
+def disconnect(lines, args):
+    start, end = section(lines, "NETS")
+    pair = f"( {def_name(args.instance)} {args.pin} )"
+    holders = [at for at in range(start, end) if pair in lines[at]]
+    if len(holders) != 1:
+        raise ValueError(f"{pair} found on {len(holders)} lines")
+    lines[holders[0]] = lines[holders[0]].replace(f" {pair}", "", 1)
+    return f"{pair} taken off its net"
+
+
+# The pins of a removed component are taken off their nets, and nets left
+# without pins stay in place.
+def remove(lines, args):
+    start, end = section(lines, "COMPONENTS")
+    names = set()
+    for at in range(end - 1, start - 1, -1):
+        words = lines[at].split()
+        if len(words) > 2 and words[0] == "-" and fnmatch.fnmatchcase(words[1], args.instances):
+            names.add(words[1])
+            del lines[at]
+    if not names:
+        raise ValueError(f"no component matches {args.instances}")
+    count = re.match(r"COMPONENTS (\d+) ;", lines[start - 1])
+    if count:
+        lines[start - 1] = f"COMPONENTS {int(count.group(1)) - len(names)} ;\n"
+    start, end = section(lines, "NETS")
+    taken = 0
+    for at in range(start, end):
+        pairs = [match for match in re.finditer(r" \( (\S+) \S+ \)", lines[at]) if match.group(1) in names]
+        for match in reversed(pairs):
+            lines[at] = lines[at][:match.start()] + lines[at][match.end():]
+        taken += len(pairs)
+    return f"{len(names)} components matching {args.instances} removed, {taken} pins taken off their nets"
 
 
 # The branches below a clock's first fork are hung one below the other, each
@@ -173,6 +237,34 @@ def shift(lines, args):
     return f"port {args.port} of pin {args.pin} at {x} {y}"
 
 
+# The placement points of two pins are exchanged, and each keeps its own
+# shapes around the point.
+def swap(lines, args):
+    start, end = section(lines, "PINS")
+    places = []
+    for pin in (args.first, args.second):
+        head = next((at for at in range(start, end) if lines[at].split()[:2] == ["-", pin]), None)
+        if head is None:
+            raise ValueError(f"no pin {pin}")
+        found = None
+        for at in range(head, end):
+            match = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", lines[at])
+            if match:
+                found = (at, match)
+                break
+            if lines[at].rstrip().endswith(";"):
+                break
+        if found is None:
+            raise ValueError(f"pin {pin} is not placed")
+        places.append(found)
+    (first_at, first), (second_at, second) = places
+    lines[first_at] = lines[first_at][:first.start()] + f"+ {first.group(1)} ( {second.group(2)} {second.group(3)} )" \
+        + lines[first_at][first.end():]
+    lines[second_at] = lines[second_at][:second.start()] + f"+ {second.group(1)} ( {first.group(2)} {first.group(3)} )" \
+        + lines[second_at][second.end():]
+    return f"pins {args.first} and {args.second} swapped"
+
+
 # ------------------------------------------------------------------------------
 #  Command line
 # ------------------------------------------------------------------------------
@@ -197,6 +289,16 @@ def main():
     step.add_argument("--into-keepout", action="store_true")
     step.set_defaults(run=place)
 
+    step = edits.add_parser("move", help="move a component by a step in DEF units")
+    step.add_argument("instance")
+    step.add_argument("dx", type=int)
+    step.add_argument("dy", type=int)
+    step.set_defaults(run=move)
+
+    step = edits.add_parser("keepout", help="move the west edge of the keep-out's blockages in DEF units")
+    step.add_argument("dx", type=int)
+    step.set_defaults(run=keepout)
+
     step = edits.add_parser("wire", help="add a wire on a layer")
     step.add_argument("layer")
     step.set_defaults(run=wire)
@@ -206,6 +308,15 @@ def main():
     step.add_argument("pin")
     step.add_argument("net")
     step.set_defaults(run=connect)
+
+    step = edits.add_parser("disconnect", help="take an instance pin off its net")
+    step.add_argument("instance")
+    step.add_argument("pin")
+    step.set_defaults(run=disconnect)
+
+    step = edits.add_parser("remove", help="remove matching components and their pins")
+    step.add_argument("instances", help="glob on the component name")
+    step.set_defaults(run=remove)
 
     step = edits.add_parser("chain", help="hang the branches of a clock tree one below the other")
     step.add_argument("clock", help="clock port net")
@@ -217,6 +328,11 @@ def main():
     step.add_argument("dy", type=int)
     step.add_argument("--port", type=int, default=1, help="port of the pin, counted from 1")
     step.set_defaults(run=shift)
+
+    step = edits.add_parser("swap", help="exchange the placement points of two pins")
+    step.add_argument("first")
+    step.add_argument("second")
+    step.set_defaults(run=swap)
 
     args = parser.parse_args()
     return rewrite(args.def_file, "def_edit", args.run, args, lines=True)
