@@ -162,6 +162,13 @@ if {[lindex [lsort -real -index 0 [dict get $edges east]] end 0] * $die_h > $kee
 }
 
 # ------------------------------------------------------------------------------
+#  Power grid
+# ------------------------------------------------------------------------------
+# The grid comes before the spare cells. A fixed cell in place beside a rail
+# left that rail's whole segment without its M1 to M2 vias.
+source [file join [file dirname [info script]] .. pdn.tcl]
+
+# ------------------------------------------------------------------------------
 #  Spare cells
 # ------------------------------------------------------------------------------
 source [file join [file dirname [info script]] spares.tcl]
@@ -177,11 +184,6 @@ if {$fill > $utilization + $fit_margin} {
     error [format "floorplan: the netlist and spares need %.2f%% of the fixed %.3f x %.3f um outline, over %.1f%% + %.1f%%" \
                [expr {100 * $fill}] $die_w $die_h [expr {100 * $utilization}] [expr {100 * $fit_margin}]]
 }
-
-# ------------------------------------------------------------------------------
-#  Power grid
-# ------------------------------------------------------------------------------
-source [file join [file dirname [info script]] .. pdn.tcl]
 
 # ------------------------------------------------------------------------------
 #  Results

@@ -25,6 +25,12 @@ set stage_rows    {6 6 4}
 set stage_channel 10.8
 set field_gap     2.16
 
+# Macros sit on the 2.16 um grid, so a halo of 1.08 um ends on a rail, and the
+# grid then left one rail segment along a threshold macro's halo without its
+# M1 to M2 vias (28% drop on VSS at placement). Half a row more ends every
+# halo between two rails.
+set macro_halo    1.215
+
 # ------------------------------------------------------------------------------
 #  Spare cells
 # ------------------------------------------------------------------------------
