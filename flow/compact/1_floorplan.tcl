@@ -164,8 +164,6 @@ if {[lindex [lsort -real -index 0 [dict get $edges east]] end 0] * $die_h > $kee
 # ------------------------------------------------------------------------------
 #  Power grid
 # ------------------------------------------------------------------------------
-# The grid comes before the spare cells. A fixed cell in place beside a rail
-# left that rail's whole segment without its M1 to M2 vias.
 source [file join [file dirname [info script]] .. pdn.tcl]
 
 # ------------------------------------------------------------------------------
