@@ -4,6 +4,11 @@
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
+# A layout of its own reads its settings over the shared ones. The make
+# rules export FLOW_SETTINGS empty for the 1.x layouts.
+set derivative [expr {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""}]
+if {$derivative} { source $::env(FLOW_SETTINGS) }
+
 set stage   $::env(FLOW_STAGE)
 set def     [expr {[info exists ::env(FLOW_CHECK_DEF)] ? $::env(FLOW_CHECK_DEF) : "$flow_dir/$stage.def"}]
 set results $flow_dir/check_$stage.txt
@@ -117,7 +122,12 @@ foreach inst [$block getInsts] {
 set inside [list [expr {max([lindex $keepout 0], [lindex $core 0])}] [expr {max([lindex $keepout 1], [lindex $core 1])}] \
                  [expr {min([lindex $keepout 2], [lindex $core 2])}] [expr {min([lindex $keepout 3], [lindex $core 3])}]]
 set ratio [expr {($cells + $macros) / ([area $core] - [area $inside])}]
-if {$stage eq "1_floorplan"} {
+if {$stage eq "1_floorplan" && $derivative} {
+    # The derivative's outline is fixed, so only an overfull core fails.
+    set ceiling [expr {$utilization + $fit_margin}]
+    verdict [expr {$ratio <= $ceiling}] "utilization" \
+        [format "%.4f at most %.3f (cells %.0f, macros %.0f um2)" $ratio $ceiling $cells $macros]
+} elseif {$stage eq "1_floorplan"} {
     verdict [expr {abs($ratio - $utilization) <= 0.02}] "utilization" \
         [format "%.3f against %.2f (cells %.0f, macros %.0f um2)" $ratio $utilization $cells $macros]
 } else {
@@ -129,13 +139,27 @@ if {$stage eq "1_floorplan"} {
 # ------------------------------------------------------------------------------
 lassign $keepout kx1 ky1 kx2 ky2
 set share [expr {[area $keepout] / ($die_w * $die_h)}]
-verdict [expr {abs($share - $keepout_share) < 0.005 && $kx2 == $die_x2 && $ky2 == $die_y2}] "keep-out in NE corner" \
-    [format "%.1f%% of the outline at %.2f %.2f - %.2f %.2f" [expr {100 * $share}] {*}$keepout]
+set at_least [expr {[info exists keepout_rule] && $keepout_rule eq "at_least"}]
+if {$at_least} {
+    verdict [expr {$share >= $keepout_share - 1e-9 && $kx2 == $die_x2 && $ky2 == $die_y2}] "keep-out in NE corner" \
+        [format "%.3f%% of the outline, at least %.1f%%, at %.3f %.3f - %.3f %.3f" \
+            [expr {100 * $share}] [expr {100 * $keepout_share}] {*}$keepout]
+} else {
+    verdict [expr {abs($share - $keepout_share) < 0.005 && $kx2 == $die_x2 && $ky2 == $die_y2}] "keep-out in NE corner" \
+        [format "%.1f%% of the outline at %.2f %.2f - %.2f %.2f" [expr {100 * $share}] {*}$keepout]
+}
 
 # The keep-out's corner as the floorplan derives it from the fixed outline
 set side [expr {sqrt($keepout_share)}]
-set fixed_kx [expr {$fixed_w - round($side * $fixed_w / $grid_x) * $grid_x}]
-set fixed_ky [expr {$fixed_h - round($side * $fixed_h / $grid_y) * $grid_y}]
+set fixed_kw [expr {round($side * $fixed_w / $grid_x) * $grid_x}]
+set fixed_kh [expr {round($side * $fixed_h / $grid_y) * $grid_y}]
+if {$at_least} {
+    while {$fixed_kw * $fixed_kh < $keepout_share * $fixed_w * $fixed_h - 1e-9} {
+        set fixed_kw [expr {$fixed_kw + $grid_x}]
+    }
+}
+set fixed_kx [expr {$fixed_w - $fixed_kw}]
+set fixed_ky [expr {$fixed_h - $fixed_kh}]
 verdict [expr {abs($kx1 - $fixed_kx) < 0.0005 && abs($ky1 - $fixed_ky) < 0.0005}] "keep-out corner" \
     [format "%.3f %.3f against %.3f %.3f" $kx1 $ky1 $fixed_kx $fixed_ky]
 
@@ -233,6 +257,116 @@ set signal_ports 0
 foreach bterm [$block getBTerms] { if {[$bterm getSigType] ni {POWER GROUND}} { incr signal_ports } }
 verdict [expr {$placed_pins == $signal_ports}] "every port in a group" "$placed_pins of $signal_ports"
 
+# Side and place along the edge of every signal pin of a released DEF, or the
+# entries that could not be read
+proc released_pins {path} {
+    set stream [open $path]
+    set text [read $stream]
+    close $stream
+    set pins [dict create]
+    set unread {}
+    if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units]
+        || ![regexp {\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $text -> width height]
+        || ![regexp {\nPINS (\d+) ;\n(.*?)\nEND PINS} $text -> count section]} {
+        return [list $pins [list "no outline or pins"]]
+    }
+    set entries {}
+    set entry ""
+    foreach line [split $section \n] {
+        append entry $line " "
+        if {[string match "*;" [string trim $line]]} { lappend entries $entry; set entry "" }
+    }
+    if {[string trim $entry] ne "" || [llength $entries] != $count} {
+        lappend unread "[llength $entries] of $count entries"
+    }
+    foreach entry $entries {
+        if {![regexp {^\s*- (\S+) } $entry -> name]} { lappend unread [string range [string trim $entry] 0 40]; continue }
+        if {[regexp {\+ USE (POWER|GROUND)} $entry]} continue
+        if {![regexp {\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> x1 y1 x2 y2]
+            || ![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $entry -> x y]} {
+            lappend unread $name
+            continue
+        }
+        set x1 [expr {double($x + $x1) / $units}]
+        set x2 [expr {double($x + $x2) / $units}]
+        set y1 [expr {double($y + $y1) / $units}]
+        set y2 [expr {double($y + $y2) / $units}]
+        set width_um  [expr {double($width) / $units}]
+        set height_um [expr {double($height) / $units}]
+        if {$x1 <= 0.01} {
+            set where west
+        } elseif {$x2 >= $width_um - 0.01} {
+            set where east
+        } elseif {$y1 <= 0.01} {
+            set where south
+        } elseif {$y2 >= $height_um - 0.01} {
+            set where north
+        } else {
+            lappend unread "$name inside"
+            continue
+        }
+        set along [expr {$where in {south north} ? ($x1 + $x2) / 2 : ($y1 + $y2) / 2}]
+        dict set pins $name [list $where $along]
+    }
+    list $pins $unread
+}
+
+# A derivative keeps the side of every signal pin of the released floorplan
+# and its order along each edge.
+if {$derivative} {
+    set released [expr {[info exists ::env(FLOW_PIN_DEF)] ? $::env(FLOW_PIN_DEF) : ""}]
+    if {$released eq "" || ![file readable $released]} {
+        verdict 0 "pins on released sides" "no released DEF '$released'"
+        verdict 0 "pin order along edges" "no released DEF '$released'"
+    } else {
+        lassign [released_pins $released] reference unread
+        set wrong [lmap name $unread { string cat "unread " $name }]
+        set edges [dict create south {} west {} north {} east {}]
+        set checked 0
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} continue
+            set name [$bterm getName]
+            if {![dict exists $reference $name]} { lappend wrong "$name not released"; continue }
+            incr checked
+            if {![llength [$bterm getBPins]]} { lappend wrong "$name unplaced"; continue }
+            lassign [dict get $reference $name] want along
+            set where [side $bterm]
+            if {$where ne $want} { lappend wrong "$name $where"; continue }
+            lassign [box [lindex [$bterm getBPins] 0]] x1 y1 x2 y2
+            set here [expr {$where in {south north} ? ($x1 + $x2) / 2 : ($y1 + $y2) / 2}]
+            dict lappend edges $where [list $here $along $name]
+        }
+        if {$checked != [dict size $reference]} { lappend wrong "$checked of [dict size $reference] released" }
+        verdict [expr {![llength $wrong]}] "pins on released sides" "$checked pins [lrange $wrong 0 3]"
+
+        set swapped {}
+        set counts {}
+        dict for {edge pins} $edges {
+            set previous ""
+            foreach pin [lsort -real -index 0 $pins] {
+                if {$previous ne "" && [lindex $pin 1] < [lindex $previous 1]} {
+                    lappend swapped "[lindex $previous 2]/[lindex $pin 2] $edge"
+                }
+                set previous $pin
+            }
+            lappend counts "$edge [llength $pins]"
+        }
+        verdict [expr {![llength $swapped]}] "pin order along edges" \
+            [expr {[llength $swapped] ? "[llength $swapped] [lrange $swapped 0 1]" : [join $counts ", "]}]
+    }
+
+    set high {}
+    set top 0.0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]] || [side $bterm] ne "east"} continue
+        set y2 [lindex [box [lindex [$bterm getBPins] 0]] 3]
+        set top [expr {max($top, $y2)}]
+        if {$y2 > $ky1} { lappend high [$bterm getName] }
+    }
+    verdict [expr {![llength $high]}] "east pins below keep-out" \
+        [format "highest at %.3f um, keep-out from %.3f %s" $top $ky1 [lrange $high 0 3]]
+}
+
 # ------------------------------------------------------------------------------
 #  Macros
 # ------------------------------------------------------------------------------
@@ -274,7 +408,8 @@ foreach inst [$block getInsts] {
     if {$master eq $stage_macro} { lappend stages $inst }
     if {$master eq $table_macro} { lappend tables $inst }
 }
-verdict [expr {[llength $stages] == 16 && [llength $tables] == 4}] "macro count" \
+set stage_count [expr {[info exists stage_rows] ? [tcl::mathop::+ {*}$stage_rows] : 16}]
+verdict [expr {[llength $stages] == $stage_count && [llength $tables] == 4}] "macro count" \
     "[llength $stages] $stage_macro, [llength $tables] $table_macro"
 
 # Legal macros: fixed, inside the core, on the placement grid, apart
@@ -294,27 +429,108 @@ foreach first $macros {
 }
 verdict [expr {![llength $illegal]}] "macros fixed, inside, apart" "[llength $illegal] [lrange $illegal 0 1]"
 
-# A stage macro's read side must look across a channel at a macro of its
-# column whose read side looks back; the write side faces none that reads.
-set wrong {}
-foreach inst $stages {
-    lassign [facing $inst] face
-    lassign [box $inst] x1 y1 x2 y2
-    set nearest ""
-    set gap 1e9
-    foreach other $stages {
-        if {$other eq $inst} continue
-        lassign [box $other] ox1 oy1 ox2 oy2
-        if {$ox2 <= $x1 || $ox1 >= $x2} continue
-        set distance [expr {$face eq "south" ? $y1 - $oy2 : $oy1 - $y2}]
-        if {$distance > 0 && $distance < $gap} { set gap $distance; set nearest $other }
+if {[info exists stage_rows]} {
+    # Every stage macro reads north into the channel above its row.
+    set wrong {}
+    foreach inst $stages {
+        lassign [facing $inst] face
+        if {$face ne "north"} { lappend wrong "[$inst getName] reads $face" }
     }
-    if {$nearest eq "" || [lindex [facing $nearest] 0] eq $face} {
-        lappend wrong "[$inst getName] reads $face"
+    verdict [expr {![llength $wrong]}] "stage macros read north" "[llength $wrong] [lrange $wrong 0 1]"
+
+    # Rows of stage macros whose heights overlap, south to north
+    set field [lmap inst $stages { box $inst }]
+    set rows {}
+    foreach macro [lsort -real -index 1 $field] {
+        lassign $macro x1 y1 x2 y2
+        if {[llength $rows] && $y1 < [lindex $rows end 3]} {
+            lassign [lindex $rows end] west bottom east top count
+            lset rows end [list [expr {min($west, $x1)}] $bottom [expr {max($east, $x2)}] [expr {max($top, $y2)}] [incr count]]
+        } else {
+            lappend rows [list $x1 $y1 $x2 $y2 1]
+        }
     }
-    if {$x2 > $kx1} { lappend wrong "[$inst getName] reaches the keep-out" }
+    set counts [lmap row $rows { lindex $row 4 }]
+    verdict [expr {$counts eq $stage_rows}] "stage rows" \
+        "$counts against $stage_rows, at [lmap row $rows { format %.3f [lindex $row 1] }] um"
+
+    # Channels above each row, to the next row or the core's top edge
+    set channels {}
+    set widths {}
+    set narrow 0
+    foreach row $rows next [lrange $rows 1 end] {
+        lassign $row west bottom east top
+        set ceiling [expr {$next eq "" ? [lindex $core 3] : [lindex $next 1]}]
+        set width [expr {round(($ceiling - $top) * 1000) / 1000.0}]
+        if {$width < $stage_channel} { incr narrow }
+        lappend widths [format %.3f $width]
+        lappend channels [list $west $top $east $ceiling]
+    }
+    verdict [expr {[llength $rows] && !$narrow}] "stage channels" "[join $widths] um, at least $stage_channel"
+
+    # An end is closed where macros or the keep-out cover the channel's whole
+    # height within a channel width of the row's end, or where the row meets
+    # the core's edge.
+    set blockers [lmap inst $macros { box $inst }]
+    lappend blockers $keepout
+    set ends {}
+    set closed 0
+    foreach channel $channels {
+        lassign $channel x1 y1 x2 y2
+        set open {}
+        foreach end {west east} {
+            if {$end eq "west"} {
+                set strip [list [expr {max($x1 - $stage_channel, [lindex $core 0])}] $y1 $x1 $y2]
+            } else {
+                set strip [list $x2 $y1 [expr {min($x2 + $stage_channel, [lindex $core 2])}] $y2]
+            }
+            if {[lindex $strip 2] - [lindex $strip 0] < $grid_x} continue
+            set spans {}
+            foreach blocker $blockers {
+                if {[overlaps $blocker $strip]} { lappend spans [list [lindex $blocker 1] [lindex $blocker 3]] }
+            }
+            set reach $y1
+            foreach span [lsort -real -index 0 $spans] {
+                lassign $span low high
+                if {$low > $reach} break
+                set reach [expr {max($reach, $high)}]
+            }
+            if {$reach < $y2} { lappend open $end }
+        }
+        if {![llength $open]} { incr closed; set open closed }
+        lappend ends "[expr {[llength $ends] + 1}] [join $open { }]"
+    }
+    verdict [expr {[llength $channels] && !$closed}] "stage channel ends open" [join $ends ", "]
+
+    if {[llength $rows]} {
+        lassign [lindex $rows end] west bottom east top
+        verdict [expr {$east <= $kx1}] "top row west of keep-out" [format "ends at %.3f um, keep-out from %.3f" $east $kx1]
+    } else {
+        verdict 0 "top row west of keep-out" "no stage row"
+    }
+} else {
+    # A stage macro's read side must look across a channel at a macro of its
+    # column whose read side looks back; the write side faces none that reads.
+    set wrong {}
+    foreach inst $stages {
+        lassign [facing $inst] face
+        lassign [box $inst] x1 y1 x2 y2
+        set nearest ""
+        set gap 1e9
+        foreach other $stages {
+            if {$other eq $inst} continue
+            lassign [box $other] ox1 oy1 ox2 oy2
+            if {$ox2 <= $x1 || $ox1 >= $x2} continue
+            set distance [expr {$face eq "south" ? $y1 - $oy2 : $oy1 - $y2}]
+            if {$distance > 0 && $distance < $gap} { set gap $distance; set nearest $other }
+        }
+        if {$nearest eq "" || [lindex [facing $nearest] 0] eq $face} {
+            lappend wrong "[$inst getName] reads $face"
+        }
+        if {$x2 > $kx1} { lappend wrong "[$inst getName] reaches the keep-out" }
+    }
+    verdict [expr {![llength $wrong]}] "stage macros face channels" "[llength $wrong] [lrange $wrong 0 1]"
 }
-verdict [expr {![llength $wrong]}] "stage macros face channels" "[llength $wrong] [lrange $wrong 0 1]"
 
 set wrong {}
 set centres {}
