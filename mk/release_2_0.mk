@@ -86,11 +86,12 @@ CLASS_MODE       ?= func
 CLASS_DEF        ?= $(GRADE_FLOW)/final.def
 CLASS_PARASITICS ?= $(if $(filter %final.def,$(CLASS_DEF)),extracted,placement)
 CLASS_OUT        ?= $(GRADE_DIR)/classes/$(basename $(notdir $(CLASS_DEF)))_$(CLASS_MODE)
+CLASS_SDC_FILE   ?= $(GRADE_SDC_DIR)/$(GRADE_NAME)_$(CLASS_MODE).sdc
 
 grade-classes:
 	@mkdir -p $(CLASS_OUT)
 	CLASS_CORNER=SS CLASS_MODE=$(CLASS_MODE) CLASS_DEF=$(CLASS_DEF) CLASS_PARASITICS=$(CLASS_PARASITICS) CLASS_RESULTS=$(CLASS_OUT)/SS.txt \
-	CLASS_SDC=$(GRADE_SDC_DIR)/$(GRADE_NAME)_$(CLASS_MODE).sdc CLASS_TECH_LEF=$(TECH_LEF) \
+	CLASS_SDC=$(CLASS_SDC_FILE) CLASS_TECH_LEF=$(TECH_LEF) \
 	CLASS_LEFS='$(CELL_LEFS) $(MACRO_LEFS)' CLASS_LIBS='$(call corner_libs,SS)' CLASS_RCX=$(RCX_RULES) \
 	CLASS_WIRE_RC=$(WIRE_RC) \
 	$(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit -log $(CLASS_OUT)/SS.log flow/path_classes.tcl > /dev/null \

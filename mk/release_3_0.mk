@@ -30,7 +30,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(COMPACT_JSON) CONFIG=$
 COMPACT_FLOOR_INPUTS = $(GRADE_PIN_DEF) flow/$(COMPACT)/macros.tcl flow/$(COMPACT)/spares.tcl
 
 .PHONY: compact-synth compact-place compact-route compact-final compact-equiv compact-checks \
-        compact-signoff-function compact-signoff-early compact-outline
+        compact-signoff-function compact-signoff-early compact-classes
 
 # ------------------------------------------------------------------------------
 #  Synthesis and layout
@@ -83,6 +83,13 @@ compact-signoff-early: compact-synth
 # compact-signoff-NAME
 compact-signoff-%:
 	$(COMPACT_MAKE) signoff-$*
+
+# The worst setup path of each core_clk path class on the derivative's layout,
+# under the 1.x constraints, as make grade-classes gives them for the grade
+compact-classes:
+	$(MAKE) --no-print-directory grade-classes CLASS_DEF=$(or $(COMPACT_CLASS_DEF),$(COMPACT_FLOW)/final.def) \
+	    CLASS_SDC_FILE=constraints/$(DESIGN)_$(CLASS_MODE).sdc \
+	    CLASS_OUT=$(COMPACT_DIR)/classes/$(basename $(notdir $(or $(COMPACT_CLASS_DEF),final.def)))_$(CLASS_MODE)
 
 # Any target of the shared rules on the derivative, as make compact-make-NAME
 # (compact-make-3_global_place, compact-make-route and so on)
