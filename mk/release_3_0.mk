@@ -95,3 +95,21 @@ compact-classes:
 # (compact-make-3_global_place, compact-make-route and so on)
 compact-make-%:
 	$(COMPACT_MAKE) $*
+
+# ------------------------------------------------------------------------------
+#  Pictures for the run records
+# ------------------------------------------------------------------------------
+# The routed layout, and the placement with its grid and congestion, at
+# 0.1555 um per pixel, about 1,000 pixels wide
+COMPACT_PICTURES := $(COMPACT_DIR)/pictures
+
+.PHONY: compact-pictures
+
+compact-pictures: $(COMPACT_FLOW)/final.def $(COMPACT_FLOW)/7_detail_place.def
+	@mkdir -p $(COMPACT_PICTURES)
+	FLOW_DIR=$(COMPACT_FLOW) FLOW_STAGE=final FLOW_PICTURE=$(COMPACT_PICTURES)/layout.png FLOW_PICTURE_RESOLUTION=0.1555 \
+	$(DEF_STEP) -log $(COMPACT_PICTURES)/layout.log flow/route_picture.tcl > /dev/null \
+	    || { tail -5 $(COMPACT_PICTURES)/layout.log; exit 1; }
+	FLOW_DIR=$(COMPACT_FLOW) FLOW_STAGE=7_detail_place FLOW_PICTURE_DIR=$(COMPACT_PICTURES) FLOW_PICTURE_RESOLUTION=0.1555 \
+	$(DEF_STEP) -log $(COMPACT_PICTURES)/placement.log flow/pictures.tcl > /dev/null \
+	    || { tail -5 $(COMPACT_PICTURES)/placement.log; exit 1; }

@@ -50,3 +50,20 @@ bridgton_ess_140gbd,setup_slack_ns,0.027421
 bridgton_ess_140gbd,synth_cells,25572
 bridgton_ess_140gbd,timed_endpoints,23238
 bridgton_ess_140gbd,wire_length_um,211706
+bridgton_ess_compact,bench_block_latency_cycles,67
+bridgton_ess_compact,bench_traffic_end_ns,51865.7
+bridgton_ess_compact,bench_traffic_start_ns,46828.6
+bridgton_ess_compact,bench_window_rate_pct,100
+bridgton_ess_compact,cell_area_um2,4284.67
+bridgton_ess_compact,core_area_um2,13882
+bridgton_ess_compact,die_area_um2,14949
+bridgton_ess_compact,excepted_endpoints,2588
+bridgton_ess_compact,exceptions,10
+bridgton_ess_compact,hold_slack_ns,0.007966
+bridgton_ess_compact,max_delays_ns,0.984
+bridgton_ess_compact,period_ns,0.984
+bridgton_ess_compact,power_mw,48.5768
+bridgton_ess_compact,setup_slack_ns,0.03842
+bridgton_ess_compact,synth_cells,24829
+bridgton_ess_compact,timed_endpoints,23310
+bridgton_ess_compact,wire_length_um,181746
