@@ -35,16 +35,18 @@ COMPACT_FLOOR_INPUTS = $(GRADE_PIN_DEF) flow/$(COMPACT)/macros.tcl flow/$(COMPAC
 # ------------------------------------------------------------------------------
 #  Synthesis and layout
 # ------------------------------------------------------------------------------
+# The floorplan takes its pin order from the 1.0 floorplan, which the layout
+# targets build first.
 compact-synth: grade-source kit macros
 	$(COMPACT_MAKE) synth
 
-compact-place: compact-synth
+compact-place: compact-synth 1_floorplan
 	$(COMPACT_MAKE) place
 
-compact-route: compact-synth
+compact-route: compact-synth 1_floorplan
 	$(COMPACT_MAKE) route
 
-compact-final: compact-synth
+compact-final: compact-synth 1_floorplan
 	$(COMPACT_MAKE) final
 
 compact-equiv:
@@ -76,7 +78,7 @@ compact-checks:
 compact-signoff-function: grade-source kit macros
 	$(SIGNOFF) run $(COMPACT_CONFIG) --only lock,design,bench --out build/signoff/$(COMPACT)-function -j $(JOBS)
 
-compact-signoff-early: compact-synth
+compact-signoff-early: compact-synth 1_floorplan
 	$(COMPACT_MAKE) signoff-early
 
 # Each own sign-off script on the derivative's layout, as make
