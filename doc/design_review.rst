@@ -8,7 +8,8 @@ set of cases came from a later reading of the plan and the requirements. Each
 fault below was shown with a failing case, and the fix is part of the
 Bridgton-ESS specification and interface description. The speed grade for
 140 GBd (specification, section 14) was reviewed the same way, and its
-findings are S1 to S5. No requirement was
+findings are S1 to S5, and so was the compact derivative (specification,
+section 15), whose findings are C1 to C5. No requirement was
 eased. The last column names the test or run that covers the fault, with its
 result at the commit that carries this file.
 
@@ -152,6 +153,31 @@ argument, and layout runs by their record under runs/.
      - The allocator's one-cycle paths were budgeted from an ideal-clock placement of an older netlist, and the residual update would land near -40 ps at 0.914 ns.
      - The routed 1.1 layout is timed at 0.914 ns first. The class is picked one-hot from adjacent borrows (patch speed_grade/02_class_select), the placed paths are repaired before the clock tree, and the residual and slack registers get useful skew after it.
      - runs/2026-12-25-140gbd-timing (residual -21.3 ps, carry loop -7.6 ps on the 1.1 layout). Placed +67.2 and +72.3 ps with both changes. Sign-off setup at SS +27.4 ps on the speed grade (bridgton_ess_140gbd), the residual update its worst path. The locked bench's parity run passes on the changed select.
+   * - C1
+     - medium
+     - In the compact outline, the 1.x stack of four stage-macro rows with its write gaps and register strip takes about 80 um of a 92 um core, which leaves two channels of 6.48 and 4.32 um after snapping, against the 10.8 um channels that hold the stage logic in the 2.0 layout. One channel is closed by the threshold macros at the west and the keep-out at the east, and the 1.x channel check tests the unsnapped width.
+     - Three rows of six, six and four stage macros, each reading north into a channel of its own of at least 10.8 um, open at one end at least. The floorplan check holds the snapped channel widths, the rows, the read-pin direction and the open ends.
+     - runs/2026-12-25-compact-floorplan: channels 10.80, 10.80 and 12.42 um, 69.2% placed, no overflow. make compact-signoff-floorplan passes on the final layout (38 items), and fails on fault compact_floorplan_channel_narrow (8.64 um).
+   * - C2
+     - medium
+     - The 1.x keep-out rounding gives 30.24 um of height on every compact die, so the keep-out is 9.85 to 9.99% of the outline, and the 1.x check accepts any share within 0.5 points.
+     - The keep-out is widened a placement step at a time until it holds at least 10% (49.680 x 30.240 um, 10.05%), and the check is one-sided.
+     - make compact-signoff-floorplan passes at 10.050%, and fails on fault compact_floorplan_keepout_short (9.875%).
+   * - C3
+     - medium
+     - With every spare flip-flop on the ungated core_clk tree, an ECO that adds a status bit in the register block must move a clock pin to the reg_clk tree and leaves a reg_clk flop in a core chain. A core spare used as pipeline state keeps capturing during a stall.
+     - The three groups above the register pins carry a reg_clk flip-flop on the reg_clk tree and chain. A core spare used as pipeline state needs a hold multiplexer on the registered stall, which the integration notes state.
+     - make compact-signoff-spares: 36 groups, 3 on reg_clk in chain 7, each with reg_clk flip-flops within 15 um; fails on faults compact_spares_flop_on_core_clk and compact_spares_flop_on_reg_clk. Integration notes, section 13.
+   * - C4
+     - low
+     - Tying every spare input ties the spare flip-flop's scan enable low, so in a chain it captures its tied data input in shift, and that chain's scan shift fails.
+     - Only the data input is tied. The scan enable is on scan_en, and the scan input and output are stitched.
+     - make compact-signoff-scan: 8 chains with the 36 spare flip-flops shift through; fails on fault compact_scan_cut_at_spare. make compact-signoff-spares fails on fault compact_spares_scan_enable_tied.
+   * - C5
+     - low
+     - The same sources routed to 4,340 um2 of cells in the 2.0 outline, so with the spares the cells fill 65 to 69% of the standard-cell sites, above the shared placement density of 0.62.
+     - The derivative's own placement density (0.72), halos and channels, from the 2.0 routed area and the spares.
+     - runs/2026-12-25-compact-floorplan: placed 69.2% of the free core with cells and macros, 4,116 um2 of cells, overflow 0 after the congestion route, worst placed path +47.5 ps.
 
 2 Checked and found sound
 =========================

@@ -4,7 +4,8 @@ Bridgton-ESS integration notes
 
 Bridgton-ESS is delivered as a hard block for the DSP's top level, which
 carries 32 copies. The block is 171.072 x 106.920 um on M1 to M7, with one
-supply pair (VDD, VSS) at 0.63 V at SS. Its ports and protocols are given in
+supply pair (VDD, VSS) at 0.63 V at SS. The compact derivative of release
+3.0 is smaller and is described in section 13. Its ports and protocols are given in
 the Bridgton-ESS interface description and its function in the Bridgton-ESS
 specification. The figures below come from the release run named in
 section 10.
@@ -389,6 +390,183 @@ the core_clk tree (useful skew), so the speed grade's core_clk skew is wider
 than the 1.016 GHz grade's. It stays within 5% of the period, and no port
 register is among those registers.
 
-``make handoff`` writes the views of release 2.0 into build/handoff, and
-``make handoff RELEASE=1.1`` and ``RELEASE=1.0`` those of the 1.016 GHz
-layouts into build/handoff-1.1 and build/handoff-1.0.
+``make handoff RELEASE=2.0`` writes the views of release 2.0 into
+build/handoff-2.0 (section 13 gives the other releases).
+
+13 Release 3.0, the compact derivative
+======================================
+
+The figures of this section come from run @RUN@ at commit @COMMIT@.
+
+Release 3.0 adds a third layout of the block, ``bridgton_ess_compact``, for
+a DSP floorplan that needs its 32 slices in less area. It runs core_clk at
+1.016 GHz (0.984 ns) with the function of release 1.1, in an outline of
+154.656 x 96.660 um (14,949 um2, 18.3% less than the 1.x slot of
+171.072 x 106.920 um). It does not fit the 1.x slot, so the top level places
+it by its own abstract. The following items are equal to the 1.016 GHz
+grade, and sections 4 to 7 and the register map of the interface
+description hold for it as written.
+
+* Ports, directions, pin layers and pin shapes, the side of every pin and
+  the order of the pins along each edge.
+* Clocks, modes, port budgets, reset lengths and the rule for both resets
+  together, the constraints (the 1.x files, with the derivative's own clock
+  arrival in the hand-off SDCs) and the timing exceptions.
+* Scan: eight chains in the same clock domains, shifted at 100 MHz, with the
+  spare flip-flops in them (698 or 699 flip-flops on chains 0 to 6, 126 on
+  chain 7).
+* The grid's structure and strap sizes, and the feed array's pitch of
+  38.08 um.
+
+Both abstracts carry the cell name bridgton_ess, because ports, function and
+register map are equal. The two must therefore never be read into one
+library or one top-level design, and a top level takes all of a layout's
+views from that release's hand-off.
+
+13.1 Outline, pins and keep-out
+-------------------------------
+
+The keep-out for the monitor takes the north-east corner, x 104.976 to
+154.656 um and y 66.420 to 96.660 um (10.05% of the outline), with no cell
+and no M1 to M5 shape. The pins are given in the following table, which
+scripts/pin_table.py writes from the final DEF. Each position is the 1.x
+position of section 2 scaled to the shorter edge (0.904 of it) and kept on
+its layer's tracks.
+
+===== ========== ====== ==== ===== ==================
+Edge  Port       Dir    Bits Layer Position (um)
+===== ========== ====== ==== ===== ==================
+west  in_ready   output 1    M4    32.796
+west  in_valid   input  1    M4    33.276
+west  in_data    input  32   M4    51.420 to 56.460
+south scan_in    input  8    M5    3.948 to 69.996
+south scan_en    input  1    M5    60.300
+south scan_out   output 8    M5    63.852 to 65.484
+south test_mode  input  1    M5    70.092
+south core_rst_n input  1    M5    73.260
+south core_clk   input  1    M5    75.996
+south reg_clk    input  1    M5    78.684
+south reg_rst_n  input  1    M5    81.420
+south cfg_wdata  input  32   M5    84.588 to 93.372
+south cfg_rdata  output 32   M5    92.652 to 101.052
+south cfg_req    input  1    M5    96.732
+south cfg_ack    output 1    M5    96.828
+south cfg_we     input  1    M5    98.028
+south cfg_addr   input  8    M5    101.436 to 111.420
+east  out_data   output 32   M4    38.652 to 52.476
+east  out_ready  input  1    M4    39.612
+east  out_valid  output 1    M4    39.708
+east  out_sob    output 1    M4    39.804
+===== ========== ====== ==== ===== ==================
+
+13.2 Power
+----------
+
+VDD and VSS are pins of the abstract on the M7 straps, as in section 3. Power
+must be fed at 15 points per rail on a 38.08 um array, at the positions in
+the following table.
+
+====== =========================================== ========================
+Rail   x (um)                                      y (um)
+====== =========================================== ========================
+VDD    4.02, 39.38, 77.46, 115.54, 150.90          10.25, 48.33, 86.41
+VSS    2.66, 38.02, 76.10, 114.18, 152.26          10.25, 48.33, 86.41
+====== =========================================== ========================
+
+The block's own static drop at its workload power of 48.6 mW at SS is
+12.2 mV, 1.93% of 0.63 V, on the worst rail, so the top level must keep its
+own drop to these points within 1.07% (6.7 mV).
+
+13.3 Clocks
+-----------
+
+The insertion delay and skew of the derivative's trees are given in the
+following table, over every register and macro clock pin with extracted
+wires, in both modes.
+
+======== ====== ======== ======== ========
+Clock    Corner Minimum  Maximum  Skew
+======== ====== ======== ======== ========
+core_clk SS     225.6 ps 241.5 ps 15.9 ps
+core_clk TT     162.2 ps 175.1 ps 12.9 ps
+core_clk FF     127.1 ps 140.7 ps 13.6 ps
+reg_clk  SS     107.4 ps 111.7 ps 4.3 ps
+reg_clk  TT     78.8 ps  82.2 ps  3.4 ps
+reg_clk  FF     62.3 ps  65.9 ps  3.6 ps
+======== ====== ======== ======== ========
+
+13.4 Spare cells
+----------------
+
+The derivative carries 36 spare groups for metal-only changes, placed as
+fixed cells so that every standard-cell site lies within 15 um of a group
+(12.2 um at worst). A group is one row of abutted RVT cells, 4.860 um wide,
+at the position given below (its lower-left corner): a tie-low cell, two
+NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x1, two INVx1 and a scan
+flip-flop SDFHx1. The instances are named spare_NN_tie, spare_NN_nand2_0,
+spare_NN_nand2_1, spare_NN_nor2_0, spare_NN_nor2_1, spare_NN_aoi22,
+spare_NN_oai22, spare_NN_xor2, spare_NN_inv_0, spare_NN_inv_1 and
+spare_NN_flop. Every logic input and the flip-flop's D input are tied to
+the group's tie cell by the net spare_NN_low, which a metal change cuts to
+free an input, and the logic outputs are open. The flip-flop's SE is on
+scan_en and its SI and QN are in a scan chain of its clock domain, so a
+change that uses it must keep the chain or restitch it. The groups are
+listed in the following table, from the list that the floorplan writes
+(spares.txt in the layout's build folder).
+
+===== ========= ========= ======== ===== ========= ========= ========
+Group x (um)    y (um)    Clock    Group x (um)    y (um)    Clock
+===== ========= ========= ======== ===== ========= ========= ========
+00    10.368    9.720     core_clk 18    74.898    55.890    core_clk
+01    10.368    25.110    core_clk 19    74.898    86.670    core_clk
+02    10.368    40.500    core_clk 20    96.282    7.020     reg_clk
+03    10.368    55.890    core_clk 21    96.282    27.270    core_clk
+04    10.368    71.280    core_clk 22    96.282    35.100    core_clk
+05    10.368    86.670    core_clk 23    96.282    55.890    core_clk
+06    31.968    4.860     core_clk 24    96.282    86.670    core_clk
+07    31.968    40.500    core_clk 25    99.090    71.280    core_clk
+08    31.968    54.540    core_clk 26    117.882   6.750     reg_clk
+09    31.968    89.910    core_clk 27    117.882   27.810    core_clk
+10    53.514    7.020     core_clk 28    117.882   34.830    core_clk
+11    53.514    27.270    core_clk 29    117.882   55.890    core_clk
+12    53.514    35.100    core_clk 30    117.882   65.880    core_clk
+13    53.514    55.890    core_clk 31    139.266   9.720     core_clk
+14    53.514    86.670    core_clk 32    139.266   25.110    core_clk
+15    74.898    7.020     reg_clk  33    139.266   40.500    core_clk
+16    74.898    27.270    core_clk 34    139.266   55.890    core_clk
+17    74.898    35.100    core_clk 35    139.266   65.880    core_clk
+===== ========= ========= ======== ===== ========= ========= ========
+
+The three groups on reg_clk sit above the register pins, near the register
+block, the table loader and the register-side synchronizers, and their
+flip-flops are on the reg_clk tree and chain 7. The other 33 flip-flops are
+on the ungated core_clk tree. A core spare used as pipeline state would keep
+capturing during a stall, while the pipeline's own registers are held by
+their clock gates, so a change that uses one must add a hold multiplexer
+from the group's cells on the registered stall.
+
+13.5 Differences
+----------------
+
+The differences from the 1.016 GHz grade are given in the following table.
+
+============================== ================================== ==================================
+Item                           1.016 GHz grade (1.0 and 1.1)      Compact derivative (3.0)
+============================== ================================== ==================================
+Outline                        171.072 x 106.920 um               154.656 x 96.660 um
+Keep-out                       x 117.072, y 72.360 to the corner  x 104.976, y 66.420 to the corner
+Sources                        release 1.0 or 1.1 RTL             release 1.1 with the 140 GBd
+                                                                  grade's patches
+Clock insertion, core_clk SS   216.4 to 231.7 ps, skew 15.3 ps    225.6 to 241.5 ps, skew 15.9 ps
+Power at SS, workload          49.2 mW                            48.6 mW (34.3 mW macros)
+Static drop, worst rail, SS    1.95%                              1.93%
+Spare groups                   none                               36
+Liberty models and SDCs        at 0.984 ns, from the 1.x layout   at 0.984 ns, from the 3.0 layout
+============================== ================================== ==================================
+
+``make handoff`` writes the views of release 3.0 into build/handoff, and
+``make handoff RELEASE=2.0``, ``RELEASE=1.1`` and ``RELEASE=1.0`` those of
+the earlier layouts into build/handoff-2.0, build/handoff-1.1 and
+build/handoff-1.0. The GDS layer inventory of the release record lists the
+layers of the derivative's GDS, so that a metal-only change can be shown to
+leave its base layers as they are.

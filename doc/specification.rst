@@ -18,7 +18,9 @@ The block is built in ASAP7 on a seven-layer metal stack (M1 to M7) at
 1.016 GHz, with about 48,000 standard cells and 20 SRAM macros, as one flat
 level named ``bridgton_ess``. A second speed grade for 140 GBd,
 ``bridgton_ess_140gbd``, runs the same function at 1.094 GHz in the same
-outline (section 14). The ports, registers and protocols are given in the
+outline (section 14). A compact derivative, ``bridgton_ess_compact``, runs it
+at 1.016 GHz in an outline 18% smaller, with spare cells for metal-only
+changes (section 15). The ports, registers and protocols are given in the
 Bridgton-ESS interface description.
 
 2 Function
@@ -655,3 +657,202 @@ were about 53 mW and 2.1% of static drop, within the 3% limit. The speed
 grade's sign-off gives 53.1 mW at SS on the testbench's workload at
 0.914 ns, 37.1 mW of it in the macros, and 1.98% of drop (12.5 mV) on the
 worst rail. Both rest on the estimated macro views and power of section 4.
+
+15 Compact derivative for 130 GBd
+=================================
+
+15.1 What differs
+-----------------
+
+The DSP's floorplan needs its 32 slices in less area. The compact derivative
+is a third layout of the block, named ``bridgton_ess_compact``, at 130 GBd
+(core_clk 1.016 GHz, 0.984 ns) with the function of release 1.1. It is
+released as 3.0. Its sources are those of the 140 GBd grade (release 1.1
+with the two patches of section 14), which leave about 70 ps more at
+0.984 ns than the 1.x RTL, and the denser layout takes that room. Every
+target of sections 5 to 10 stands for it except the starting utilization,
+which is 65% instead of 52%. The constraints are the 1.x files, read
+unchanged. The differences are given in the following table.
+
+============================== ========================== ==============================
+Item                           1.x layouts                Compact derivative
+============================== ========================== ==============================
+Sources                        release 1.0, or 1.1        release 1.1 with the 140 GBd
+                                                          grade's patches
+Starting utilization           52%                        65%
+Outline                        171.072 x 106.920 um       154.656 x 96.660 um
+                               (18,291 um2)               (14,949 um2, 18.3% less)
+Keep-out                       54.000 x 34.560 um (10.2%) 49.680 x 30.240 um (10.05%)
+Stage macro field              four rows of four, two     three rows (6, 6, 4), each
+                               channels of 10.8 um        reading north into its own
+                                                          channel
+Macro halo                     1.08 um                    1.215 um
+Spare cells                    none                       36 groups, 47.2 um2
+Placement density              0.62                       0.72
+Hold margin on global routes   none                       8 ps
+============================== ========================== ==============================
+
+The derivative's design file, sign-off configuration, layout settings and
+stage scripts (flow/compact in the repository) and its build folder are its
+own, so no layout of releases 1.0, 1.1 or 2.0 changes.
+
+15.2 Outline
+------------
+
+The outline was derived once, at the derivative's first synthesis, by the
+method of section 7 at 65%. The frozen netlist's cells take 3,510.5 um2 and
+the 20 macros 4,561.1 um2 (24,849 cells, 8,071.6 um2). The spare cells of
+section 15.6 add 47.2 um2, so 8,119 um2 must fit the free core at 65%. The
+die is 1.6:1 on the row-pair (0.54 um) and placement (0.432 um) grids, so
+its sides are 0.864 k x 0.54 k um for a whole number k. The keep-out is
+rounded as in section 7, to 30.24 um of height, and then widened a
+placement step at a time until it holds at least 10% of the outline. The
+candidates near the target are given in the following table.
+
+===== ===================== ========= ====================== ============ ============
+k     Die (um)              Area      Keep-out (um), share   Free core    Fill
+===== ===================== ========= ====================== ============ ============
+178   153.792 x 96.120      14,783    49.248 x 30.24, 10.07% 12,399 um2   65.48%
+179   154.656 x 96.660      14,949    49.680 x 30.24, 10.05% 12,548 um2   64.70%
+180   155.520 x 97.200      15,117    50.112 x 30.24, 10.02% 12,697 um2   63.94%
+===== ===================== ========= ====================== ============ ============
+
+The smallest die that holds the area at 65% is k = 179, 154.656 x 96.660 um.
+Rounding alone would have given a keep-out 48.816 um wide, 9.87% of the
+outline, so it is widened by two steps. The keep-out covers x 104.976 to
+154.656 um and y 66.420 to 96.660 um. From then on the outline is a fixed
+setting. The floorplan stops when a netlist and its spares need more than
+65.5% of the free core, and the floorplan check holds the outline, the
+keep-out share (at least 10%, one-sided) and the keep-out's corner.
+
+15.3 Macro field
+----------------
+
+Four rows of 17.28 um stage macros with their write gaps and the register
+strip take about 80 um of the 92.34 um core, which leaves channels of 4.3 to
+6.5 um, too narrow for the stage logic. The stage macros therefore stand in
+three rows from south to north, six, six and four, in columns of 13.392 um
+(the macro and a 2.16 um gap) from x 46.224 um. Every stage macro is turned
+so that its read pins face north into the channel above its row, where that
+stage's compare logic is placed. The write pins of the lowest row face the
+register block's strip along the south edge, and those of the two rows above
+face the top of the channel below, where the table write bus runs. The
+stages run west to east in stage order, up the first column and down the
+next, so each stage's result reaches the next stage's address pins within
+one column pitch or one row. The short top row covers the four western
+columns and ends at x 97.632 um, 7.3 um west of the keep-out.
+
+The rows and channels are given in the following table. Widths are between
+macro edges, on the 2.16 um placement grid.
+
+======= ============ ========= ============================= ===========================
+Row     y (um)       Macros    Channel above (um)            Channel opens to
+======= ============ ========= ============================= ===========================
+South   8.640        6         10.80                         west and east
+Middle  36.720       6         10.80                         west and east
+North   64.800       4         12.42, to the core's top edge west
+======= ============ ========= ============================= ===========================
+
+Each channel is as wide as the 10.8 um channels in which the 2.0 layout
+placed the same stage logic. The threshold macros stand as in section 7,
+two above and two below the allocator, here directly east of the packer's
+strip (x 19.440 to 44.064 um), so the allocator sits at x 31.8 um. The
+framer pins and packer are on the west edge and the formatter and label pins
+on the east edge below the keep-out, as in 1.x.
+
+The macro halo is 1.215 um. The macros stand on the 2.16 um grid, so a halo
+of 1.08 um ends exactly on a rail, and the grid generator then left one VSS
+rail segment along the upper threshold macros' halo without its M1 to M2
+vias. Half a row more ends every halo between two rails.
+
+15.4 Pins
+---------
+
+Every signal pin keeps its 1.x side, layer and shape, and the order along
+each edge. Its place along the edge is the 1.x place scaled to the new edge
+(0.904 of it), snapped to the pin layer's tracks and kept two tracks from its
+neighbour. The clock and reset pins stay near the middle of the south edge
+(x 73.260 to 81.420 um), and the label pins end at y 52.476 um, 13.9 um below
+the keep-out.
+
+15.5 Power grid
+---------------
+
+The grid keeps the structure and strap sizes of section 8: rails on M1 and
+M2, straps on M5, M6 and M7, M6 and M7 straps of 0.544 um at a pitch of
+2.72 um for the two nets (20% of each layer per rail). The feed array keeps
+its pitch of 38.08 um and has 5 x 3 points for each rail on the smaller die.
+The block power is that of 1.x in 82% of the area, so the drop was expected
+near 2.4% routed and 2.8% at placement. The flow's estimate gave 1.99% at
+placement and 1.87% routed, and the sign-off gives 1.93% (12.2 mV) on the
+worst rail at SS, at a workload power of 48.6 mW, 34.3 mW of it in the
+macros. An earlier placement of the same floorplan read 2.89% in the flow's
+estimate, and the top level needs the rest of the 3% for its own drop, so
+no M6 or M7 track is given back to signals.
+
+15.6 Spare cells
+----------------
+
+Spare groups are placed by the floorplan as fixed cells on a grid of
+7 x 6 cells over the core (21.5 x 15.4 um), each group at the free spot
+nearest to its grid point, clear of the macros with their halos and of the
+keep-out. A grid point in the keep-out gets no group. Every standard-cell
+site, the channels included, then lies within 15 um of a group (12.2 um at
+worst on the placed and routed layouts). The groups are listed in the
+integration notes, section 13.
+
+A group is one row of abutted RVT cells, 4.860 um wide and 1.312 um2 in
+area: a tie-low cell, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an
+XOR2x1, two INVx1 and a scan flip-flop (SDFHx1). Every logic input and the
+flip-flop's data input hang on the group's tie cell, so that a metal change
+can cut them free, and the logic outputs are open. The tie and logic cells
+are dont_touch, so that no repair moves or resizes them. The flip-flop's
+scan enable is on scan_en, and the scan stage stitches it into a chain of
+its clock domain. The three groups above the register pins (within half a
+grid step of their span and 20 um of the south edge) carry a reg_clk
+flip-flop on the reg_clk tree and chain 7, near the register block, the
+table loader and the register-side synchronizers. The other 33 carry a
+core_clk flip-flop on the ungated core_clk tree. The 36 groups hold
+432 cells, 1.4% of the routed block's cells.
+
+15.7 Placement and routing settings
+-----------------------------------
+
+The placed cells take about 35% of the free core and 69% of the
+standard-cell sites, against 46% in 2.0, so the placement density is 0.72.
+The scan_en tree of the scan stage is kept under dont_touch from
+timing-driven placement on. scan_en is held by case analysis in both modes,
+so the timer sees no slew on it, and without that the placement's repair
+rebuilt the net from single inverters, one of which read 0.375 ns of slew at
+sign-off against the limit of 0.32 ns. Hold is repaired on the global
+routes to 8 ps, because the first layout held by +0.6 ps at FF in sign-off.
+
+15.8 Timing budget
+------------------
+
+The path classes of the derivative at 0.984 ns, timed at SS by
+``make compact-classes``, are given in the following table beside the
+1.016 GHz grade's figures. The placed column is on placement estimates with
+ideal clocks, the routed one on extracted wires with the clock trees.
+
+=================================== =================== =========== ===========
+Path class                          1.016 GHz, routed   Compact,    Compact,
+                                                        placed      routed
+=================================== =================== =========== ===========
+Stage compare                       +33.6 ps            +51.0 ps    +49.2 ps
+Stage read                          not reported        +183.7 ps   +127.8 ps
+Stage result to next macro          not reported        +654.5 ps   +615.6 ps
+Threshold read data to residual     not reported        +47.8 ps    +42.0 ps
+Carry loop                          not reported        +77.8 ps    +72.1 ps
+Allocator state onward              not reported        +80.8 ps    +70.5 ps
+Stall to gate and read enables      not critical        +262.4 ps   +299.6 ps
+Crossings under the period bound    +176.3 ps (shift)   +210.8 ps   +121.2 ps
+=================================== =================== =========== ===========
+
+The sign-off of the routed layout gives +38.4 ps of setup slack at SS in
+functional mode, on the crossing from the register block's counter select
+to the core's access response under the 984 ps bound, and +8.0 ps of hold
+slack at FF. Scan shift keeps +118.4 ps at SS. The worst core_clk path
+inside one cycle is the residual update, as in the 140 GBd grade. The SLVT
+share is 6.8% of the logic cells. Macro timing and power rest on the
+estimated views of section 4, so these figures are estimates.

@@ -115,3 +115,18 @@ compact-pictures: $(COMPACT_FLOW)/final.def $(COMPACT_FLOW)/7_detail_place.def
 	FLOW_DIR=$(COMPACT_FLOW) FLOW_STAGE=7_detail_place FLOW_PICTURE_DIR=$(COMPACT_PICTURES) FLOW_PICTURE_RESOLUTION=0.1555 \
 	$(DEF_STEP) -log $(COMPACT_PICTURES)/placement.log flow/pictures.tcl > /dev/null \
 	    || { tail -5 $(COMPACT_PICTURES)/placement.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+#  GDS layer inventory
+# ------------------------------------------------------------------------------
+# Shapes and a digest for every layer of the final GDS, and one digest over
+# the base layers and the cells' places, against which a metal-only change
+# is shown to leave the base layers as they are
+.PHONY: compact-gds-layers
+
+compact-gds-layers: $(COMPACT_DIR)/gds_layers.txt
+
+$(COMPACT_DIR)/gds_layers.txt: $(COMPACT_FLOW)/final.gds scripts/handoff/gds_layers.py
+	$(SIGNOFF_PYTHON) scripts/handoff/gds_layers.py $< --lyp $(KIT_DIR)/asap7_7layer.lyp --top $(DESIGN) > $@ \
+	    || { rm -f $@; exit 1; }
+	tail -2 $@

@@ -137,3 +137,21 @@ core_clk unless noted, and area is the die area.
      - 0
      - 0
      - 18,291
+   * - 2026-12-25-compact-floorplan
+     - 0de231f, 18fc89f
+     - synthesis at 0.984 ns, outline derived at 65%, detailed placement of the compact derivative with spare cells, ideal clocks
+     - +47.5 (flow)
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 14,949
+   * - 2026-12-25-compact-route
+     - 0de231f to 18fc89f
+     - GDS of the compact derivative, four layouts; whole sign-off with --record, SIGNOFF PASS on the last
+     - +38.4 (sign-off)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 14,949
