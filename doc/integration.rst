@@ -396,7 +396,7 @@ build/handoff-2.0 (section 13 gives the other releases).
 13 Release 3.0, the compact derivative
 ======================================
 
-The figures of this section come from run @RUN@ at commit @COMMIT@.
+The figures of this section come from run 2026-12-26-release-3.0 at commit fd24f72.
 
 Release 3.0 adds a third layout of the block, ``bridgton_ess_compact``, for
 a DSP floorplan that needs its 32 slices in less area. It runs core_clk at
