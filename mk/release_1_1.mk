@@ -114,14 +114,7 @@ eco-signoff-scripts:
 ECO_CHECKS := eco-signoff-scripts eco-equiv eco-model-check
 
 eco-checks:
-	@failed=""; \
-	for check in $(ECO_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check > $(ECO_DIR)/$$check.log 2>&1 || failed="$$failed $$check"; \
-	  grep -h '^PASS\|^FAIL\|passed, .* failed' $(ECO_DIR)/$$check.log \
-	    || echo "FAIL $$check: no verdict, see $(ECO_DIR)/$$check.log"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi; \
-	echo "eco-checks: all passed"
+	$(call run_checks,$(ECO_CHECKS),$(ECO_DIR),eco-checks)
 
 eco-signoff-function: eco-source kit macros
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/$(ECO)-function -j $(JOBS)

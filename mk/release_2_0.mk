@@ -114,16 +114,7 @@ grade-signoff-%:
 GRADE_CHECKS := grade-signoff-scripts grade-equiv grade-abstract-compare
 
 grade-checks:
-	@mkdir -p $(GRADE_DIR)
-	@failed=""; \
-	for check in $(GRADE_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check EQUIV_NETLIST=$(GRADE_FLOW)/final.v > $(GRADE_DIR)/$$check.log 2>&1 \
-	    || failed="$$failed $$check"; \
-	  grep -h '^PASS\|^FAIL\|passed, .* failed' $(GRADE_DIR)/$$check.log \
-	    || echo "FAIL $$check: no verdict, see $(GRADE_DIR)/$$check.log"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "grade-checks: failed:$$failed"; exit 1; fi; \
-	echo "grade-checks: all passed"
+	$(call run_checks,$(GRADE_CHECKS),$(GRADE_DIR),grade-checks,EQUIV_NETLIST=$(GRADE_FLOW)/final.v)
 
 grade-signoff-function: grade-source kit macros
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/$(GRADE)-function -j $(JOBS)

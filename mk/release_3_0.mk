@@ -64,16 +64,7 @@ signoff/$(COMPACT)/power.toml: $(COMPACT_FLOW)/1_floorplan.odb scripts/feed_poin
 COMPACT_CHECKS := compact-signoff-scripts compact-equiv
 
 compact-checks:
-	@mkdir -p $(COMPACT_DIR)
-	@failed=""; \
-	for check in $(COMPACT_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check EQUIV_NETLIST=$(COMPACT_FLOW)/final.v > $(COMPACT_DIR)/$$check.log 2>&1 \
-	    || failed="$$failed $$check"; \
-	  grep -h '^PASS\|^FAIL\|passed, .* failed' $(COMPACT_DIR)/$$check.log \
-	    || echo "FAIL $$check: no verdict, see $(COMPACT_DIR)/$$check.log"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "compact-checks: failed:$$failed"; exit 1; fi; \
-	echo "compact-checks: all passed"
+	$(call run_checks,$(COMPACT_CHECKS),$(COMPACT_DIR),compact-checks,EQUIV_NETLIST=$(COMPACT_FLOW)/final.v)
 
 compact-signoff-function: grade-source kit macros
 	$(SIGNOFF) run $(COMPACT_CONFIG) --only lock,design,bench --out build/signoff/$(COMPACT)-function -j $(JOBS)

@@ -52,6 +52,21 @@ signoff-scripts:
 	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi; \
 	echo "signoff-scripts: all passed"
 
+# A layout's own checks in make signoff, each run even after one has failed,
+# with a log each. $(1): targets, $(2): log folder, $(3): name of the verdict
+# line, $(4): arguments of every target
+define run_checks
+@mkdir -p $(2)
+@failed=""; \
+for check in $(1); do \
+  $(MAKE) --no-print-directory $$check $(4) > $(2)/$$check.log 2>&1 || failed="$$failed $$check"; \
+  grep -h '^PASS\|^FAIL\|passed, .* failed' $(2)/$$check.log \
+    || echo "FAIL $$check: no verdict, see $(2)/$$check.log"; \
+done; \
+if [ -n "$$failed" ]; then echo "$(3): failed:$$failed"; exit 1; fi; \
+echo "$(3): all passed"
+endef
+
 # ------------------------------------------------------------------------------
 #  SLVT share
 # ------------------------------------------------------------------------------
