@@ -148,10 +148,19 @@ core_clk unless noted, and area is the die area.
      - 14,949
    * - 2026-12-25-compact-route
      - 0de231f to 18fc89f
-     - GDS of the compact derivative, four layouts; whole sign-off with --record, SIGNOFF PASS on the last
+     - GDS of the compact derivative in four successive layouts; whole sign-off with --record, SIGNOFF PASS on the last
      - +38.4 (sign-off)
      - 0
      - +8.0 (FF)
      - 0
      - 0
      - 14,949
+   * - 2026-12-26-release-3.0 (1.0, 1.1, 2.0 and 3.0)
+     - fd24f72
+     - the four layouts rebuilt, whole sign-off with release bars on each, SIGNOFF PASS, and hand-off of 3.0, 2.0, 1.1 and 1.0
+     - +38.4 (3.0), +27.4 (2.0), +33.6 (1.x)
+     - 0
+     - +8.0 (3.0), +6.7 (2.0), +6.4 (1.x) (FF)
+     - 0
+     - 0
+     - 14,949 (3.0), 18,291

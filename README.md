@@ -4,19 +4,22 @@ Bridgton-ESS is the enumerative sphere shaper slice of a coherent transponder
 DSP. It turns each 208-bit block from the framer into 128 amplitude labels
 from {1, 3, 5, 7} under a block energy bound, one window of 16 amplitudes per
 cycle, and is built as one flat ASAP7 block on a seven-layer stack (M1 to M7)
-with 16 stage-table and 4 threshold-table SRAM macros. It comes in two speed
-grades with the same outline, pins and register map:
+with 16 stage-table and 4 threshold-table SRAM macros. It comes in three
+layouts with the same ports, pin order and register map:
 
 - the 1.016 GHz grade for 130 GBd, core_clk 0.984 ns (`bridgton_ess`),
-  releases 1.0 and 1.1;
+  171 x 107 um, releases 1.0 and 1.1;
 - the 140 GBd grade at 1.094 GHz, core_clk 0.914 ns (`bridgton_ess_140gbd`),
-  release 2.0, with the function of release 1.1.
+  in the same outline, release 2.0, with the function of release 1.1;
+- the compact derivative for 130 GBd at 1.016 GHz (`bridgton_ess_compact`),
+  154.656 x 96.660 um (18% smaller) with 36 spare-cell groups for metal-only
+  changes, release 3.0, with the function of release 1.1.
 
-![Routed layout of bridgton_ess_140gbd](runs/2026-12-25-release-2.0/layout.png)
+![Routed layout of bridgton_ess_compact](runs/2026-12-26-release-3.0/layout.png)
 
-The picture is the routed layout of the 140 GBd grade from run
-2026-12-25-release-2.0 (171 x 107 um, the north-east keep-out at the top
-right).
+The picture is the routed layout of the compact derivative from run
+2026-12-26-release-3.0 (155 x 97 um, the north-east keep-out at the top
+right, three rows of stage macros with the threshold macros at the west).
 
 ## Releases
 
@@ -29,11 +32,13 @@ gives.
 | 1.0 | 4de42a2 | 2026-12-25-release | SIGNOFF PASS, release bars | first release at 1.016 GHz; RTL frozen at 90eac2f |
 | 1.1 | f02b78a | 2026-12-25-release-1.1 | SIGNOFF PASS, release bars, both configurations | ECO on the 1.0 routed layout: a table write to table number 20 to 31 sets STATUS.write_dropped |
 | 2.0 | b9c6c85 | 2026-12-25-release-2.0 | SIGNOFF PASS, release bars, all three configurations | the 140 GBd speed grade, a new layout of the 1.1 function at 0.914 ns; 1.0 and 1.1 rebuilt and signed off again |
+| 3.0 | fd24f72 | 2026-12-26-release-3.0 | SIGNOFF PASS, release bars, all four configurations | the compact derivative, a new layout of the 1.1 function with the 140 GBd grade's sources at 0.984 ns in an outline 18% smaller, with spare cells; 1.0, 1.1 and 2.0 rebuilt byte for byte and signed off again |
 
 rtl/, tb/, model/ and the constraints, sign-off includes and flow settings of
-the 1.x layouts stay as released, so that make rebuilds both 1.x databases
-byte for byte. `make signoff` checks that their final DEF, netlist and GDS
-keep the sha256 of the release 1.1 record (`make release-sums`).
+the released layouts stay as released, so that make rebuilds the 1.0, 1.1
+and 2.0 databases byte for byte. `make signoff` checks that their final DEF,
+netlist and GDS keep the sha256 of the release 2.0 record (`make
+release-sums`).
 
 Release 1.1 is an ECO on the 1.0 routed database. Its RTL, model and
 testbench changes are the patches in eco/eco1, which make applies to a copy
@@ -51,34 +56,46 @@ configuration (signoff/bridgton_ess_140gbd.toml with its includes in
 signoff/140gbd) and build folder (build/140gbd) are its own. The
 specification, section 14, gives its timing budget and pipeline.
 
+The compact derivative takes the 140 GBd grade's sources (its patched copy)
+at 0.984 ns with the 1.x constraints, and lays them out in an outline sized
+for 65% starting utilization, with its own floorplan (three stage-macro rows,
+each reading north into a channel of its own), spare cells, placement
+density and hold margin. Its design file
+(designs/bridgton_ess_compact.json), layout settings and stage scripts
+(flow/compact), sign-off configuration (signoff/bridgton_ess_compact.toml
+with its includes in signoff/compact) and build folder (build/compact) are
+its own. The specification, section 15, derives its outline and gives its
+macro field, grid, spare cells and timing budget.
+
 ## Targets and results
 
 The figures of 1.0 come from run 2026-12-25-release at commit 4de42a2, those
-of 1.1 from run 2026-12-25-release-1.1 at commit f02b78a, and those of the
-140 GBd grade from run 2026-12-25-release-2.0 at commit b9c6c85, which
-gave the 1.0 and 1.1 figures again. Slack is the sign-off command's, with
-extracted parasitics.
+of 1.1 from run 2026-12-25-release-1.1 at commit f02b78a, those of the
+140 GBd grade from run 2026-12-25-release-2.0 at commit b9c6c85, and those
+of the compact derivative from run 2026-12-26-release-3.0 at commit fd24f72,
+which rebuilt the three earlier layouts byte for byte and gave their figures
+again. Slack is the sign-off command's, with extracted parasitics.
 
-| Target | Specification | Release 1.0: run 2026-12-25-release, 4de42a2 | Release 1.1: run 2026-12-25-release-1.1, f02b78a | Release 2.0, 140 GBd: run 2026-12-25-release-2.0, b9c6c85 | Source |
-|---|---|---|---|---|---|
-| Throughput | 100% window rate | 100% | 100% | 100% | bench workload |
-| Latency, last input word to last label | at most 96 cycles | 67 (design 59 to 74) | 67 | 67 | bench workload |
-| core_clk setup at SS, 5% OCV, 30 ps | slack >= 0 at 0.984 ns (1.x), 0.914 ns (2.0) | +33.6 ps | +33.6 ps | +27.4 ps | sign-off |
-| Hold, SS and FF, both modes | slack >= 0 | +6.4 ps (FF) | +6.4 ps (FF) | +6.7 ps (FF) | sign-off |
-| Scan shift at 100 MHz, setup at SS | slack >= 0 | +176.3 ps | +176.3 ps | +163.3 ps | sign-off |
-| Port budgets 390, 440 ps and 2.0 ns | met | met, port registers within 7.1 ps of the mean | met | met, port registers within 28.9 ps of the mean | sign-off |
-| Outline | 1.6:1 at 52%, 18,200 to 18,300 um2 | 171.072 x 106.920 um, 18,291 um2 | unchanged | unchanged, abstract equal to 1.1's in outline and pins | sign-off, own script |
-| Keep-out, north-east, no cells or M1 to M5 | 10% of the outline | 10.2% | 10.2% | 10.2% | own script |
-| SLVT share | at most 32% of instances | 10.6% | 10.6% | 7.9% | own script |
-| Static IR drop at SS | at most 3% per rail | 1.95% (12.3 mV of 0.63 V) | 1.95% | 1.98% (12.5 mV) | sign-off |
-| Power, workload at SS | estimate (2.0: about 53 mW) | 49.2 mW (34.2 mW macros) | 49.3 mW (the 1.1 workload run) | 53.1 mW (37.1 mW macros) | sign-off |
-| Cells | about 48,000 planned, at most 52,000 | 25,705 synthesized, 29,735 placed | 29,737 placed (2 added) | 25,572 synthesized, 29,756 placed | sign-off |
-| ECO: cells added, removed, moved; nets rerouted | ECO targets: at most 6, 16, 0; 8 | not applicable | 2, 0, 0; 8 | not applicable | sign-off, frozen |
-| GDS and DEF without M8, M9, V7, V8 | none | none | none | none | own script |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | sign-off |
-| Own checks seen to fail | every check | 18 of 18 faults caught (19 of 19 in the 1.1 run) | 19 of 19 (1.0 configuration), 2 of 2 (1.1) | 13 of 13 (19 of 19 and 2 of 2 for 1.0 and 1.1 in the same run) | sign-off |
-| Hand-off timing models against the flat block | within 5 ps, 1% and 1 ps | within 1.3 ps, worst port only | within 1.3 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | within 1.6 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | make handoff |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | SIGNOFF PASS, release bars, 30 checks | sign-off |
+| Target | Specification | Release 1.0: run 2026-12-25-release, 4de42a2 | Release 1.1: run 2026-12-25-release-1.1, f02b78a | Release 2.0, 140 GBd: run 2026-12-25-release-2.0, b9c6c85 | Release 3.0, compact: run 2026-12-26-release-3.0, fd24f72 | Source |
+|---|---|---|---|---|---|---|
+| Throughput | 100% window rate | 100% | 100% | 100% | 100% | bench workload |
+| Latency, last input word to last label | at most 96 cycles | 67 (design 59 to 74) | 67 | 67 | 67 | bench workload |
+| core_clk setup at SS, 5% OCV, 30 ps | slack >= 0 at 0.984 ns (1.x), 0.914 ns (2.0) | +33.6 ps | +33.6 ps | +27.4 ps | +38.4 ps (a crossing under the 984 ps bound) | sign-off |
+| Hold, SS and FF, both modes | slack >= 0 | +6.4 ps (FF) | +6.4 ps (FF) | +6.7 ps (FF) | +8.0 ps (FF) | sign-off |
+| Scan shift at 100 MHz, setup at SS | slack >= 0 | +176.3 ps | +176.3 ps | +163.3 ps | +118.4 ps | sign-off |
+| Port budgets 390, 440 ps and 2.0 ns | met | met, port registers within 7.1 ps of the mean | met | met, port registers within 28.9 ps of the mean | met, port registers within 9.8 ps of the mean | sign-off |
+| Outline | 1.6:1 at 52%, 18,200 to 18,300 um2 (3.0: at 65%) | 171.072 x 106.920 um, 18,291 um2 | unchanged | unchanged, abstract equal to 1.1's in outline and pins | 154.656 x 96.660 um, 14,949 um2, 64.7% at the floorplan (goal 14,300 to 15,300 um2 at 65%) | sign-off, own script |
+| Keep-out, north-east, no cells or M1 to M5 | 10% of the outline | 10.2% | 10.2% | 10.2% | 10.05% (at least 10%) | own script |
+| SLVT share | at most 32% of instances | 10.6% | 10.6% | 7.9% | 6.8% | own script |
+| Static IR drop at SS | at most 3% per rail | 1.95% (12.3 mV of 0.63 V) | 1.95% | 1.98% (12.5 mV) | 1.93% (12.2 mV) | sign-off |
+| Power, workload at SS | estimate (2.0: about 53 mW) | 49.2 mW (34.2 mW macros) | 49.3 mW (the 1.1 workload run) | 53.1 mW (37.1 mW macros) | 48.6 mW (34.3 mW macros) | sign-off |
+| Cells | about 48,000 planned, at most 52,000 | 25,705 synthesized, 29,735 placed | 29,737 placed (2 added) | 25,572 synthesized, 29,756 placed | 24,829 synthesized, 28,940 placed, 432 of them spare cells | sign-off |
+| ECO: cells added, removed, moved; nets rerouted | ECO targets: at most 6, 16, 0; 8 | not applicable | 2, 0, 0; 8 | not applicable | not applicable | sign-off, frozen |
+| GDS and DEF without M8, M9, V7, V8 | none | none | none | none | none | own script |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | sign-off |
+| Own checks seen to fail | every check | 18 of 18 faults caught (19 of 19 in the 1.1 run) | 19 of 19 (1.0 configuration), 2 of 2 (1.1) | 13 of 13 (19 of 19 and 2 of 2 for 1.0 and 1.1 in the same run) | 21 of 21 (19 of 19, 2 of 2 and 13 of 13 for 1.0, 1.1 and 2.0 in the same run) | sign-off |
+| Hand-off timing models against the flat block | within 5 ps, 1% and 1 ps | within 1.3 ps, worst port only | within 1.3 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | within 1.6 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | within 1.9 ps, 0.011% and 0.001 ps, every port, arc, clock pin and input | make handoff |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 30 checks | sign-off |
 
 Power, drop and macro timing rest on the project's generated macro views
 (scaled from the kit's fakeram7 figures) and the specification's macro power,
@@ -95,8 +112,9 @@ macro read check beside it, the seven-layer kit setup and macro views, the
 constraints of both modes, the flow from synthesis to GDS on the fixed
 outline with scan, clock trees and an ECO stage, the own sign-off scripts
 with a fault for each, the whole sign-off with the release bars and the
-hand-off views, for release 1.0, the ECO of release 1.1 and the 140 GBd grade
-of release 2.0.
+hand-off views, for release 1.0, the ECO of release 1.1, the 140 GBd grade
+of release 2.0 and the compact derivative of release 3.0, with its own
+floorplan and spare-cell checks.
 
 Open:
 
@@ -126,15 +144,36 @@ Open:
   layouts passed the four-state reset check at 0.984 ns only because of the
   check's clock phase, and the rule applies to them as well.
 
+- The compact derivative holds +8.0 ps of hold at FF only because its
+  flow repairs hold to 8 ps on the global routes; without that repair it
+  held +0.6 ps. Its drop estimate at placement varied from 1.99% to 2.89%
+  between two placements of the same floorplan, so no M6 or M7 track was
+  given back to signals (specification, section 15.5).
+- Two rules of the compact floorplan check have not been seen to fail on a
+  bad input: a channel closed at both ends, and the utilization ceiling at
+  the floorplan stage.
+- The compact derivative's scan_en tree is kept under dont_touch because the
+  timing-driven placement rebuilt it from single inverters that the flow's
+  timer could not see under case analysis (run record
+  2026-12-25-compact-route). The 140 GBd and 1.x layouts carry that rebuild
+  and pass the slew limit as they are.
+- The floorplan and macro placement scripts of the compact derivative repeat
+  the 1.x floorplan's row cutting, keep-out blockage and macro queries,
+  because the 1.x scripts are inputs of the released databases and stay as
+  they are.
+
 There is no signoff/pending or tb/pending file, because nothing fails.
 
 ## Hand-off views
 
-`make handoff` writes the views of release 2.0 into build/handoff from its
+`make handoff` writes the views of release 3.0 into build/handoff from its
 passing sign-off run, after checking that every input listed in the run's
-report is unchanged, and reads each back. `make handoff RELEASE=1.1` and
-`make handoff RELEASE=1.0` write those of the 1.016 GHz layouts into
-build/handoff-1.1 and build/handoff-1.0. The views are not committed.
+report is unchanged, and reads each back. `make handoff RELEASE=2.0`,
+`RELEASE=1.1` and `RELEASE=1.0` write those of the earlier layouts into
+build/handoff-2.0, build/handoff-1.1 and build/handoff-1.0. The views are
+not committed. The compact derivative's abstract has its own outline and
+pins but the same cell name, bridgton_ess, as the 1.x and 2.0 abstracts, so
+the two must never share a library.
 
 | View | Files |
 |---|---|
@@ -145,8 +184,9 @@ build/handoff-1.1 and build/handoff-1.0. The views are not committed.
 | Self-contained constraints, per mode | bridgton_ess_func.sdc, bridgton_ess_shift.sdc |
 | Manifest with the release, each view's sha256, run and commit | manifest.txt |
 
-doc/integration.rst tells chip integration how to use them, and its section
-12 what differs between the grades.
+doc/integration.rst tells chip integration how to use them, its section 12
+what differs between the grades, and its section 13 the compact derivative's
+outline, pins, feed points and spare cells.
 
 ## Use
 
@@ -166,13 +206,17 @@ routes the 1.0 layout, runs the ECO stage on it and proves the ECO netlist
 equal to the patched RTL. For the 140 GBd grade it runs lock, design and
 bench on its configuration, its flow through detailed placement with the
 floorplan check, the equivalence proof of its placed netlist and the early
-sign-off on its placed DEF. From a clean clone it took 22 minutes while a
-release run used the machine (record 2026-12-25-release-2.0).
+sign-off on its placed DEF. For the compact derivative it runs lock, design
+and bench on its configuration, its flow through detailed placement with
+the floorplan and spare-cell checks, the equivalence proof of its placed
+netlist and the early sign-off on its placed DEF. From a clean clone it
+took 27 minutes while the release 3.0 run used the machine (record
+2026-12-26-release-3.0).
 
-`make signoff` rebuilds the three layouts to GDS from a clean checkout,
-checks the 1.x final files against the release 1.1 record, and then runs the
-own sign-off scripts and the whole sign-off command on each of the three
-configurations side by side; a release run passes
+`make signoff` rebuilds the four layouts to GDS from a clean checkout,
+checks the 1.0, 1.1 and 2.0 final files against the release 2.0 record, and
+then runs the own sign-off scripts and the whole sign-off command on each of
+the four configurations side by side; a release run passes
 `SIGNOFF_FLAGS=--release`, and a run that records the figures
 `SIGNOFF_FLAGS=--record`. `make handoff` then writes the hand-off views.
 `make help` lists the other targets.
@@ -186,7 +230,7 @@ is not committed.
 
 ## Documents
 
-- doc/specification.rst: function, units, memories, clocks, floorplan, power and timing budget, and the 140 GBd grade (section 14)
+- doc/specification.rst: function, units, memories, clocks, floorplan, power and timing budget, the 140 GBd grade (section 14) and the compact derivative (section 15)
 - doc/interface.rst: ports, register map, protocols and the outcome of every collision
 - doc/integration.rst: views, pins, power, clocks, resets, scan and timing exceptions for chip integration
 - doc/design_review.rst: the review findings and the tests that cover them
