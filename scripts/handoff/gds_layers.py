@@ -71,6 +71,7 @@ placements = sorted(f"{instance.cell.name} {instance.trans}" for instance in top
 place_digest = hashlib.sha256("\n".join(placements).encode())
 base_digest.update(place_digest.hexdigest().encode())
 
+print(f"# Layer inventory of {options.top} in {options.gds.split('/')[-1]}, written by gds_layers.py")
 print(f"{'Layer':<8} {'Name':<16} {'Kind':<6} {'Top shapes':>10} {'All shapes':>10} {'Cells':>6}  Digest")
 for layer, datatype, name, kind, top_count, total, cells, digest in rows:
     print(f"{layer:>3}/{datatype:<4} {name:<16} {kind:<6} {top_count:>10} {total:>10} {cells:>6}  {digest}")
