@@ -209,6 +209,13 @@ check (1,510 s), equivalence of the placed netlist
 (1,523 s), early sign-off
 =========================================================== ===========
 
+A second clean-clone run at commit 478b1d7, the head after the release
+records, passed in 1,719 s (29 minutes) with the machine otherwise idle.
+Its compact part ran from 1,342 s (the 140 GBd grade's early sign-off
+done) to 1,719 s, so the four layouts' function checks and flows through
+placement take most of the time, one after the other. Both runs are over
+the 20 minutes that CI aims at and under 30.
+
 8 Not checked
 =============
 
@@ -219,4 +226,3 @@ check (1,510 s), equivalence of the placed netlist
   command samples them. Stock-rule markers were not judged.
 - Two rules of the compact floorplan check have no fault: a channel closed
   at both ends, and the utilization ceiling at the floorplan stage.
-- CI's elapsed time on an idle machine was not measured.

@@ -210,8 +210,9 @@ sign-off on its placed DEF. For the compact derivative it runs lock, design
 and bench on its configuration, its flow through detailed placement with
 the floorplan and spare-cell checks, the equivalence proof of its placed
 netlist and the early sign-off on its placed DEF. From a clean clone it
-took 27 minutes while the release 3.0 run used the machine (record
-2026-12-26-release-3.0).
+took 27 minutes while the release 3.0 run used the machine, and 29 minutes
+at commit 478b1d7 with the machine otherwise idle (record
+2026-12-26-release-3.0), over the 20 minutes that CI aims at.
 
 `make signoff` rebuilds the four layouts to GDS from a clean checkout,
 checks the 1.0, 1.1 and 2.0 final files against the release 2.0 record, and
