@@ -217,18 +217,24 @@ def chain(lines, args):
     return ", ".join(done)
 
 
-# The port's placement point is moved, so that every shape of the port moves
-# with it and keeps its layer and size.
-def shift(lines, args):
+# Placement points of a pin's ports, as (line, match) pairs
+def pin_places(lines, pin):
     start, end = section(lines, "PINS")
-    head = next((at for at in range(start, end) if lines[at].split()[:2] == ["-", args.pin]), None)
+    head = next((at for at in range(start, end) if lines[at].split()[:2] == ["-", pin]), None)
     if head is None:
-        raise ValueError(f"no pin {args.pin}")
+        raise ValueError(f"no pin {pin}")
     places = []
     for at in range(head, end):
         places += [(at, match) for match in re.finditer(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", lines[at])]
         if lines[at].rstrip().endswith(";"):
             break
+    return places
+
+
+# The port's placement point is moved, so that every shape of the port moves
+# with it and keeps its layer and size.
+def shift(lines, args):
+    places = pin_places(lines, args.pin)
     if not 0 < args.port <= len(places):
         raise ValueError(f"pin {args.pin} has {len(places)} placed ports, not {args.port}")
     at, match = places[args.port - 1]
@@ -240,23 +246,12 @@ def shift(lines, args):
 # The placement points of two pins are exchanged, and each keeps its own
 # shapes around the point.
 def swap(lines, args):
-    start, end = section(lines, "PINS")
     places = []
     for pin in (args.first, args.second):
-        head = next((at for at in range(start, end) if lines[at].split()[:2] == ["-", pin]), None)
-        if head is None:
-            raise ValueError(f"no pin {pin}")
-        found = None
-        for at in range(head, end):
-            match = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", lines[at])
-            if match:
-                found = (at, match)
-                break
-            if lines[at].rstrip().endswith(";"):
-                break
-        if found is None:
+        found = pin_places(lines, pin)
+        if not found:
             raise ValueError(f"pin {pin} is not placed")
-        places.append(found)
+        places.append(found[0])
     (first_at, first), (second_at, second) = places
     lines[first_at] = lines[first_at][:first.start()] + f"+ {first.group(1)} ( {second.group(2)} {second.group(3)} )" \
         + lines[first_at][first.end():]
