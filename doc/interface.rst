@@ -10,8 +10,11 @@ document gives what is seen at the ports and in the registers, with the
 outcome wherever two requests can meet on one address or resource. The
 function itself is given in the Bridgton-ESS specification, section 2. All
 figures are for the window length n = 16 unless stated. This description is
-of release 1.1, which differs from release 1.0 in one outcome of a table
-write (section 3.3).
+of release 3.1, which drops a stage table write to word address 64 to 127
+and reports it in STATUS.address_dropped (section 3.3). Releases 1.1, 2.0
+and 3.0 have the function of release 1.1, and release 1.0 differs from it in
+one outcome of a table write. Where an outcome depends on the release, the
+release is named.
 
 1 Ports
 =======
@@ -144,7 +147,8 @@ and unmapped addresses read 0 and ignore writes.
 Address  Name            Access   Reset    Fields
 ======== =============== ======== ======== ==========================================================
 0x00     CONTROL         RW       0x1      [0] pause
-0x01     STATUS          RO, W1C  0x0      [0] drained (RO), [1] write_dropped (sticky, write 1 clears)
+0x01     STATUS          RO, W1C  0x0      [0] drained (RO), [1] write_dropped (sticky, write 1 clears),
+                                           [2] address_dropped (sticky, cleared with write_dropped; 3.1)
 0x02     TABLE_SELECT    RW       0x0      [4:0] table, [14:8] word address
 0x03     TABLE_DATA_LOW  RW       0x0      Table word bits [31:0]
 0x04     TABLE_DATA_HIGH RW       0x0      Table word bits [63:32]; a write performs the table write
@@ -173,17 +177,40 @@ address increments whether the table write is accepted or dropped, so a table
 can be loaded by one TABLE_SELECT write followed by pairs of data writes. The
 stage tables use word address bits [5:0] and ignore bit 6.
 
-A table write is accepted when its table number is 0 to 19 and the shaper
-is drained in the sense of section 4 (pause 1, drained 1 and no resume
-pending). Any other table write is dropped, STATUS.write_dropped is set, and
-no table changes. A write with table number 20 to 31 is therefore dropped
-with write_dropped set whether the shaper is drained or not. The table
-contents are not readable through the register port.
+A table write is accepted when its table number is 0 to 19, the shaper is
+drained in the sense of section 4 (pause 1, drained 1 and no resume
+pending), and, from release 3.1, a stage table write (table 0 to 15) has a
+word address of 0 to 63. Any other table write is dropped,
+STATUS.write_dropped is set, and no table changes. A write with table number
+20 to 31 is therefore dropped with write_dropped set whether the shaper is
+drained or not, and so is a stage table write to word address 64 to 127 in
+release 3.1. The table contents are not readable through the register port.
 
-Release 1.0 differs in one case. There a write with table number 20 to 31
-while the shaper is drained changes no table and leaves write_dropped
-unchanged. Every other outcome of a table write, the address step included,
-is the same in both releases.
+STATUS.address_dropped (bit 2) exists from release 3.1 and reads 0 in
+earlier releases. It is set, together with write_dropped, by a stage table
+write to word address 64 to 127, drained or not, and by nothing else, so
+that software can tell this cause from the others. It is cleared only
+together with write_dropped, by a write of STATUS with bit 1 at 1 or by a
+register reset. A write of STATUS with bit 2 at 1 and bit 1 at 0 changes
+nothing. Threshold table writes use all 128 word addresses and are not
+affected.
+
+The outcome of a stage table write to word address k, 64 to 127, differs
+between the releases as follows. In every release the word address then
+steps to the next word, wrapping from 127 to 0.
+
+============== ================================================ ==================================
+Release        Drained                                          Not drained
+============== ================================================ ==================================
+1.0 to 3.0     Written at word k - 64, write_dropped unchanged  Dropped, write_dropped set
+3.1            Dropped, write_dropped and address_dropped set   Dropped, write_dropped and
+                                                                address_dropped set
+============== ================================================ ==================================
+
+Release 1.0 differs from release 1.1 in one case. There a write with table
+number 20 to 31 while the shaper is drained changes no table and leaves
+write_dropped unchanged. Every other outcome of a table write, the address
+step included, is the same in releases 1.0, 1.1, 2.0 and 3.0.
 
 3.4 Error counters
 ------------------
@@ -225,7 +252,8 @@ The loading sequence is therefore:
 1. Write CONTROL.pause = 1 (it is already 1 after a register reset).
 2. Poll STATUS until drained is 1.
 3. Write TABLE_SELECT, then TABLE_DATA_LOW and TABLE_DATA_HIGH for each word.
-4. Read STATUS and check that write_dropped is 0.
+4. Read STATUS and check that write_dropped is 0 (and, from release 3.1,
+   address_dropped).
 5. Write CONTROL.pause = 0.
 
 5 Requests that meet
@@ -243,7 +271,13 @@ Table write while draining (pause 1, drained 0)         Dropped
 Table write just after pause is cleared                 Dropped, because a resume is pending or pause is 0
 Table write while the core domain is in reset           Dropped, because drained is 0
 Table write with table number 20 to 31, drained         Dropped, write_dropped set (in release 1.0 write_dropped is unchanged)
-Table write with table number 20 to 31, not drained     Dropped, write_dropped set, in both releases
+Table write with table number 20 to 31, not drained     Dropped, write_dropped set, in every release
+Stage table write to word 64 to 127, drained            3.1: dropped, both STATUS bits set. Earlier: written at word k - 64
+Stage table write to word 64 to 127, not drained        3.1: dropped, both STATUS bits set. Earlier: dropped, write_dropped set
+Threshold table write to word 64 to 127                 Written when drained, as for words 0 to 63, in every release
+STATUS write with bits 1 and 2 at 1, or bit 1 alone     write_dropped and address_dropped cleared
+STATUS write with bit 2 at 1 and bit 1 at 0             No change
+Stage table write to word 64 to 127 and STATUS clear    Cannot meet: the register port serves one access at a time
 Pause set in the middle of a block                      The block in the allocator completes, later blocks wait in the packer
 Pause cleared while blocks wait in the packer           They are handed over in order, with no bit lost
 ERROR_COUNT access while the core is in reset           Acknowledged after the core reset ends; a read then returns 0
@@ -264,11 +298,13 @@ reset clears every other register of the domain on the clock edge.
 Reset        Minimum length Ports held off          What it does alone
 ============ ============== ======================= =================================================================
 core_rst_n   4 core_clk     in_ready 0, out_valid 0 Clears the packer, allocator, pipeline, output buffer and error
-                                                    counters. Every label word not yet transferred is lost. Pause
-                                                    and the tables are kept.
+                                                    counters. Every label word not yet transferred is lost. Pause,
+                                                    STATUS.write_dropped, STATUS.address_dropped and the tables are
+                                                    kept.
 reg_rst_n    4 reg_clk      cfg_ack 0               Sets CONTROL.pause to 1 and clears the other registers of the
-                                                    register domain. Blocks already handed over are shaped and
-                                                    delivered, later blocks wait. The error counters are kept.
+                                                    register domain, write_dropped and address_dropped included.
+                                                    Blocks already handed over are shaped and delivered, later
+                                                    blocks wait. The error counters are kept.
 ============ ============== ======================= =================================================================
 
 Both clocks must run during a reset. From the first core_clk edge at which the

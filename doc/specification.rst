@@ -327,9 +327,14 @@ Release  A table write sets write_dropped when
          in core_clk
 1.1      the shaper is not drained, a threshold write finds drained at 0 in
          core_clk, or the table number names no table
+3.1      as 1.1, or a stage table write has a word address of 64 to 127,
+         which also sets STATUS.address_dropped
 ======== ====================================================================
 
-Release 1.1 makes this change as an ECO on the routed layout of release 1.0.
+Release 1.1 makes its change as an ECO on the routed layout of release 1.0,
+and release 3.1 makes its change as a metal-only ECO on the routed layout of
+the compact derivative, release 3.0 (section 16). Releases 2.0 and 3.0
+carry the rule of release 1.1.
 
 4 Memories
 ==========
@@ -856,3 +861,51 @@ slack at FF. Scan shift keeps +118.4 ps at SS. The worst core_clk path
 inside one cycle is the residual update, as in the 140 GBd grade. The SLVT
 share is 6.8% of the logic cells. Macro timing and power rest on the
 estimated views of section 4, so these figures are estimates.
+
+16 Release 3.1
+==============
+
+16.1 Change
+-----------
+
+A stage table holds 64 words and uses word address bits [5:0], so a loader
+that runs past word 63 (one written for the 128-word threshold tables, for
+example) overwrote words 0 to 63 of the stage table up to release 3.0. From
+release 3.1 a stage table write (table 0 to 15) to word address 64 to 127 is
+dropped, whether the shaper is drained or not. It changes no table, sets
+STATUS.write_dropped and sets the new read-only bit STATUS.address_dropped
+(bit 2). address_dropped is cleared together with write_dropped, by a write
+of STATUS with bit 1 at 1 or by a register reset, and a core reset keeps
+it. The word address steps as before, threshold table writes use all 128
+addresses as before, and every other outcome is that of release 3.0. The
+interface description, sections 3.2, 3.3, 5 and 6, gives the outcomes.
+
+The change is made in the compact derivative only. Releases 1.0, 1.1, 2.0
+and 3.0 stay as released and rebuild byte for byte.
+
+16.2 Register block
+-------------------
+
+In the register block the change is one term. A stage table write whose
+word address has bit 6 set is a drop: it is the table write start of the
+cycle with table_select[4] at 0 (table 0 to 15) and table_address[6] at 1.
+The drop
+
+- removes the write from the stage write strobe (stage_step),
+- sets write_dropped, through the table-exists term of its set condition,
+  since a drop names no table word that exists, and
+- sets address_dropped, a new register of the register domain, which is
+  cleared by the clock-aligned register reset and by the STATUS clear, as
+  write_dropped is.
+
+STATUS reads {address_dropped, write_dropped, drained} in bits [2:0]. A
+drop cannot meet a STATUS clear or the finish of a core access in one
+cycle, because the register port serves one access at a time, so no
+priority between them is needed. No new crossing is made: every input of
+the new logic is in reg_clk.
+
+The RTL, model and testbench changes are the patches in eco/eco2, which make
+applies to a copy of the compact derivative's sources (the 140 GBd grade's
+patched copy). The model's table write rule takes the release as an
+argument and its self-test checks every table number, word address and
+drained state of both rules.
