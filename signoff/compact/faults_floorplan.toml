@@ -2,9 +2,10 @@
 #  faults_floorplan.toml        broken compact floorplans that must fail
 # ==============================================================================
 
-# Each edit breaks one floorplan rule of the compact derivative on its routed
-# layout. The check reads the 1.x floorplan for the pin sides and order, so
-# every fault needs it. Faults on the routed layout run only at a release.
+# Each edit breaks one floorplan rule of the compact derivative, on its routed
+# layout or, for the utilization ceiling, on its floorplan. The check reads
+# the 1.x floorplan for the pin sides and order, so every fault needs it.
+# Faults on the routed layout run only at a release.
 
 # ------------------------------------------------------------------------------
 #  Keep-out
@@ -30,6 +31,16 @@ name    = "compact_floorplan_channel_narrow"
 build   = "python3 tests/faults/def_edit.py build/compact/flow/final.def move 'gen_stage[1].u_table.u_sram' 0 2160"
 command = "make compact-signoff-floorplan"
 says    = "FAIL stage channels"
+needs   = ["build/compact/flow/final.def", "build/flow/1_floorplan.def"]
+release = true
+
+# Threshold macro 1 moves 5.94 um north to the core's top edge and covers
+# the west end of the top channel, whose east end the keep-out closes.
+[[fault]]
+name    = "compact_floorplan_channel_closed"
+build   = "python3 tests/faults/def_edit.py build/compact/flow/final.def move 'gen_threshold[1].u_table.u_sram' 0 5940"
+command = "make compact-signoff-floorplan"
+says    = "FAIL stage channel ends open"
 needs   = ["build/compact/flow/final.def", "build/flow/1_floorplan.def"]
 release = true
 
@@ -63,3 +74,16 @@ command = "make compact-signoff-floorplan"
 says    = "FAIL east pins below keep-out"
 needs   = ["build/compact/flow/final.def", "build/flow/1_floorplan.def"]
 release = true
+
+# ------------------------------------------------------------------------------
+#  Utilization at the floorplan
+# ------------------------------------------------------------------------------
+# The ceiling is judged on the floorplan stage only. 500 flip-flops more in
+# the netlist (146 um2) fill 65.87% of the core, over 65% plus the 0.5% fit
+# margin.
+[[fault]]
+name    = "compact_floorplan_overfull"
+build   = "python3 tests/faults/def_edit.py build/compact/flow/1_floorplan.def add DFFHQNx1_ASAP7_75t_R 500"
+command = "make compact-signoff-floorplan SIGNOFF_STAGE=1_floorplan"
+says    = "FAIL utilization"
+needs   = ["build/compact/flow/1_floorplan.def", "build/flow/1_floorplan.def"]

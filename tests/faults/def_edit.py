@@ -260,6 +260,23 @@ def swap(lines, args):
     return f"pins {args.first} and {args.second} swapped"
 
 
+# Unplaced components of one master, as a netlist that grew after the
+# outline was fixed
+def add(lines, args):
+    if args.count < 1:
+        raise ValueError("no component to add")
+    start, end = section(lines, "COMPONENTS")
+    names = [f"{args.prefix}_{number}" for number in range(args.count)]
+    taken = {lines[at].split()[1] for at in range(start, end) if lines[at].split()[:1] == ["-"]}
+    if taken & set(names):
+        raise ValueError(f"a component named {args.prefix}_N exists")
+    lines[end:end] = [f"    - {name} {args.cell} ;\n" for name in names]
+    count = re.match(r"COMPONENTS (\d+) ;", lines[start - 1])
+    if count:
+        lines[start - 1] = f"COMPONENTS {int(count.group(1)) + args.count} ;\n"
+    return f"{args.count} unplaced {args.cell} added as {names[0]} to {names[-1]}"
+
+
 # ------------------------------------------------------------------------------
 #  Command line
 # ------------------------------------------------------------------------------
@@ -328,6 +345,12 @@ def main():
     step.add_argument("first")
     step.add_argument("second")
     step.set_defaults(run=swap)
+
+    step = edits.add_parser("add", help="add unplaced components of a master")
+    step.add_argument("cell")
+    step.add_argument("count", type=int)
+    step.add_argument("--prefix", default="added", help="name of the components before their number")
+    step.set_defaults(run=add)
 
     args = parser.parse_args()
     return rewrite(args.def_file, "def_edit", args.run, args, lines=True)
