@@ -32,13 +32,14 @@ endif
 
 help:
 	@echo "make ci          checks of every landing: function, flow to placement, equivalence, early sign-off"
-	@echo "make signoff     rebuild 1.0, the 1.1 ECO, the 140 GBd grade and the compact derivative to GDS,"
-	@echo "                 the whole sign-off and own scripts of each"
+	@echo "make signoff     rebuild 1.0, the 1.1 ECO, the 140 GBd grade, the compact derivative and its 3.1 ECO"
+	@echo "                 to GDS, the whole sign-off and own scripts of each"
 	@echo "make eco-final   release 1.1: patched copy, ECO stage on the 1.0 routed layout, GDS"
 	@echo "make place       synthesis and layout through detailed placement"
 	@echo "make grade-place the 140 GBd grade through detailed placement (grade-final to GDS)"
 	@echo "make compact-place  the compact derivative through detailed placement (compact-final to GDS)"
-	@echo "make handoff     hand-off views of release 3.0 from its passed sign-off run (RELEASE=2.0, 1.1 or 1.0 for those)"
+	@echo "make eco2-final  release 3.1: patched copy, ECO stage on the compact routed layout, GDS"
+	@echo "make handoff     hand-off views of release 3.1 from its passed sign-off run (RELEASE=3.0, 2.0, 1.1 or 1.0 for those)"
 	@echo "make handoff-abstract  abstract LEF and its check alone, without the sign-off run"
 	@echo "make trial-synth synthesis at n = 12 and 14 for the window-length record"
 	@echo "make model-check reference model self-test"
@@ -92,12 +93,12 @@ trial-synth:
 # ------------------------------------------------------------------------------
 #  Sign-off
 # ------------------------------------------------------------------------------
-# Release 1.0, the ECO of release 1.1, the 140 GBd speed grade and the compact
-# derivative are each judged by the own scripts and the sign-off command, side
-# by side, and any of them failing fails. A release run passes
-# SIGNOFF_FLAGS=--release, a run that records figures --record.
+# Release 1.0, the ECO of release 1.1, the 140 GBd speed grade, the compact
+# derivative and its ECO of release 3.1 are each judged by the own scripts and
+# the sign-off command, side by side, and any of them failing fails. A release
+# run passes SIGNOFF_FLAGS=--release, a run that records figures --record.
 SIGNOFF_FLAGS ?=
-SIDE_JOBS     ?= 4
+SIDE_JOBS     ?= 3
 SIDE_LOGS     := build/signoff_logs
 
 # $(1): own checks target, $(2): configuration, $(3): log
@@ -105,7 +106,8 @@ side_signoff = { $(MAKE) --no-print-directory $(1) && status=0 || status=1; \
                  $(SIGNOFF) run $(2) -j $(SIDE_JOBS) $(SIGNOFF_FLAGS) || status=1; exit $$status; } > $(3) 2>&1
 
 signoff: kit-gds views-check final signoff/$(DESIGN).power.toml eco-synth eco-final \
-         grade-synth grade-final signoff/$(GRADE)/power.toml compact-synth compact-final signoff/$(COMPACT)/power.toml
+         grade-synth grade-final signoff/$(GRADE)/power.toml compact-synth compact-final signoff/$(COMPACT)/power.toml \
+         eco2-synth eco2-final
 	@mkdir -p $(SIDE_LOGS)
 	@status=0; \
 	$(MAKE) --no-print-directory release-sums || status=1; \
@@ -113,17 +115,18 @@ signoff: kit-gds views-check final signoff/$(DESIGN).power.toml eco-synth eco-fi
 	( $(call side_signoff,eco-checks,$(ECO_CONFIG),$(SIDE_LOGS)/1.1.log) ) & second=$$!; \
 	( $(call side_signoff,grade-checks,$(GRADE_CONFIG),$(SIDE_LOGS)/2.0.log) ) & third=$$!; \
 	( $(call side_signoff,compact-checks,$(COMPACT_CONFIG),$(SIDE_LOGS)/3.0.log) ) & fourth=$$!; \
-	for job in $$first $$second $$third $$fourth; do wait $$job || status=1; done; \
-	for release in 1.0 1.1 2.0 3.0; do \
+	( $(call side_signoff,eco2-checks,$(ECO2_CONFIG),$(SIDE_LOGS)/3.1.log) ) & fifth=$$!; \
+	for job in $$first $$second $$third $$fourth $$fifth; do wait $$job || status=1; done; \
+	for release in 1.0 1.1 2.0 3.0 3.1; do \
 	  echo "== $$release"; grep -h '^PASS\|^FAIL\|^SIGNOFF\|checks: \|scripts: ' $(SIDE_LOGS)/$$release.log; done; \
 	exit $$status
 
-# The released layouts must rebuild byte for byte as release 2.0 recorded
+# The released layouts must rebuild byte for byte as release 3.0 recorded
 # them.
 release-sums:
-	@sha256sum --check --quiet signoff/release_2_0.sha256 \
-	  && echo "PASS release sums: the 1.0, 1.1 and 2.0 final DEF, netlist and GDS equal the release 2.0 record" \
-	  || { echo "FAIL release sums: a 1.0, 1.1 or 2.0 final file differs from the release 2.0 record"; exit 1; }
+	@sha256sum --check --quiet signoff/release_3_0.sha256 \
+	  && echo "PASS release sums: the 1.0, 1.1, 2.0 and 3.0 final DEF, netlist and GDS equal the release 3.0 record" \
+	  || { echo "FAIL release sums: a 1.0, 1.1, 2.0 or 3.0 final file differs from the release 3.0 record"; exit 1; }
 
 # The sign-off's power sources follow the floorplan's feed array.
 signoff/$(DESIGN).power.toml: $(FLOW_DIR)/1_floorplan.odb scripts/feed_points_toml.py

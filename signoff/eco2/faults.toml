@@ -19,3 +19,34 @@ fails = "bench"
 name  = "eco2_stage_write_ungated"
 build = "sed -i 's/ && stage_target && !address_high;/ \\&\\& stage_target;/' build/eco2/src/rtl/ess_register_block.sv"
 fails = "bench"
+
+# ------------------------------------------------------------------------------
+#  Released layouts
+# ------------------------------------------------------------------------------
+# A 3.0 final file that no longer equals the release 3.0 record fails make
+# signoff before any sign-off run, and so the ECO's start.
+[[fault]]
+name    = "release_3_0_def_changed"
+build   = "printf '\\n' >> build/compact/flow/final.def"
+command = "make release-sums"
+says    = "FAIL release sums"
+needs   = ["build/flow/final.def", "build/flow/final.v", "build/flow/final.gds",
+           "build/eco1/flow/final.def", "build/eco1/flow/final.v", "build/eco1/flow/final.gds",
+           "build/140gbd/flow/final.def", "build/140gbd/flow/final.v", "build/140gbd/flow/final.gds",
+           "build/compact/flow/final.def", "build/compact/flow/final.v", "build/compact/flow/final.gds"]
+release = true
+
+# ------------------------------------------------------------------------------
+#  Equivalence of the ECO netlist
+# ------------------------------------------------------------------------------
+# With the stage-target input of the drop's first gate tied back to its
+# group's tie net, no stage write is ever dropped, and the ECO netlist must
+# differ from the patched RTL.
+[[fault]]
+name    = "eco2_spare_input_tied_back"
+build   = "sed -i '/ spare_20_nand2_0 /,/;/ s/[.]B([^)]*)/.B(spare_20_low)/' build/eco2/flow/final.v"
+command = "make eco2-equiv"
+says    = "differs from the RTL"
+needs   = ["build/eco2/flow/final.v", "build/eco2/synth/stages/*.v", "build/eco2/synth/inputs.sha256",
+           "build/eco2/src/rtl/*.sv"]
+release = true
