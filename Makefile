@@ -15,7 +15,7 @@ DESIGN_JSON ?= design.json
 include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help ci ci-eco ci-grade ci-compact signoff signoff-function signoff-early trial-synth release-sums
+.PHONY: help ci ci-eco ci-grade ci-compact ci-eco2 signoff signoff-function signoff-early trial-synth release-sums
 
 # ------------------------------------------------------------------------------
 #  Kit folders
@@ -78,9 +78,49 @@ ci-compact: compact-signoff-function compact-place
 	$(MAKE) --no-print-directory compact-equiv
 	$(MAKE) --no-print-directory compact-signoff-early
 
-ci: kit-gds signoff-function signoff-reads model-check views-check place check_floorplan equiv signoff-early ci-eco \
-    ci-grade ci-compact
-	@echo "ci: 11 passed, 0 failed"
+# Release 3.1: its function checks and the patched model's self-test. The
+# ECO stage and its proof need the compact route, so they run in make signoff.
+ci-eco2: eco2-signoff-function eco2-model-check
+
+# The layouts' parts run side by side in lanes of CI_THREADS threads each,
+# once the inputs that several lanes read are built: the kit, the macro
+# views, the patched copies and the 1.0 floorplan. The 1.0 flow and the 1.1
+# ECO on its route share one lane, and the function checks of 1.0, 1.1 and
+# 3.1 another. Each lane writes a log, and a lane that fails shows its tail.
+CI_THREADS ?= 4
+CI_LOGS    := build/ci
+CI_LANES   := layout-1x function grade compact
+
+.PHONY: $(CI_LANES:%=ci-lane-%)
+
+ci-lane-layout-1x: place check_floorplan equiv signoff-early eco-synth eco-netlist
+	$(MAKE) --no-print-directory eco-equiv
+
+ci-lane-function: signoff-function signoff-reads model-check views-check eco-signoff-function eco-model-check ci-eco2
+
+ci-lane-grade: ci-grade
+
+ci-lane-compact: ci-compact
+
+ci: kit-gds kit macros eco-source grade-source eco2-source 1_floorplan
+	@mkdir -p $(CI_LOGS)
+	@pids=""; \
+	for lane in $(CI_LANES); do \
+	  ( start=$$(date +%s); \
+	    $(MAKE) --no-print-directory ci-lane-$$lane THREADS=$(CI_THREADS) JOBS=$(CI_THREADS) > $(CI_LOGS)/$$lane.log 2>&1; \
+	    status=$$?; echo "$$lane $$status $$(( $$(date +%s) - start ))" > $(CI_LOGS)/$$lane.status ) & \
+	  pids="$$pids $$!"; \
+	done; \
+	wait $$pids; \
+	passed=0; failed=0; \
+	for lane in $(CI_LANES); do \
+	  read -r name status seconds < $(CI_LOGS)/$$lane.status; \
+	  if [ "$$status" = 0 ]; then echo "ci: lane $$lane passed in $$seconds s"; passed=$$((passed + 1)); \
+	  else echo "ci: lane $$lane FAILED after $$seconds s, end of $(CI_LOGS)/$$lane.log:"; \
+	       tail -20 $(CI_LOGS)/$$lane.log; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
 #  Trial synthesis

@@ -156,12 +156,13 @@ eco-paths: $(foreach layout,release eco,$(ECO_PATH_CORNERS:%=$(ECO_PATH_DIR)/$(l
 # ------------------------------------------------------------------------------
 #  Hand-off views of a release
 # ------------------------------------------------------------------------------
-# make handoff writes the views of release 3.0, the compact derivative, from
-# its passed sign-off run into build/handoff; RELEASE=2.0, RELEASE=1.1 and
-# RELEASE=1.0 write those of the earlier layouts into build/handoff-2.0,
-# build/handoff-1.1 and build/handoff-1.0. Each reads only a signed layout and
-# rebuilds nothing.
-RELEASE ?= 3.0
+# make handoff writes the views of release 3.1, the ECO of the compact
+# derivative, from its passed sign-off run into build/handoff, and checks
+# that its abstract keeps the outline and pins of release 3.0's. RELEASE=3.0,
+# 2.0, 1.1 and 1.0 write those of the earlier layouts into build/handoff-3.0,
+# build/handoff-2.0, build/handoff-1.1 and build/handoff-1.0. Each reads only
+# a signed layout and rebuilds nothing.
+RELEASE ?= 3.1
 
 .PHONY: handoff
 handoff:
@@ -172,9 +173,12 @@ else ifeq ($(RELEASE),1.1)
 else ifeq ($(RELEASE),2.0)
 	$(GRADE_MAKE) handoff-views HANDOFF_RELEASE=2.0 HANDOFF_DIR=build/handoff-2.0 HANDOFF_RUN=build/signoff/$(GRADE_NAME)
 else ifeq ($(RELEASE),3.0)
-	$(COMPACT_MAKE) handoff-views HANDOFF_RELEASE=3.0 HANDOFF_DIR=build/handoff HANDOFF_RUN=build/signoff/$(COMPACT_NAME)
+	$(COMPACT_MAKE) handoff-views HANDOFF_RELEASE=3.0 HANDOFF_DIR=build/handoff-3.0 HANDOFF_RUN=build/signoff/$(COMPACT_NAME)
+else ifeq ($(RELEASE),3.1)
+	$(ECO2_MAKE) handoff-views HANDOFF_RELEASE=3.1 HANDOFF_DIR=build/handoff HANDOFF_RUN=build/signoff/$(ECO2_NAME)
+	$(MAKE) --no-print-directory eco2-abstract-compare
 else
-	@echo "handoff: no release $(RELEASE); releases are 1.0, 1.1, 2.0 and 3.0"; exit 1
+	@echo "handoff: no release $(RELEASE); releases are 1.0, 1.1, 2.0, 3.0 and 3.1"; exit 1
 endif
 
 # ------------------------------------------------------------------------------

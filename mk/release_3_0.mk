@@ -120,4 +120,4 @@ compact-gds-layers: $(COMPACT_DIR)/gds_layers.txt
 $(COMPACT_DIR)/gds_layers.txt: $(COMPACT_FLOW)/final.gds scripts/handoff/gds_layers.py
 	$(SIGNOFF_PYTHON) scripts/handoff/gds_layers.py $< --lyp $(KIT_DIR)/asap7_7layer.lyp --top $(DESIGN) > $@ \
 	    || { rm -f $@; exit 1; }
-	tail -2 $@
+	tail -1 $@

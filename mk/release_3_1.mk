@@ -68,8 +68,10 @@ eco2-model-check: eco2-source
 # ------------------------------------------------------------------------------
 #  Layout stage on the release 3.0 database
 # ------------------------------------------------------------------------------
-ECO2_INPUTS = $(ECO2_START_DB) $(ECO2_SCRIPT) $(FLOW_COMMON) flow/$(COMPACT)/settings.tcl $(CORNER_INPUTS) \
-              $(ECO2_DIR)/slew_caps.tcl
+# The inputs are named here in full, so that the sub-makes, which add the
+# derivative's settings to the common flow files, read the same list.
+ECO2_INPUTS = $(ECO2_START_DB) $(ECO2_SCRIPT) flow/lib.tcl flow/settings.tcl flow/$(COMPACT)/settings.tcl \
+              $(LAYERS_TCL) $(SDC_FILES) $(CORNER_INPUTS) $(ECO2_DIR)/slew_caps.tcl
 
 # Length caps of the spare cells' nets, from the slow corner's RVT tables at
 # the Liberty slew limit
@@ -113,7 +115,7 @@ eco2-signoff-%:
 	$(ECO2_MAKE) signoff-$*
 
 # Own checks of make signoff on the ECO, each run even after one has failed
-ECO2_CHECKS := eco2-signoff-scripts eco2-equiv eco2-model-check
+ECO2_CHECKS := eco2-signoff-scripts eco2-equiv eco2-model-check eco2-gds-compare
 
 eco2-checks:
 	$(call run_checks,$(ECO2_CHECKS),$(ECO2_DIR),eco2-checks)
@@ -125,3 +127,49 @@ eco2-signoff-function: eco2-source kit macros
 # of the whole run
 eco2-signoff-backend: eco2-final
 	$(SIGNOFF) run $(ECO2_CONFIG) --only slack,electrical --out build/signoff/$(ECO2)-backend -j $(JOBS)
+
+# ------------------------------------------------------------------------------
+#  Abstract against release 3.0
+# ------------------------------------------------------------------------------
+# A metal-only change keeps the slot of release 3.0, so the abstract of the
+# ECO layout must keep the outline and pins of the 3.0 abstract. Both are cut
+# from built final DEFs, and nothing is rebuilt.
+.PHONY: eco2-abstract-compare
+
+eco2-abstract-compare:
+	+$(COMPACT_MAKE) handoff-abstract ABSTRACT_DIR=$(COMPACT_DIR)/abstract
+	+$(ECO2_MAKE) handoff-abstract ABSTRACT_DIR=$(ECO2_DIR)/abstract
+	python3 scripts/handoff/compare_abstract.py --reference $(COMPACT_DIR)/abstract/$(DESIGN).lef \
+	    --layout $(ECO2_DIR)/abstract/$(DESIGN).lef
+
+# ------------------------------------------------------------------------------
+#  GDS layers against release 3.0
+# ------------------------------------------------------------------------------
+# The base layers and the cells' places must equal those of the 3.0 GDS, as
+# its release record lists them, and the changed wiring layers are named.
+ECO2_LAYERS_REFERENCE := runs/2026-12-26-release-3.0/gds_layers.txt
+
+.PHONY: eco2-gds-layers eco2-gds-compare
+
+eco2-gds-layers: $(ECO2_DIR)/gds_layers.txt
+
+$(ECO2_DIR)/gds_layers.txt: $(ECO2_FLOW)/final.gds scripts/handoff/gds_layers.py
+	$(SIGNOFF_PYTHON) scripts/handoff/gds_layers.py $< --lyp $(KIT_DIR)/asap7_7layer.lyp --top $(DESIGN) > $@ \
+	    || { rm -f $@; exit 1; }
+
+eco2-gds-compare: $(ECO2_DIR)/gds_layers.txt
+	$(SIGNOFF_PYTHON) scripts/handoff/compare_gds_layers.py $(ECO2_LAYERS_REFERENCE) $<
+
+# ------------------------------------------------------------------------------
+#  Pictures for the run records
+# ------------------------------------------------------------------------------
+# The used spares with the rerouted nets, and the routed ECO layout at
+# 0.1555 um per pixel
+.PHONY: eco2-pictures
+
+eco2-pictures: $(ECO2_FLOW)/final.def flow/eco2_picture.tcl flow/route_picture.tcl
+	FLOW_DIR=$(ECO2_FLOW) $(DEF_STEP) -log $(ECO2_FLOW)/eco2_picture.log flow/eco2_picture.tcl > /dev/null \
+	    || { tail -5 $(ECO2_FLOW)/eco2_picture.log; exit 1; }
+	FLOW_DIR=$(ECO2_FLOW) FLOW_STAGE=final FLOW_PICTURE=$(ECO2_DIR)/layout.png FLOW_PICTURE_RESOLUTION=0.1555 \
+	$(DEF_STEP) -log $(ECO2_DIR)/layout_picture.log flow/route_picture.tcl > /dev/null \
+	    || { tail -5 $(ECO2_DIR)/layout_picture.log; exit 1; }

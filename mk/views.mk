@@ -56,8 +56,8 @@ macros: $(MACRO_OUTPUTS)
 
 define views_stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@sha256sum $(1) > $@.new$$$$; \
+	if cmp -s $@.new$$$$ $@; then rm -f $@.new$$$$; else mv -f $@.new$$$$ $@; fi
 endef
 
 views-force:

@@ -50,3 +50,16 @@ says    = "differs from the RTL"
 needs   = ["build/eco2/flow/final.v", "build/eco2/synth/stages/*.v", "build/eco2/synth/inputs.sha256",
            "build/eco2/src/rtl/*.sv"]
 release = true
+
+# ------------------------------------------------------------------------------
+#  Base layers of the GDS
+# ------------------------------------------------------------------------------
+# One flip-flop moved by a placement site changes the base layers, which a
+# metal-only change must leave as release 3.0 laid them.
+[[fault]]
+name    = "eco2_gds_cell_moved"
+build   = "python3 tests/faults/gds_edit.py build/eco2/flow/final.gds move-cell --cell DFFHQNx2_ASAP7_75t_R"
+command = "make eco2-gds-compare"
+says    = "FAIL GDS layers: base layers digest differs"
+needs   = ["build/eco2/flow/final.gds"]
+release = true
