@@ -376,6 +376,44 @@ def read_chains(path):
 
 
 # ------------------------------------------------------------------------------
+#  Layout settings and used spares
+# ------------------------------------------------------------------------------
+# The files are read in the flow's order, so the last value set stands.
+def read_halo(paths):
+    halo = None
+    for path in paths:
+        if not pathlib.Path(path).is_file():
+            raise Unreadable(f"no layout settings at {path}")
+        for number, line in enumerate(open(path), 1):
+            words = line.split()
+            if words[:2] != ["set", "macro_halo"]:
+                continue
+            value = " ".join(words[2:]).split(";#")[0].strip()
+            if not re.fullmatch(r"\d+(\.\d*)?|\.\d+", value):
+                raise Unreadable(f"{path}:{number}: macro_halo '{value}' is not a number")
+            halo = (float(value), f"{path}:{number}")
+    if halo is None:
+        raise Unreadable(f"no macro_halo in {' or '.join(paths)}")
+    return halo
+
+
+def read_used(path):
+    if not pathlib.Path(path).is_file():
+        raise Unreadable(f"no list of used spares at {path}")
+    names = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 1:
+            raise Unreadable(f"{path}:{number}: line not understood")
+        names.append(words[0])
+    if not names:
+        raise Unreadable(f"{path} lists no spare")
+    return names
+
+
+# ------------------------------------------------------------------------------
 #  Groups
 # ------------------------------------------------------------------------------
 class Group:
@@ -388,9 +426,43 @@ class Group:
         self.clock = None
         self.chain = None
         self.near = {clock: 0 for clock in CLOCKS}
+        self.used = 0
 
 
-def check_group(group, layout, masters, rows, plain, chains, members, fail):
+# A used spare takes its inputs from the tie net, a design cell, a port or
+# another used spare, and drives a load of its own.
+def check_used(component, role, low, layout, masters, plain, used, fail):
+    master = masters[component.master]
+    for pin in master.inputs() if role != "flop" else ["D"]:
+        net = layout.pin_net.get((component.name, pin))
+        if net is None:
+            fail("used", f"{component.name} {pin} is open")
+            continue
+        if net == low:
+            continue
+        drivers = plain.driver(net)
+        if len(drivers) != 1:
+            fail("used", f"{component.name} {pin} is on {net}, which has {len(drivers)} drivers")
+        elif SPARE.match(drivers[0][0]) and drivers[0][0] not in used:
+            fail("used", f"{component.name} {pin} is on {net}, driven by {drivers[0][0]}, a spare not listed as used")
+    if role == "flop":
+        return
+    for pin in master.outputs():
+        net = layout.pin_net.get((component.name, pin))
+        loads = 0
+        for inst, other in layout.nets.get(net, []):
+            if inst == "PIN":
+                loads += layout.ports.get(other) == "OUTPUT"
+            elif inst in layout.components and layout.components[inst].master in masters:
+                loads += other.replace("\\", "") in masters[layout.components[inst].master].inputs()
+        drivers = [f"{inst} {other}" for inst, other in plain.driver(net) if inst != component.name] if net else []
+        if not loads:
+            fail("used", f"{component.name} {pin} {f'on {net} ' if net else ''}drives no load")
+        if drivers:
+            fail("used", f"{component.name} {pin} drives {net} together with {drivers[0]}")
+
+
+def check_group(group, layout, masters, rows, plain, chains, members, used, fail):
     name = group.name
     for role, master in MEMBERS.items():
         component = group.members.get(role)
@@ -444,11 +516,16 @@ def check_group(group, layout, masters, rows, plain, chains, members, fail):
         component = group.members.get(role)
         if component is None or component.master not in masters:
             continue
+        if used and component.name in used:
+            group.used += 1
+            check_used(component, role, low, layout, masters, plain, used, fail)
+            continue
+        unlisted = ", and it is not listed as used" if used is not None else ""
         tied = masters[component.master].inputs() if role != "flop" else ["D"]
         for pin in tied if low else []:
             net = layout.pin_net.get((component.name, pin))
             if net != low:
-                fail("tie", f"{component.name} {pin} is on {net or 'no net'}, not on the tie net {low}")
+                fail("tie", f"{component.name} {pin} is on {net or 'no net'}, not on the tie net {low}{unlisted}")
         if role == "flop":
             continue
         for pin in masters[component.master].outputs():
@@ -456,7 +533,7 @@ def check_group(group, layout, masters, rows, plain, chains, members, fail):
             if net is not None and len(layout.nets[net]) > 1:
                 others = [f"{inst} {other}" for inst, other in layout.nets[net] if inst != component.name]
                 fail("open outputs", f"{component.name} {pin} drives {net} ({others[0]}"
-                                     f"{f' and {len(others) - 1} more' if len(others) > 1 else ''})")
+                                     f"{f' and {len(others) - 1} more' if len(others) > 1 else ''}){unlisted}")
 
     # scan enable, clock and chain
     flop = group.members.get("flop")
@@ -496,7 +573,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--chains", required=True, help="scan chain list of the layout")
     parser.add_argument("--reach", type=float, default=15.0, help="largest distance of a site from a group, um")
-    parser.add_argument("--halo", type=float, default=1.08, help="macro halo left out of the sites, um")
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="layout settings in the flow's order, which set macro_halo")
+    parser.add_argument("--used", help="spares used by a metal change, one instance a line")
     parser.add_argument("--neighbourhood", type=float, default=15.0,
                         help="distance around a group in which flip-flops set its domain, um")
     parser.add_argument("--sample", type=float, default=0.432, help="largest step between sampled sites, um")
@@ -506,6 +585,8 @@ def main():
         masters, sites = read_lefs(args.lef)
         layout = read_def(args.def_file)
         chains, members = read_chains(args.chains)
+        halo, halo_source = read_halo(args.settings)
+        used = read_used(args.used) if args.used else None
         rows = [Row(words, layout.units, sites) for words in layout.rows]
         if not rows:
             raise Unreadable(f"{args.def_file} has no rows")
@@ -540,9 +621,21 @@ def main():
             if match and inst not in layout.components:
                 fail("count", f"chain {name} lists {inst}, which the layout does not hold")
 
+    # used spares
+    if used is not None:
+        for name in sorted({name for name in used if used.count(name) > 1}):
+            fail("used", f"{name} is listed {used.count(name)} times")
+        for name in sorted(set(used)):
+            match = SPARE.match(name)
+            if name not in layout.components or not match or match.group(2) not in MEMBERS:
+                fail("used", f"{name} is not a spare cell of the layout")
+            elif match.group(2) == "tie":
+                fail("used", f"{name} is the tie cell of its group, not a spare")
+        used = set(used)
+
     plain = Tracer(layout, masters, inverters=True, gates=False)
     for number in sorted(groups):
-        check_group(groups[number], layout, masters, rows, plain, chains, members, fail)
+        check_group(groups[number], layout, masters, rows, plain, chains, members, used, fail)
 
     # reach of every site
     closed = list(layout.blockages)
@@ -555,7 +648,7 @@ def main():
                 continue
             x0, y0, x1, y1 = box(component, masters)
             macros.append(component)
-            closed.append((x0 - args.halo, y0 - args.halo, x1 + args.halo, y1 + args.halo))
+            closed.append((x0 - halo, y0 - halo, x1 + halo, y1 + halo))
     boxes = [group.box for group in groups.values() if group.box]
     (worst, worst_x, worst_y), sampled = worst_site(rows, closed, boxes, args.sample)
     if not sampled:
@@ -596,22 +689,28 @@ def main():
                                            f" and {group.near['core_clk']} core_clk flip-flops")
 
     # table
-    print(f"{'group':<10} {'x':>8} {'y':>8} {'width':>6} {'clock':<9} {'chain':>5} {'reg_clk':>7} {'core_clk':>8}")
+    print(f"{'group':<10} {'x':>8} {'y':>8} {'width':>6} {'clock':<9} {'chain':>5} {'reg_clk':>7} {'core_clk':>8}"
+          f" {'used':>4} {'unused':>6}")
     for number in sorted(groups):
         group = groups[number]
         x, y = (f"{group.box[0]:8.3f}", f"{group.box[1]:8.3f}") if group.box else ("-", "-")
         width = f"{group.box[2] - group.box[0]:6.3f}" if group.box else "-"
         chain = "-" if group.chain is None else str(group.chain)
+        spares = sum(1 for role in group.members if role in MEMBERS and role != "tie")
         print(f"{group.name:<10} {x:>8} {y:>8} {width:>6} {group.clock or '-':<9} {chain:>5} "
-              f"{group.near['reg_clk']:>7} {group.near['core_clk']:>8}")
+              f"{group.near['reg_clk']:>7} {group.near['core_clk']:>8} {group.used:>4} {spares - group.used:>6}")
     print(f"functional flip-flops: {len(flops['reg_clk'])} on reg_clk, {len(flops['core_clk'])} on core_clk,"
-          f" {other} on neither; {sampled} sites sampled outside {len(macros)} macros with a {args.halo:g} um halo"
-          f" and {len(layout.blockages)} placement blockages")
+          f" {other} on neither; {sampled} sites sampled outside {len(macros)} macros with a {halo:g} um halo"
+          f" ({halo_source}) and {len(layout.blockages)} placement blockages")
 
     area = sum(group.area for group in groups.values())
     on_register = sum(1 for group in groups.values() if group.clock == "reg_clk")
     figures = (f"{len(groups)} groups, {area:.1f} um2, worst site {worst:.2f} um from a group,"
                f" {on_register} on reg_clk")
+    if used is not None:
+        total = sum(1 for group in groups.values() for role in group.members if role in MEMBERS and role != "tie")
+        count = sum(group.used for group in groups.values())
+        figures += f", {count} of {total} spares used"
     if findings:
         shown = {}
         for rule, text in findings:

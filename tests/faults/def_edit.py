@@ -277,6 +277,31 @@ def add(lines, args):
     return f"{args.count} unplaced {args.cell} added as {names[0]} to {names[-1]}"
 
 
+# Instance pins are taken off their nets and joined on a new net without
+# wires, as a metal change would rewire them.
+def join(lines, args):
+    if len(args.pins) % 2:
+        raise ValueError("pins are given as instance and pin pairs")
+    start, end = section(lines, "NETS")
+    if any(lines[at].split()[:2] == ["-", args.net] for at in range(start, end)):
+        raise ValueError(f"net {args.net} exists")
+    pairs = []
+    for instance, pin in zip(args.pins[::2], args.pins[1::2]):
+        component(lines, instance)
+        pairs.append(f"( {def_name(instance)} {pin} )")
+    for pair in pairs:
+        holders = [at for at in range(start, end) if pair in lines[at]]
+        if len(holders) > 1:
+            raise ValueError(f"{pair} found on {len(holders)} lines")
+        if holders:
+            lines[holders[0]] = lines[holders[0]].replace(f" {pair}", "", 1)
+    lines.insert(end, f"    - {args.net} {' '.join(pairs)} + USE SIGNAL ;\n")
+    count = re.match(r"NETS (\d+) ;", lines[start - 1])
+    if count:
+        lines[start - 1] = f"NETS {int(count.group(1)) + 1} ;\n"
+    return f"{len(pairs)} pins joined on net {args.net}"
+
+
 # ------------------------------------------------------------------------------
 #  Command line
 # ------------------------------------------------------------------------------
@@ -351,6 +376,11 @@ def main():
     step.add_argument("count", type=int)
     step.add_argument("--prefix", default="added", help="name of the components before their number")
     step.set_defaults(run=add)
+
+    step = edits.add_parser("join", help="move instance pins to a new net")
+    step.add_argument("net")
+    step.add_argument("pins", nargs="+", help="instance and pin, pair after pair")
+    step.set_defaults(run=join)
 
     args = parser.parse_args()
     return rewrite(args.def_file, "def_edit", args.run, args, lines=True)
