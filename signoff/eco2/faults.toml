@@ -63,3 +63,16 @@ command = "make eco2-gds-compare"
 says    = "FAIL GDS layers: base layers digest differs"
 needs   = ["build/eco2/flow/final.gds"]
 release = true
+
+# ------------------------------------------------------------------------------
+#  Spare cells
+# ------------------------------------------------------------------------------
+# An unused spare's input moved off its tie net onto a port net must fail the
+# spare check, which takes the ECO's list of used spares.
+[[fault]]
+name    = "eco2_spares_unused_input_connected"
+build   = "python3 tests/faults/def_edit.py build/eco2/flow/final.def connect spare_00_nand2_1 B in_valid"
+command = "make eco2-signoff-spares"
+says    = "FAIL spares: tie: spare_00_nand2_1 B is on in_valid"
+needs   = ["build/eco2/flow/final.def", "build/eco2/flow/scan_chains.txt", "build/eco2/flow/spares_used.txt"]
+release = true
