@@ -58,7 +58,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 # change, so that a stage reruns for a real change and not for a new time stamp.
 define refresh_sums
 mkdir -p $(dir $(1))
-{ sha256sum $(2) && echo '$(3)'; } > $(1).new$$$$
+{ sha256sum $(2) && echo '$(3)'; } > $(1).new$$$$ && \
 if cmp -s $(1).new$$$$ $(1); then rm $(1).new$$$$; else mv $(1).new$$$$ $(1); fi
 endef
 
