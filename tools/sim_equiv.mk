@@ -30,6 +30,7 @@ EQUIV_CLOCKS   ?= core_clk reg_clk
 EQUIV_RESETS   ?= core_rst_n reg_rst_n
 EQUIV_REMOVED  ?= scan_out
 EQUIV_BUDGET   ?= 3600
+EQUIV_PAIRS    ?=
 EQUIV_TEMPLATE := tools/equiv_job.yaml
 
 comma := ,
@@ -58,7 +59,8 @@ $(GATESYN) ref --top $(DESIGN) $(foreach lib,$(notdir $(EQUIV_LIBS:.gz=)),--lib 
     $(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) -o $(EQUIV_DIR)/in/ref.v \
     --findings $(EQUIV_DIR)/in/ref.findings $(EQUIV_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
     || { tail -5 $(EQUIV_DIR)/ref.log; echo "FAIL equiv: the reference could not be written"; exit 1; }
-python3 scripts/signoff/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v --top $(DESIGN) $(EQUIV_REMOVED) \
+python3 scripts/signoff/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v --top $(DESIGN) \
+    $(if $(EQUIV_PAIRS),$(EQUIV_PAIRS:%=--pair %) --names-from $(SYNTH_NETLIST)) $(EQUIV_REMOVED) \
     || { echo "FAIL equiv: the netlist copy could not be written"; exit 1; }
 @if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.findings; then x=dont_care; else x=free; fi; \
   sed -e "s|@TOP@|$(DESIGN)|g" \
