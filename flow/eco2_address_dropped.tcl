@@ -322,7 +322,7 @@ proc net_load {net} {
 }
 
 set table [open $flow_dir/reports/eco2.mapping.txt w]
-set lines [list [format "%-22s %-22s %9s %9s  %-24s %-36s %8s %8s %8s" \
+set lines [list [format "%-22s %-18s %9s %9s  %-58s %-30s %9s %8s %7s" \
     term spare x_um y_um inputs output length_um load_ff cap_um]]
 set over {}
 foreach {term kind inputs output} $mapping {
@@ -333,7 +333,7 @@ foreach {term kind inputs output} $mapping {
     set length [net_length $net]
     set cap [expr {$kind eq "flop" ? "-" : [dict get $spare_length_cap $master]}]
     if {$cap ne "-" && $length > $cap} { lappend over $term }
-    lappend lines [format "%-22s %-22s %9.3f %9.3f  %-24s %-36s %8.1f %8.2f %8s" \
+    lappend lines [format "%-22s %-18s %9.3f %9.3f  %-58s %-30s %9.1f %8.2f %7s" \
         $term [$inst getName] [to_um $x] [to_um $y] [join [dict values $inputs] ,] \
         "[lindex $output 0] [$net getName]" $length [net_load $net] $cap]
 }
@@ -370,6 +370,13 @@ report_supply_pins eco2
 set record [open $flow_dir/spares_used.txt w]
 puts $record "# spare cells used by release 3.1, one a line, written by the ECO stage"
 foreach term [dict keys $placed] { puts $record [[dict get $placed $term] getName] }
+close $record
+
+# The register that the spare flip-flop holds, for the equivalence proof,
+# which pairs the two by name
+set record [open $flow_dir/register_pairs.txt w]
+puts $record "# spare flip-flops and the RTL registers that they hold, written by the ECO stage"
+puts $record "[$flop getName]=u_register_block.address_dropped"
 close $record
 
 set record [open $flow_dir/reports/eco2.edits.txt w]

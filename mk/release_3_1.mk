@@ -107,8 +107,13 @@ eco2-final: eco2-layout
 # ------------------------------------------------------------------------------
 # Each target judges what is built and builds nothing, so that a fault planted
 # in a built file stays in place.
+# The proof pairs the spare flip-flop with the RTL register that it holds by
+# name, from the ECO stage's list. Without the pairing the proof was still
+# searching after 20 minutes, and with it the proof takes seconds.
 eco2-equiv:
-	$(ECO2_MAKE) equiv EQUIV_NETLIST=$(ECO2_FLOW)/final.v
+	@test -s $(ECO2_FLOW)/register_pairs.txt || { echo "FAIL equiv: no $(ECO2_FLOW)/register_pairs.txt"; exit 1; }
+	$(ECO2_MAKE) equiv EQUIV_NETLIST=$(ECO2_FLOW)/final.v \
+	    EQUIV_PAIRS="$$(grep -v '^#' $(ECO2_FLOW)/register_pairs.txt)"
 
 # Any own sign-off script on the ECO layout, as make eco2-signoff-NAME
 eco2-signoff-%:
@@ -173,3 +178,7 @@ eco2-pictures: $(ECO2_FLOW)/final.def flow/eco2_picture.tcl flow/route_picture.t
 	FLOW_DIR=$(ECO2_FLOW) FLOW_STAGE=final FLOW_PICTURE=$(ECO2_DIR)/layout.png FLOW_PICTURE_RESOLUTION=0.1555 \
 	$(DEF_STEP) -log $(ECO2_DIR)/layout_picture.log flow/route_picture.tcl > /dev/null \
 	    || { tail -5 $(ECO2_DIR)/layout_picture.log; exit 1; }
+
+# Any target of the shared rules on the ECO layout, as make eco2-make-NAME
+eco2-make-%:
+	$(ECO2_MAKE) $*

@@ -13,6 +13,9 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--pair", action="append", default=[], metavar="INSTANCE=REGISTER",
+                        help="a register held by another cell, named in the copy as synthesis names the register")
+    parser.add_argument("--names-from", help="synthesized netlist that gives the registers' names")
     parser.add_argument("ports", nargs="+")
     args = parser.parse_args()
 
@@ -38,6 +41,26 @@ def main():
         if not count:
             print(f"drop ports: no output declaration of {port}")
             return 1
+
+    # A register that a metal change put on a spare flip-flop takes the name
+    # that synthesis gave it, so that the proof pairs the two by name.
+    if args.pair and not args.names_from:
+        print("drop ports: --pair needs --names-from")
+        return 1
+    synthesized = open(args.names_from).read() if args.pair else ""
+    for pair in args.pair:
+        instance, _, register = pair.partition("=")
+        names = set(re.findall(rf"\\({re.escape(register)}\$\S*)\s", synthesized))
+        if len(names) != 1:
+            print(f"drop ports: {len(names)} registers named {register} in {args.names_from}")
+            return 1
+        name = names.pop()
+        body, count = re.subn(rf"^(\s*\w+\s+){re.escape(instance)}(\s*\()", rf"\g<1>\\{name} \2", body,
+                              count=1, flags=re.M)
+        if not count:
+            print(f"drop ports: no instance {instance} in {args.netlist}")
+            return 1
+        print(f"drop ports: {instance} named {name}")
 
     open(args.output, "w").write(f"{text[:header.start()]}module {args.top} ({kept});{body}")
     print(f"drop ports: {' '.join(args.ports)} removed from {args.top}")
