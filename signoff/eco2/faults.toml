@@ -39,16 +39,18 @@ release = true
 # ------------------------------------------------------------------------------
 #  Equivalence of the ECO netlist
 # ------------------------------------------------------------------------------
-# With the stage-target input of the drop's first gate tied back to its
-# group's tie net, no stage write is ever dropped, and the ECO netlist must
-# differ from the patched RTL.
+# With the table_address[6] input of the stage write gate tied back to its
+# group's tie net, no stage table write is ever made, and the ECO netlist
+# must differ from the patched RTL. The proof finds it in about a minute. A
+# tie on the drop's own gates shows only after a register access of several
+# cycles, and the proof was still searching for it after 30 minutes.
 [[fault]]
 name    = "eco2_spare_input_tied_back"
-build   = "sed -i '/ spare_20_nand2_0 /,/;/ s/[.]B([^)]*)/.B(spare_20_low)/' build/eco2/flow/final.v"
+build   = "sed -i '/ spare_20_nand2_1 /,/;/ s/[.]B([^)]*)/.B(spare_20_low)/' build/eco2/flow/final.v"
 command = "make eco2-equiv"
 says    = "differs from the RTL"
-needs   = ["build/eco2/flow/final.v", "build/eco2/synth/stages/*.v", "build/eco2/synth/inputs.sha256",
-           "build/eco2/src/rtl/*.sv"]
+needs   = ["build/eco2/flow/final.v", "build/eco2/flow/register_pairs.txt", "build/eco2/synth/bridgton_ess.v",
+           "build/eco2/synth/stages/*.v", "build/eco2/synth/inputs.sha256", "build/eco2/src/rtl/*.sv"]
 release = true
 
 # ------------------------------------------------------------------------------
