@@ -83,10 +83,14 @@ $(ECO2_DIR)/slew_caps.tcl: scripts/eco/slew_caps.py $(WIRE_RC)
 	python3 scripts/eco/slew_caps.py --lib $(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib.gz,$(SLOW_CELL_LIBS)) \
 	    --cells $(ECO2_SPARE_CELLS) --wire-rc $(WIRE_RC) --limit 320 > $@ || { rm -f $@; exit 1; }
 
-eco2-layout: $(ECO2_FLOW)/$(ECO2_STAGE).odb
+# The compact layout is built first, and its final files must equal the
+# release 3.0 record before the stage starts from its database.
+eco2-layout: compact-final $(ECO2_FLOW)/$(ECO2_STAGE).odb
 
 $(ECO2_FLOW)/$(ECO2_STAGE).odb: private THREADS = 8
 $(ECO2_FLOW)/$(ECO2_STAGE).odb: $(ECO2_FLOW)/$(ECO2_STAGE).sha256
+	@grep '  $(COMPACT_FLOW)/' signoff/release_3_0.sha256 | sha256sum --check --quiet \
+	  || { echo "eco2: the compact layout's final files differ from the release 3.0 record"; exit 1; }
 	mkdir -p $(ECO2_FLOW)/reports
 	cp $(addprefix $(COMPACT_FLOW)/,$(ECO_KEPT) spares.txt) $(ECO2_FLOW)/
 	FLOW_DIR=$(ECO2_FLOW) FLOW_SETTINGS=flow/$(COMPACT)/settings.tcl ECO_START_DB=$(ECO2_START_DB) \
