@@ -8,9 +8,10 @@ set of cases came from a later reading of the plan and the requirements. Each
 fault below was shown with a failing case, and the fix is part of the
 Bridgton-ESS specification and interface description. The speed grade for
 140 GBd (specification, section 14) was reviewed the same way, and its
-findings are S1 to S5, and so was the compact derivative (specification,
-section 15), whose findings are C1 to C5. No requirement was
-eased. The last column names the test or run that covers the fault, with its
+findings are S1 to S5, and so were the compact derivative (specification,
+section 15), whose findings are C1 to C5, and its metal-only ECO of release
+3.1 (specification, section 16), whose findings are E1 to E5. No
+requirement was eased. The last column names the test or run that covers the fault, with its
 result at the commit that carries this file.
 
 1 Findings
@@ -178,6 +179,31 @@ argument, and layout runs by their record under runs/.
      - The same sources routed to 4,340 um2 of cells in the 2.0 outline, so with the spares the cells fill 65 to 69% of the standard-cell sites, above the shared placement density of 0.62.
      - The derivative's own placement density (0.72), halos and channels, from the 2.0 routed area and the spares.
      - runs/2026-12-25-compact-floorplan: placed 69.2% of the free core with cells and macros, 4,116 um2 of cells, overflow 0 after the congestion route, worst placed path +47.5 ps.
+   * - E1
+     - high
+     - A patch that sets write_dropped and address_dropped but leaves the stage write strobe ungated still overwrites the aliased word. Probes at words 64 and 127 of table 0 alias words 0 and 63, which stage 0 never reads, so labels and counters are unchanged, the bench passes and equivalence proves the ECO equal to the faulty RTL. The 1.1 bench itself loads stage table 3 through word addresses 64 to 87.
+     - Probes at aliases of words that windows read (80 to 87 on table 0, 64 on table 15). The 1.1 load of table 3 through 64 to 87 is kept with the 3.1 expectations (STATUS 0x7, labels of the untouched table, no count). A fault keeps the status logic and leaves the stage write ungated.
+     - The 3.1 bench (eco/eco2/tb.patch) on the RTL and, in gatesim, on the netlists. Faults release_3_0_register_block and eco2_stage_write_ungated fail the bench (signoff/eco2/faults.toml).
+   * - E2
+     - high
+     - A spare flip-flop holding the complement of address_dropped (SDFHx1 has only QN) holds 1 after a register reset where the RTL holds 0, so register-by-register equivalence fails.
+     - address_dropped is held in its true polarity, cleared through its data input by the clock-aligned register reset, and the read term takes QN as it is. The proofs get the spare flip-flop's pairing with the RTL register by name.
+     - make eco2-equiv (eqcheck, 9 to 15 s with the pairing) and the sign-off command's equiv and rtl checks on the ECO netlist. Fault eco2_spare_input_tied_back fails make eco2-equiv.
+   * - E3
+     - medium
+     - An x1 spare gate driving a gate about 43 um away carries about 10 fF and about 360 ps of slew at SS against 320 ps, and no buffer may be added. write_dropped and cfg_rdata[2] also capture core-to-register crossings under the 984 ps bound.
+     - A mapping table with each spare's net length and load against a length cap by cell type from the slow-corner library (52 to 54 um), spare inverter pairs as repeaters where needed, no spare gate on the crossing paths, and the electrical and slack checks on the ECO layout before the whole sign-off.
+     - runs/2026-12-26-eco2: longest spare net 23.4 um, worst spare output slew 125.7 ps at SS, crossings into write_dropped and cfg_rdata[2] +738.1 and +736.3 ps under the bound. signoff --only slack,electrical on the ECO layout passed.
+   * - E4
+     - medium
+     - The GDS layer inventory hashed each layer per cell definition and folded every top instance, vias included, into the base digest, so a new V1 via left V1's digest unchanged and moved the base digest.
+     - Via placements are hashed under their via and metal layers, only standard-cell and macro instances enter the base digest, and the 3.0 inventory is written again from the byte-equal 3.0 GDS.
+     - make eco2-gds-compare: base digest equal, M1 to M6 and V1 to V5 changed, M7 and V6 not. Fault eco2_gds_cell_moved fails it. The sign-off command's frozen check keeps base_layers.
+   * - E5
+     - low
+     - CI took 1,719 s on an idle machine, and a 3.1 part with the compact route, the ECO stage and its proof would add 400 to 500 s.
+     - CI runs lock, design and bench on the 3.1 configuration only, the ECO stage and its proof run in make signoff, and the layouts' CI parts run side by side in four lanes.
+     - CI time from a clean clone with an empty HOME, in the release record of 3.1.
 
 2 Checked and found sound
 =========================
@@ -189,3 +215,13 @@ block indices, the hand-over from window 7 to the next block's window 0, the
 6.5-word packing with two block buffers, the port budgets with registers at
 the pins, the pin counts per edge, the area at 52% utilization, and the stall
 fanout.
+
+For release 3.1 the reviewer found these sound: the drop term (a table write
+start with table_select[4] at 0 and table_address[6] at 1, which never meets
+a STATUS clear or a core access's finish), so that write_dropped needs one
+more term and stage_step one more input, the address step and its wrap, the
+threshold tables and tables 20 to 31 unchanged, a register reset alone
+clearing both bits and a core reset alone keeping them, about 16 gates
+fitting the three reg_clk groups, every new reg_clk path having at least
+two gates against 3.6 ps of reg_clk skew at FF, chain 7 keeping its order
+and length, and no new crossing.

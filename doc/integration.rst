@@ -570,3 +570,53 @@ the earlier layouts into build/handoff-2.0, build/handoff-1.1 and
 build/handoff-1.0. The GDS layer inventory of the release record lists the
 layers of the derivative's GDS, so that a metal-only change can be shown to
 leave its base layers as they are.
+
+14 Release 3.1, the compact derivative's metal-only ECO
+========================================================
+
+Release 3.1 changes one outcome at the register port of the compact
+derivative. A stage table write (table 0 to 15) to word address 64 to 127
+is dropped, drained or not, and sets STATUS.write_dropped and the new
+read-only bit STATUS.address_dropped (bit 2). Up to release 3.0 such a write
+landed on word address minus 64 while the shaper was drained. The two bits
+are cleared together by a STATUS write with bit 1 at 1 or by a register
+reset. The Bridgton-ESS interface description, sections 3.2, 3.3, 5 and 6,
+gives the outcomes of every release.
+
+For software, a stage table loader that runs past word 63 now finds both
+bits set after the load, where release 3.0 silently overwrote the table's
+first words. Loading software that follows the loading sequence of the
+interface description, section 4, reads STATUS after the load and can tell
+this cause from the others by bit 2.
+
+14.1 What changed in the layout
+-------------------------------
+
+The change is made in metal only, on the routed layout of release 3.0. No
+cell is added, removed, resized or moved, fillers and taps included, so the
+outline, pins, abstract, power grid, feed points, clock trees, scan chains
+and cell placement are those of release 3.0, and section 13 holds for
+release 3.1 as written. Thirteen spare gates and one spare flip-flop of the
+two reg_clk groups beside the register block are connected, and the 26
+nets that they join are routed again. address_dropped is held by the spare
+flip-flop spare_20_flop, which stays in chain 7 at its place, so the chain
+order and length are unchanged.
+
+The spares used by release 3.1 and those left are listed in the following
+table. Every spare not listed as used keeps its inputs on the tie net and
+its output open.
+
+===== ======== ========================================================= ==============================
+Group Clock    Used by release 3.1                                       Left for later changes
+===== ======== ========================================================= ==============================
+15    reg_clk  nand2_0, nand2_1, nor2_0, nor2_1, inv_0, inv_1            aoi22, oai22, xor2, flop
+20    reg_clk  flop, nand2_0, nand2_1, nor2_0, nor2_1, aoi22, inv_0,     oai22, xor2
+               inv_1
+26    reg_clk  none                                                      all ten cells
+other core_clk none                                                      all ten cells of each group
+===== ======== ========================================================= ==============================
+
+The layers whose geometry changed against the release 3.0 GDS are M1 to M6
+and V1 to V5. M7 and V6, which carry the grid's top straps and the feed
+points, and every base layer are unchanged, as the GDS layer comparison of
+the release record shows.

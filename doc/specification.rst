@@ -909,3 +909,58 @@ applies to a copy of the compact derivative's sources (the 140 GBd grade's
 patched copy). The model's table write rule takes the release as an
 argument and its self-test checks every table number, word address and
 drained state of both rules.
+
+16.3 Metal-only implementation
+------------------------------
+
+The change is made on the routed database of release 3.0 by a scripted
+stage, with no cell added, removed, resized or moved, fillers and taps
+included, so the base layers of 3.0 stay as they are. Its logic is mapped by
+hand onto spare cells of the two reg_clk groups beside the register block
+(groups 15 and 20, section 15.6), and the three-input and four-input terms
+are built from the groups' two-input gates. The design nets are tapped at
+their local end: a flip-flop's own output, or a gate's output in front of
+the flip-flop that it feeds. Every input of the new logic is in reg_clk, so
+no crossing is added. The terms of section 16.2 are mapped as follows, with
+the spare that the stage took for each, the length of the net that it
+drives on placement wires, and the length cap of its kind.
+
+==================== ================== ========================================== ======= =======
+Term                 Spare              Function                                   Length  Cap
+==================== ================== ========================================== ======= =======
+address_dropped      spare_20_flop      register, QN is address_dropped inverted   5.0 um  .
+drop_low             spare_20_nand2_0   NAND of table write start, table 0 to 15   1.0 um  52.5 um
+address_drop         spare_20_nor2_1    and table_address[6]                       23.4 um 54.1 um
+address_drop_low     spare_20_inv_0     inverted drop                              1.5 um  53.8 um
+table_exists_low     spare_15_inv_1     inverted table-exists term                 2.1 um  53.8 um
+table_kept           spare_15_nor2_1    table exists and no drop, to write_dropped 6.9 um  54.1 um
+hold_low             spare_15_nand2_1   register reset or STATUS clear             22.5 um 52.5 um
+address_dropped_next spare_20_aoi22     next state of address_dropped              2.5 um  52.7 um
+step_low             spare_20_nand2_1   stage_step next state and not word 64+     2.8 um  52.5 um
+stage_step_kept      spare_20_inv_1     to stage_step                              15.1 um 53.8 um
+status_start_low     spare_15_nand2_0   access start on STATUS                     22.0 um 52.5 um
+status_bit           spare_20_nor2_0    and address_dropped                        21.4 um 54.1 um
+read_local_low       spare_15_nor2_0    OR into cfg_rdata[2]'s local read term     2.3 um  54.1 um
+read_local_kept      spare_15_inv_0     to cfg_rdata[2]'s read multiplexer         15.0 um 53.8 um
+==================== ================== ========================================== ======= =======
+
+The spare flip-flop holds address_dropped in its true polarity, as every
+register of the netlist holds its RTL value, and the read term takes its
+inverted output as it is. It is cleared through its data input by the
+clock-aligned register reset, as write_dropped is, because no spare
+flip-flop has a reset pin. It keeps its clock, scan enable and place in scan
+chain 7.
+
+The spares are x1 cells, whose output slew reaches the 320 ps limit at SS
+near 18 fF with an input slew at the limit too. The length cap of each kind
+gives half of that load to the wire at 0.173 fF/um, so that the wire's
+resistance and the 5% derate stay covered, and comes to 52 to 54 um. Every
+net of the mapping is under 24 um, so no spare inverter pair is needed as a
+repeater. Hold is met by the paths through the spares themselves: the
+shortest new path, from the spare flip-flop through its AOI22 back to its
+own data input, keeps 28.5 ps at FF, and reg_clk's skew is 3.6 ps.
+
+write_dropped and cfg_rdata[2] also capture crossings from the core domain
+under the 984 ps bound. No spare gate sits on those paths: the drop enters
+write_dropped's table term, which only reg_clk paths reach, and the status
+bit enters the local read term of cfg_rdata[2], not its response term.
