@@ -223,6 +223,5 @@ more term and stage_step one more input, the address step and its wrap, the
 threshold tables and tables 20 to 31 unchanged, a register reset alone
 clearing both bits and a core reset alone keeping them, about 16 gates
 fitting the three reg_clk groups, every new reg_clk path between two
-flip-flops having at least
-two gates against 3.6 ps of reg_clk skew at FF, chain 7 keeping its order
-and length, and no new crossing.
+flip-flops having at least two gates against 3.6 ps of reg_clk skew at FF,
+chain 7 keeping its order and length, and no new crossing.
