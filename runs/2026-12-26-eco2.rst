@@ -1,6 +1,6 @@
-=====================================================
+========================================================
 2026-12-26 ECO 2, address_dropped on the compact layout
-=====================================================
+========================================================
 
 1 Change
 ========
