@@ -85,22 +85,25 @@ ci-eco2: eco2-signoff-function eco2-model-check
 # The layouts' parts run side by side in lanes of CI_THREADS threads each,
 # once the inputs that several lanes read are built: the kit, the macro
 # views, the patched copies and the 1.0 floorplan. The 1.0 flow and the 1.1
-# ECO on its route share one lane, and the function checks of 1.0, 1.1 and
-# 3.1 another. Each lane writes a log, and a lane that fails shows its tail.
-CI_THREADS ?= 4
+# ECO on its route share one lane. The function checks of 1.0 with the macro
+# read check, model and views take a lane, and those of 1.1 and 3.1 another.
+# Each lane writes a log, and a lane that fails shows its tail.
+CI_THREADS ?= 3
 CI_LOGS    := build/ci
-CI_LANES   := layout-1x function grade compact
+CI_LANES   := layout-1x grade compact function-1x function-eco
 
 .PHONY: $(CI_LANES:%=ci-lane-%)
 
 ci-lane-layout-1x: place check_floorplan equiv signoff-early eco-synth eco-netlist
 	$(MAKE) --no-print-directory eco-equiv
 
-ci-lane-function: signoff-function signoff-reads model-check views-check eco-signoff-function eco-model-check ci-eco2
-
 ci-lane-grade: ci-grade
 
 ci-lane-compact: ci-compact
+
+ci-lane-function-1x: signoff-function signoff-reads model-check views-check
+
+ci-lane-function-eco: eco-signoff-function eco-model-check ci-eco2
 
 ci: kit-gds kit macros eco-source grade-source eco2-source 1_floorplan
 	@mkdir -p $(CI_LOGS)
