@@ -67,3 +67,20 @@ bridgton_ess_compact,setup_slack_ns,0.03842
 bridgton_ess_compact,synth_cells,24829
 bridgton_ess_compact,timed_endpoints,23310
 bridgton_ess_compact,wire_length_um,181746
+bridgton_ess_compact-eco2,bench_block_latency_cycles,67
+bridgton_ess_compact-eco2,bench_traffic_end_ns,51865.7
+bridgton_ess_compact-eco2,bench_traffic_start_ns,46828.6
+bridgton_ess_compact-eco2,bench_window_rate_pct,100
+bridgton_ess_compact-eco2,cell_area_um2,4284.67
+bridgton_ess_compact-eco2,core_area_um2,13882
+bridgton_ess_compact-eco2,die_area_um2,14949
+bridgton_ess_compact-eco2,excepted_endpoints,2588
+bridgton_ess_compact-eco2,exceptions,10
+bridgton_ess_compact-eco2,hold_slack_ns,0.007942
+bridgton_ess_compact-eco2,max_delays_ns,0.984
+bridgton_ess_compact-eco2,period_ns,0.984
+bridgton_ess_compact-eco2,power_mw,48.5771
+bridgton_ess_compact-eco2,setup_slack_ns,0.03842
+bridgton_ess_compact-eco2,synth_cells,24731
+bridgton_ess_compact-eco2,timed_endpoints,23312
+bridgton_ess_compact-eco2,wire_length_um,181996
