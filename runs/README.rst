@@ -164,3 +164,12 @@ core_clk unless noted, and area is the die area.
      - 0
      - 0
      - 14,949 (3.0), 18,291
+   * - 2026-12-26-eco2
+     - b9a0de3, 02c83ac
+     - release 3.1 ECO stage on the 3.0 routed database: 13 spare gates and a spare flip-flop rewired, 26 nets rerouted, GDS; sign-off slack, electrical, logic, layout and deck checks with --only
+     - +38.4 (sign-off)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 14,949
