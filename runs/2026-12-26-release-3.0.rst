@@ -173,11 +173,18 @@ copy of the list that the floorplan wrote in this run. The layer inventory
 of the final GDS, with a digest of every layer and one over the base layers
 and the cells' places, is 2026-12-26-release-3.0/gds_layers.txt, which
 scripts/handoff/gds_layers.py wrote from this run's GDS (``make
-compact-gds-layers`` writes it for a build). Its last line is:
+compact-gds-layers`` writes it for a build). The script of this run hashed
+each layer per cell definition and folded every top instance, vias
+included, into the base digest (e4836f99...), so a new via was missed on its
+own layer and moved the base digest. For release 3.1 the script was mended
+to hash the wiring layers as placed in the top cell and to keep only cell
+and macro instances in the base digest, and the inventory in this folder
+was written again with it from the byte-equal 3.0 GDS (sha256 8b849bbb...).
+Its last line is:
 
 ::
 
-    base layers digest: e4836f9920224583b5a9045dc32831ad31ff87c04fd48a33b18773a408170975
+    base layers digest: ab8a6294d9e00857cde588701868edc032654c2d40300900b922859705ee259b
 
 A metal-only change must leave that digest as it is. The base layers are
 every layer other than M1 to M7 and V1 to V6, V0 included.
@@ -224,5 +231,6 @@ the 20 minutes that CI aims at and under 30.
   layouts.
 - DRC ran the flow's deck on 36 of the compact die's 160 windows, as the
   command samples them. Stock-rule markers were not judged.
-- Two rules of the compact floorplan check have no fault: a channel closed
-  at both ends, and the utilization ceiling at the floorplan stage.
+- Two rules of the compact floorplan check had no fault in this run: a
+  channel closed at both ends, and the utilization ceiling at the floorplan
+  stage. Both got one with release 3.1.
