@@ -65,15 +65,3 @@ command = "make compact-signoff-spares"
 says    = "FAIL spares: reg_clk neighbourhood: spare_00"
 needs   = ["build/compact/flow/final.def", "build/compact/flow/scan_chains.txt"]
 release = true
-
-# ------------------------------------------------------------------------------
-#  Used spares
-# ------------------------------------------------------------------------------
-# A metal change that lists a spare as used but leaves its output open
-[[fault]]
-name    = "compact_spares_used_output_open"
-build   = "printf 'spare_20_nand2_0\\n' > build/compact/flow/spares_used.txt"
-command = "make compact-signoff-spares SPARES_USED=build/compact/flow/spares_used.txt"
-says    = "FAIL spares: used: spare_20_nand2_0 Y drives no load"
-needs   = ["build/compact/flow/final.def", "build/compact/flow/scan_chains.txt"]
-release = true

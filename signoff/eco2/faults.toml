@@ -78,3 +78,12 @@ command = "make eco2-signoff-spares"
 says    = "FAIL spares: tie: spare_00_nand2_1 B is on in_valid"
 needs   = ["build/eco2/flow/final.def", "build/eco2/flow/scan_chains.txt", "build/eco2/flow/spares_used.txt"]
 release = true
+
+# A spare listed as used whose output is left open must fail the same check.
+[[fault]]
+name    = "eco2_spares_used_output_open"
+build   = "printf 'spare_26_nand2_0\\n' >> build/eco2/flow/spares_used.txt"
+command = "make eco2-signoff-spares"
+says    = "FAIL spares: used: spare_26_nand2_0 Y drives no load"
+needs   = ["build/eco2/flow/final.def", "build/eco2/flow/scan_chains.txt", "build/eco2/flow/spares_used.txt"]
+release = true
