@@ -564,10 +564,8 @@ Spare groups                   none                               36
 Liberty models and SDCs        at 0.984 ns, from the 1.x layout   at 0.984 ns, from the 3.0 layout
 ============================== ================================== ==================================
 
-``make handoff`` writes the views of release 3.0 into build/handoff, and
-``make handoff RELEASE=2.0``, ``RELEASE=1.1`` and ``RELEASE=1.0`` those of
-the earlier layouts into build/handoff-2.0, build/handoff-1.1 and
-build/handoff-1.0. The GDS layer inventory of the release record lists the
+``make handoff RELEASE=3.0`` writes the views of release 3.0 into
+build/handoff-3.0. The GDS layer inventory of the release record lists the
 layers of the derivative's GDS, so that a metal-only change can be shown to
 leave its base layers as they are.
 
@@ -620,3 +618,29 @@ The layers whose geometry changed against the release 3.0 GDS are M1 to M6
 and V1 to V5. M7 and V6, which carry the grid's top straps and the feed
 points, and every base layer are unchanged, as the GDS layer comparison of
 the release record shows.
+
+14.2 Views
+----------
+
+``make handoff`` writes the views of release 3.1 into build/handoff and
+checks that its abstract keeps the outline and pins of the 3.0 abstract.
+``make handoff RELEASE=3.0``, ``RELEASE=2.0``, ``RELEASE=1.1`` and
+``RELEASE=1.0`` write those of the earlier layouts into build/handoff-3.0,
+build/handoff-2.0, build/handoff-1.1 and build/handoff-1.0. The views of
+release 3.1 are compared with those of release 3.0 in the following table.
+
+================================== ===============================================================
+View                               Release 3.1 against release 3.0
+================================== ===============================================================
+bridgton_ess.gds, .def, .v         Same cells in the same places, 14 spares connected, 26 nets
+                                   rerouted on M1 to M6
+bridgton_ess_SS.spef, _TT, _FF     The rerouted nets and the nets beside them
+bridgton_ess.lef                   Same outline, pins and supply pins
+Liberty models, six                Same ports and arcs. Figures differ only as far as the timing
+                                   of the register port's paths changes
+bridgton_ess_func.sdc, _shift.sdc  Same constraints, with the clock arrival resolved again
+manifest.txt                       Names release 3.1, its sign-off run and commit
+================================== ===============================================================
+
+The abstracts of releases 3.0 and 3.1 have the same cell name as the 1.x
+and 2.0 abstracts, so no two of them may be placed in one library.
