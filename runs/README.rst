@@ -173,3 +173,12 @@ core_clk unless noted, and area is the die area.
      - 0
      - 0
      - 14,949
+   * - 2026-12-26-release-3.1 (1.0, 1.1, 2.0, 3.0 and 3.1)
+     - a07e113
+     - the five layouts rebuilt (1.0 to 3.0 byte for byte), whole sign-off with release bars on each, SIGNOFF PASS, and hand-off of 3.1, 3.0, 2.0, 1.1 and 1.0; a first run at 8cc43db failed on one fault of the 3.0 configuration
+     - +38.4 (3.0, 3.1), +27.4 (2.0), +33.6 (1.x)
+     - 0
+     - +7.9 (3.1), +8.0 (3.0), +6.7 (2.0), +6.4 (1.x) (FF)
+     - 0
+     - 0
+     - 14,949 (3.x), 18,291
