@@ -13,13 +13,16 @@ layouts with the same ports, pin order and register map:
   in the same outline, release 2.0, with the function of release 1.1;
 - the compact derivative for 130 GBd at 1.016 GHz (`bridgton_ess_compact`),
   154.656 x 96.660 um (18% smaller) with 36 spare-cell groups for metal-only
-  changes, release 3.0, with the function of release 1.1.
+  changes, release 3.0 with the function of release 1.1, and its metal-only
+  ECO, release 3.1, which drops a stage table write to word address 64 to
+  127 and reports it in the new STATUS.address_dropped.
 
-![Routed layout of bridgton_ess_compact](runs/2026-12-26-release-3.0/layout.png)
+![Routed layout of bridgton_ess_compact, release 3.1](runs/2026-12-26-release-3.1/layout.png)
 
-The picture is the routed layout of the compact derivative from run
-2026-12-26-release-3.0 (155 x 97 um, the north-east keep-out at the top
+The picture is the routed layout of release 3.1 from run
+2026-12-26-release-3.1 (155 x 97 um, the north-east keep-out at the top
 right, three rows of stage macros with the threshold macros at the west).
+Its cells and their places are those of release 3.0.
 
 ## Releases
 
@@ -33,11 +36,12 @@ gives.
 | 1.1 | f02b78a | 2026-12-25-release-1.1 | SIGNOFF PASS, release bars, both configurations | ECO on the 1.0 routed layout: a table write to table number 20 to 31 sets STATUS.write_dropped |
 | 2.0 | b9c6c85 | 2026-12-25-release-2.0 | SIGNOFF PASS, release bars, all three configurations | the 140 GBd speed grade, a new layout of the 1.1 function at 0.914 ns; 1.0 and 1.1 rebuilt and signed off again |
 | 3.0 | fd24f72 | 2026-12-26-release-3.0 | SIGNOFF PASS, release bars, all four configurations | the compact derivative, a new layout of the 1.1 function with the 140 GBd grade's sources at 0.984 ns in an outline 18% smaller, with spare cells; 1.0, 1.1 and 2.0 rebuilt byte for byte and signed off again |
+| 3.1 | a07e113 | 2026-12-26-release-3.1 | SIGNOFF PASS, release bars, all five configurations | metal-only ECO on the 3.0 routed layout: a stage table write to word 64 to 127 is dropped and sets STATUS.write_dropped and STATUS.address_dropped; 13 spare gates and a spare flip-flop rewired, no cell added, removed, resized or moved; 1.0, 1.1, 2.0 and 3.0 rebuilt byte for byte and signed off again |
 
 rtl/, tb/, model/ and the constraints, sign-off includes and flow settings of
-the released layouts stay as released, so that make rebuilds the 1.0, 1.1
-and 2.0 databases byte for byte. `make signoff` checks that their final DEF,
-netlist and GDS keep the sha256 of the release 2.0 record (`make
+the released layouts stay as released, so that make rebuilds the 1.0, 1.1,
+2.0 and 3.0 databases byte for byte. `make signoff` checks that their final
+DEF, netlist and GDS keep the sha256 of the release 3.0 record (`make
 release-sums`).
 
 Release 1.1 is an ECO on the 1.0 routed database. Its RTL, model and
@@ -67,6 +71,16 @@ with its includes in signoff/compact) and build folder (build/compact) are
 its own. The specification, section 15, derives its outline and gives its
 macro field, grid, spare cells and timing budget.
 
+Release 3.1 is a metal-only ECO on the compact derivative's routed
+database. Its RTL, model and testbench changes are the patches in eco/eco2,
+which make applies to a copy of the derivative's sources under build/eco2.
+Its layout change is a scripted stage (flow/eco2_address_dropped.tcl) that
+maps the new logic onto spare cells of the two reg_clk groups beside the
+register block and routes the touched nets again, and its sign-off
+configuration is signoff/eco2/bridgton_ess_compact.toml, with a [frozen]
+table from the 3.0 final DEF. The specification, section 16, gives the
+change and its mapping.
+
 ## Targets and results
 
 The figures of 1.0 come from run 2026-12-25-release at commit 4de42a2, those
@@ -74,28 +88,30 @@ of 1.1 from run 2026-12-25-release-1.1 at commit f02b78a, those of the
 140 GBd grade from run 2026-12-25-release-2.0 at commit b9c6c85, and those
 of the compact derivative from run 2026-12-26-release-3.0 at commit fd24f72,
 which rebuilt the three earlier layouts byte for byte and gave their figures
-again. Slack is the sign-off command's, with extracted parasitics.
+again, and those of release 3.1 from run 2026-12-26-release-3.1 at commit
+a07e113, which rebuilt the four earlier layouts byte for byte. Slack is
+the sign-off command's, with extracted parasitics.
 
-| Target | Specification | Release 1.0: run 2026-12-25-release, 4de42a2 | Release 1.1: run 2026-12-25-release-1.1, f02b78a | Release 2.0, 140 GBd: run 2026-12-25-release-2.0, b9c6c85 | Release 3.0, compact: run 2026-12-26-release-3.0, fd24f72 | Source |
-|---|---|---|---|---|---|---|
-| Throughput | 100% window rate | 100% | 100% | 100% | 100% | bench workload |
-| Latency, last input word to last label | at most 96 cycles | 67 (design 59 to 74) | 67 | 67 | 67 | bench workload |
-| core_clk setup at SS, 5% OCV, 30 ps | slack >= 0 at 0.984 ns (1.x), 0.914 ns (2.0) | +33.6 ps | +33.6 ps | +27.4 ps | +38.4 ps (a crossing under the 984 ps bound) | sign-off |
-| Hold, SS and FF, both modes | slack >= 0 | +6.4 ps (FF) | +6.4 ps (FF) | +6.7 ps (FF) | +8.0 ps (FF) | sign-off |
-| Scan shift at 100 MHz, setup at SS | slack >= 0 | +176.3 ps | +176.3 ps | +163.3 ps | +118.4 ps | sign-off |
-| Port budgets 390, 440 ps and 2.0 ns | met | met, port registers within 7.1 ps of the mean | met | met, port registers within 28.9 ps of the mean | met, port registers within 9.8 ps of the mean | sign-off |
-| Outline | 1.6:1 at 52%, 18,200 to 18,300 um2 (3.0: at 65%) | 171.072 x 106.920 um, 18,291 um2 | unchanged | unchanged, abstract equal to 1.1's in outline and pins | 154.656 x 96.660 um, 14,949 um2, 64.7% at the floorplan (goal 14,300 to 15,300 um2 at 65%) | sign-off, own script |
-| Keep-out, north-east, no cells or M1 to M5 | 10% of the outline | 10.2% | 10.2% | 10.2% | 10.05% (at least 10%) | own script |
-| SLVT share | at most 32% of instances | 10.6% | 10.6% | 7.9% | 6.8% | own script |
-| Static IR drop at SS | at most 3% per rail | 1.95% (12.3 mV of 0.63 V) | 1.95% | 1.98% (12.5 mV) | 1.93% (12.2 mV) | sign-off |
-| Power, workload at SS | estimate (2.0: about 53 mW) | 49.2 mW (34.2 mW macros) | 49.3 mW (the 1.1 workload run) | 53.1 mW (37.1 mW macros) | 48.6 mW (34.3 mW macros) | sign-off |
-| Cells | about 48,000 planned, at most 52,000 | 25,705 synthesized, 29,735 placed | 29,737 placed (2 added) | 25,572 synthesized, 29,756 placed | 24,829 synthesized, 28,940 placed, 432 of them spare cells | sign-off |
-| ECO: cells added, removed, moved; nets rerouted | ECO targets: at most 6, 16, 0; 8 | not applicable | 2, 0, 0; 8 | not applicable | not applicable | sign-off, frozen |
-| GDS and DEF without M8, M9, V7, V8 | none | none | none | none | none | own script |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | sign-off |
-| Own checks seen to fail | every check | 18 of 18 faults caught (19 of 19 in the 1.1 run) | 19 of 19 (1.0 configuration), 2 of 2 (1.1) | 13 of 13 (19 of 19 and 2 of 2 for 1.0 and 1.1 in the same run) | 21 of 21 (19 of 19, 2 of 2 and 13 of 13 for 1.0, 1.1 and 2.0 in the same run) | sign-off |
-| Hand-off timing models against the flat block | within 5 ps, 1% and 1 ps | within 1.3 ps, worst port only | within 1.3 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | within 1.6 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | within 1.9 ps, 0.011% and 0.001 ps, every port, arc, clock pin and input | make handoff |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 30 checks | sign-off |
+| Target | Specification | Release 1.0: run 2026-12-25-release, 4de42a2 | Release 1.1: run 2026-12-25-release-1.1, f02b78a | Release 2.0, 140 GBd: run 2026-12-25-release-2.0, b9c6c85 | Release 3.0, compact: run 2026-12-26-release-3.0, fd24f72 | Release 3.1, compact ECO: run 2026-12-26-release-3.1, a07e113 | Source |
+|---|---|---|---|---|---|---|---|
+| Throughput | 100% window rate | 100% | 100% | 100% | 100% | 100% | bench workload |
+| Latency, last input word to last label | at most 96 cycles | 67 (design 59 to 74) | 67 | 67 | 67 | 67 | bench workload |
+| core_clk setup at SS, 5% OCV, 30 ps | slack >= 0 at 0.984 ns (1.x), 0.914 ns (2.0) | +33.6 ps | +33.6 ps | +27.4 ps | +38.4 ps (a crossing under the 984 ps bound) | +38.4 ps (the same crossing as 3.0) | sign-off |
+| Hold, SS and FF, both modes | slack >= 0 | +6.4 ps (FF) | +6.4 ps (FF) | +6.7 ps (FF) | +8.0 ps (FF) | +7.9 ps (FF) | sign-off |
+| Scan shift at 100 MHz, setup at SS | slack >= 0 | +176.3 ps | +176.3 ps | +163.3 ps | +118.4 ps | +117.5 ps | sign-off |
+| Port budgets 390, 440 ps and 2.0 ns | met | met, port registers within 7.1 ps of the mean | met | met, port registers within 28.9 ps of the mean | met, port registers within 9.8 ps of the mean | met, port registers within 9.8 ps of the mean | sign-off |
+| Outline | 1.6:1 at 52%, 18,200 to 18,300 um2 (3.0: at 65%) | 171.072 x 106.920 um, 18,291 um2 | unchanged | unchanged, abstract equal to 1.1's in outline and pins | 154.656 x 96.660 um, 14,949 um2, 64.7% at the floorplan (goal 14,300 to 15,300 um2 at 65%) | unchanged, abstract equal to 3.0's in outline and pins | sign-off, own script |
+| Keep-out, north-east, no cells or M1 to M5 | 10% of the outline | 10.2% | 10.2% | 10.2% | 10.05% (at least 10%) | 10.05% | own script |
+| SLVT share | at most 32% of instances | 10.6% | 10.6% | 7.9% | 6.8% | 6.8% | own script |
+| Static IR drop at SS | at most 3% per rail | 1.95% (12.3 mV of 0.63 V) | 1.95% | 1.98% (12.5 mV) | 1.93% (12.2 mV) | 1.93% (12.2 mV) | sign-off |
+| Power, workload at SS | estimate (2.0: about 53 mW) | 49.2 mW (34.2 mW macros) | 49.3 mW (the 1.1 workload run) | 53.1 mW (37.1 mW macros) | 48.6 mW (34.3 mW macros) | 48.6 mW (34.3 mW macros) | sign-off |
+| Cells | about 48,000 planned, at most 52,000 | 25,705 synthesized, 29,735 placed | 29,737 placed (2 added) | 25,572 synthesized, 29,756 placed | 24,829 synthesized, 28,940 placed, 432 of them spare cells | 24,731 synthesized from the patched RTL (reference), 28,940 placed as in 3.0, 14 of the 360 spare gates and flip-flops used | sign-off |
+| ECO: cells added, removed, moved; nets rerouted | ECO targets: 1.1 at most 6, 16, 0; 8. 3.1 at most 0, 0, 0 (and 0 resized); 26 | not applicable | 2, 0, 0; 8 | not applicable | not applicable | 0, 0, 0 (0 resized); 26 | sign-off, frozen |
+| GDS and DEF without M8, M9, V7, V8 | none | none | none | none | none | none | own script |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | sign-off |
+| Own checks seen to fail | every check | 18 of 18 faults caught (19 of 19 in the 1.1 run) | 19 of 19 (1.0 configuration), 2 of 2 (1.1) | 13 of 13 (19 of 19 and 2 of 2 for 1.0 and 1.1 in the same run) | 21 of 21 (19 of 19, 2 of 2 and 13 of 13 for 1.0, 1.1 and 2.0 in the same run) | 7 of 7 (19 of 19, 2 of 2, 13 of 13 and 23 of 23 for 1.0, 1.1, 2.0 and 3.0 in the same run) | sign-off |
+| Hand-off timing models against the flat block | within 5 ps, 1% and 1 ps | within 1.3 ps, worst port only | within 1.3 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | within 1.6 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | within 1.9 ps, 0.011% and 0.001 ps, every port, arc, clock pin and input | within 2.04 ps, 0.011% and 0.001 ps, every port, arc, clock pin and input | make handoff |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | sign-off |
 
 Power, drop and macro timing rest on the project's generated macro views
 (scaled from the kit's fakeram7 figures) and the specification's macro power,
@@ -113,8 +129,10 @@ constraints of both modes, the flow from synthesis to GDS on the fixed
 outline with scan, clock trees and an ECO stage, the own sign-off scripts
 with a fault for each, the whole sign-off with the release bars and the
 hand-off views, for release 1.0, the ECO of release 1.1, the 140 GBd grade
-of release 2.0 and the compact derivative of release 3.0, with its own
-floorplan and spare-cell checks.
+of release 2.0, the compact derivative of release 3.0, with its own
+floorplan and spare-cell checks, and its metal-only ECO of release 3.1, with
+the GDS layer comparison against 3.0 and the spare check that takes the
+ECO's list of used spares.
 
 Open:
 
@@ -149,9 +167,26 @@ Open:
   held +0.6 ps. Its drop estimate at placement varied from 1.99% to 2.89%
   between two placements of the same floorplan, so no M6 or M7 track was
   given back to signals (specification, section 15.5).
-- Two rules of the compact floorplan check have not been seen to fail on a
-  bad input: a channel closed at both ends, and the utilization ceiling at
-  the floorplan stage.
+- Release 3.1's proof of the ECO netlist (`make eco2-equiv`) pairs the
+  spare flip-flop that holds address_dropped with the RTL register by name.
+  Without the pairing the proof was still searching after 20 minutes
+  (tools/README.rst). The sign-off command's equiv and rtl checks need no
+  pairing.
+- None of the drawn mutants touches address_dropped's reset or clear, so
+  the bench's register reset check of that bit has been seen to fail only on
+  a wrapper of the design that keeps the bit over a register reset, not on
+  an RTL fault.
+- The ECO stage takes spares in table order, nearest first, so four gates
+  of the status and reset terms sit about 20 um from the gates that they
+  feed. Every spare net is under half its length cap (runs/2026-12-26-eco2).
+- The ECO stage repeats the release 1.1 stage's register and pin queries,
+  because that stage and the shared flow library are inputs of released
+  databases and stay as they are. The patched-copy and model-check rules of
+  mk/release_3_1.mk repeat those of releases 1.1 and 2.0 for the same
+  reason.
+- The outcome-table row of a stage write to word 64 to 127 meeting a STATUS
+  clear cannot be tested at the ports, because the register port serves one
+  access at a time.
 - The compact derivative's scan_en tree is kept under dont_touch because the
   timing-driven placement rebuilt it from single inverters that the flow's
   timer could not see under case analysis (run record
@@ -166,12 +201,13 @@ There is no signoff/pending or tb/pending file, because nothing fails.
 
 ## Hand-off views
 
-`make handoff` writes the views of release 3.0 into build/handoff from its
+`make handoff` writes the views of release 3.1 into build/handoff from its
 passing sign-off run, after checking that every input listed in the run's
-report is unchanged, and reads each back. `make handoff RELEASE=2.0`,
-`RELEASE=1.1` and `RELEASE=1.0` write those of the earlier layouts into
-build/handoff-2.0, build/handoff-1.1 and build/handoff-1.0. The views are
-not committed. The compact derivative's abstract has its own outline and
+report is unchanged, reads each back, and checks that its abstract keeps the
+outline and pins of release 3.0's. `make handoff RELEASE=3.0`,
+`RELEASE=2.0`, `RELEASE=1.1` and `RELEASE=1.0` write those of the earlier
+layouts into build/handoff-3.0, build/handoff-2.0, build/handoff-1.1 and
+build/handoff-1.0. The views are not committed. The compact derivative's abstract has its own outline and
 pins but the same cell name, bridgton_ess, as the 1.x and 2.0 abstracts, so
 the two must never share a library.
 
@@ -185,8 +221,9 @@ the two must never share a library.
 | Manifest with the release, each view's sha256, run and commit | manifest.txt |
 
 doc/integration.rst tells chip integration how to use them, its section 12
-what differs between the grades, and its section 13 the compact derivative's
-outline, pins, feed points and spare cells.
+what differs between the grades, its section 13 the compact derivative's
+outline, pins, feed points and spare cells, and its section 14 the register
+change of release 3.1 and the spares that it used.
 
 ## Use
 
@@ -194,30 +231,28 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command on the function checks (lock, design, bench,
-coverage, mutants), the macro read check, the model self-test, the view
-checks, synthesis and layout through detailed placement with the floorplan
-check, the equivalence proof of the placed netlist, and the early sign-off on
-the placed DEF. An unconstrained endpoint or an SDC name that matches nothing
-fails the early sign-off, an illegal macro fails the floorplan check, and a
-supply pin off its net stops the flow. For release 1.1 it then runs lock,
-design and bench on the ECO configuration and the patched model's self-test,
-routes the 1.0 layout, runs the ECO stage on it and proves the ECO netlist
-equal to the patched RTL. For the 140 GBd grade it runs lock, design and
-bench on its configuration, its flow through detailed placement with the
-floorplan check, the equivalence proof of its placed netlist and the early
-sign-off on its placed DEF. For the compact derivative it runs lock, design
-and bench on its configuration, its flow through detailed placement with
-the floorplan and spare-cell checks, the equivalence proof of its placed
-netlist and the early sign-off on its placed DEF. From a clean clone it
-took 27 minutes while the release 3.0 run used the machine, and 29 minutes
-at commit 478b1d7 with the machine otherwise idle (record
-2026-12-26-release-3.0), over the 20 minutes that CI aims at.
+It builds the kit setup, the macro views, the patched copies and the 1.0
+floorplan, and then runs five lanes side by side at three threads each. The
+1.0 lane runs synthesis and layout through detailed placement with the
+floorplan check, the equivalence proof of the placed netlist and the early
+sign-off on the placed DEF, and then routes the 1.0 layout, runs the 1.1 ECO
+stage on it and proves the ECO netlist equal to the patched RTL. The 140 GBd
+and compact lanes each run their flow through detailed placement with the
+floorplan check (and the spare-cell check for the compact derivative), the
+equivalence proof of the placed netlist and the early sign-off on the placed
+DEF. One function lane runs the sign-off command's lock, design, bench,
+coverage and mutants checks on 1.0, the macro read check, the model
+self-test and the view checks, and the other runs lock, design and bench on
+the 1.1 and 3.1 configurations with their patched models' self-tests. An
+unconstrained endpoint or an SDC name that matches nothing fails the early
+sign-off, an illegal macro fails the floorplan check, and a supply pin off
+its net stops the flow. Release 3.1's ECO stage and its proof need the
+compact route, so they run in `make signoff`. From a clean clone at commit 8cc43db it passed in 12 minutes (711 s) while a release run rebuilt the layouts on the same machine, its lanes taking 541 to 694 s (record 2026-12-26-release-3.1), under the 20 minutes that CI aims at.
 
-`make signoff` rebuilds the four layouts to GDS from a clean checkout,
-checks the 1.0, 1.1 and 2.0 final files against the release 2.0 record, and
-then runs the own sign-off scripts and the whole sign-off command on each of
-the four configurations side by side; a release run passes
+`make signoff` rebuilds the five layouts to GDS from a clean checkout,
+checks the 1.0, 1.1, 2.0 and 3.0 final files against the release 3.0 record,
+and then runs the own sign-off scripts and the whole sign-off command on each
+of the five configurations side by side; a release run passes
 `SIGNOFF_FLAGS=--release`, and a run that records the figures
 `SIGNOFF_FLAGS=--record`. `make handoff` then writes the hand-off views.
 `make help` lists the other targets.
@@ -231,7 +266,7 @@ is not committed.
 
 ## Documents
 
-- doc/specification.rst: function, units, memories, clocks, floorplan, power and timing budget, the 140 GBd grade (section 14) and the compact derivative (section 15)
+- doc/specification.rst: function, units, memories, clocks, floorplan, power and timing budget, the 140 GBd grade (section 14), the compact derivative (section 15) and release 3.1 (section 16)
 - doc/interface.rst: ports, register map, protocols and the outcome of every collision
 - doc/integration.rst: views, pins, power, clocks, resets, scan and timing exceptions for chip integration
 - doc/design_review.rst: the review findings and the tests that cover them
