@@ -188,7 +188,7 @@ argument, and layout runs by their record under runs/.
      - high
      - A spare flip-flop holding the complement of address_dropped (SDFHx1 has only QN) holds 1 after a register reset where the RTL holds 0, so register-by-register equivalence fails.
      - address_dropped is held in its true polarity, cleared through its data input by the clock-aligned register reset, and the read term takes QN as it is. The proofs get the spare flip-flop's pairing with the RTL register by name.
-     - make eco2-equiv (eqcheck, 9 to 15 s with the pairing) and the sign-off command's equiv and rtl checks on the ECO netlist. Fault eco2_spare_input_tied_back fails make eco2-equiv.
+     - make eco2-equiv (the proof of the ECO netlist, 9 to 15 s with the pairing) and the sign-off command's equiv and rtl checks on the ECO netlist. Fault eco2_spare_input_tied_back fails make eco2-equiv.
    * - E3
      - medium
      - An x1 spare gate driving a gate about 43 um away carries about 10 fF and about 360 ps of slew at SS against 320 ps, and no buffer may be added. write_dropped and cfg_rdata[2] also capture core-to-register crossings under the 984 ps bound.
