@@ -207,9 +207,9 @@ report is unchanged, reads each back, and checks that its abstract keeps the
 outline and pins of release 3.0's. `make handoff RELEASE=3.0`,
 `RELEASE=2.0`, `RELEASE=1.1` and `RELEASE=1.0` write those of the earlier
 layouts into build/handoff-3.0, build/handoff-2.0, build/handoff-1.1 and
-build/handoff-1.0. The views are not committed. The compact derivative's abstract has its own outline and
-pins but the same cell name, bridgton_ess, as the 1.x and 2.0 abstracts, so
-the two must never share a library.
+build/handoff-1.0. The views are not committed. The compact derivative's
+abstract has its own outline and pins but the same cell name, bridgton_ess,
+as the 1.x and 2.0 abstracts, so the two must never share a library.
 
 | View | Files |
 |---|---|
@@ -247,7 +247,10 @@ the 1.1 and 3.1 configurations with their patched models' self-tests. An
 unconstrained endpoint or an SDC name that matches nothing fails the early
 sign-off, an illegal macro fails the floorplan check, and a supply pin off
 its net stops the flow. Release 3.1's ECO stage and its proof need the
-compact route, so they run in `make signoff`. From a clean clone at commit 8cc43db it passed in 12 minutes (711 s) while a release run rebuilt the layouts on the same machine, its lanes taking 541 to 694 s (record 2026-12-26-release-3.1), under the 20 minutes that CI aims at.
+compact route, so they run in `make signoff`. From a clean clone at commit
+8cc43db it passed in 12 minutes (711 s) while a release run rebuilt the
+layouts on the same machine, its lanes taking 541 to 694 s (record
+2026-12-26-release-3.1), under the 20 minutes that CI aims at.
 
 `make signoff` rebuilds the five layouts to GDS from a clean checkout,
 checks the 1.0, 1.1, 2.0 and 3.0 final files against the release 3.0 record,
