@@ -15,7 +15,7 @@ DESIGN_JSON ?= design.json
 include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help ci ci-eco ci-grade ci-compact ci-eco2 signoff signoff-function signoff-early trial-synth release-sums
+.PHONY: help ci ci-eco ci-grade ci-compact ci-eco2 ci-lp signoff signoff-function signoff-early trial-synth release-sums
 
 # ------------------------------------------------------------------------------
 #  Kit folders
@@ -32,14 +32,15 @@ endif
 
 help:
 	@echo "make ci          checks of every landing: function, flow to placement, equivalence, early sign-off"
-	@echo "make signoff     rebuild 1.0, the 1.1 ECO, the 140 GBd grade, the compact derivative and its 3.1 ECO"
-	@echo "                 to GDS, the whole sign-off and own scripts of each"
+	@echo "make signoff     rebuild 1.0, the 1.1 ECO, the 140 GBd grade, the compact derivative, its 3.1 ECO"
+	@echo "                 and the 4.0 low-power layout to GDS, the whole sign-off and own scripts of each"
 	@echo "make eco-final   release 1.1: patched copy, ECO stage on the 1.0 routed layout, GDS"
 	@echo "make place       synthesis and layout through detailed placement"
 	@echo "make grade-place the 140 GBd grade through detailed placement (grade-final to GDS)"
 	@echo "make compact-place  the compact derivative through detailed placement (compact-final to GDS)"
 	@echo "make eco2-final  release 3.1: patched copy, ECO stage on the compact routed layout, GDS"
-	@echo "make handoff     hand-off views of release 3.1 from its passed sign-off run (RELEASE=3.0, 2.0, 1.1 or 1.0 for those)"
+	@echo "make lp-place    release 4.0, the low-power layout, through detailed placement (lp-final to GDS)"
+	@echo "make handoff     hand-off views of release 4.0 from its passed sign-off run (RELEASE=3.1, 3.0, 2.0, 1.1 or 1.0 for those)"
 	@echo "make handoff-abstract  abstract LEF and its check alone, without the sign-off run"
 	@echo "make trial-synth synthesis at n = 12 and 14 for the window-length record"
 	@echo "make model-check reference model self-test"
@@ -82,6 +83,14 @@ ci-compact: compact-signoff-function compact-place
 # ECO stage and its proof need the compact route, so they run in make signoff.
 ci-eco2: eco2-signoff-function eco2-model-check
 
+# Release 4.0: its function checks, its layout through detailed placement with
+# the floorplan and spare checks, the proof of its placed netlist and the
+# early sign-off on its placed DEF
+ci-lp: lp-signoff-function lp-place
+	$(MAKE) --no-print-directory lp-signoff-spares
+	$(MAKE) --no-print-directory lp-equiv
+	$(MAKE) --no-print-directory lp-signoff-early
+
 # The layouts' parts run side by side in lanes of CI_THREADS threads each,
 # once the inputs that several lanes read are built: the kit, the macro
 # views, the patched copies and the 1.0 floorplan. The 1.0 flow and the 1.1
@@ -90,7 +99,7 @@ ci-eco2: eco2-signoff-function eco2-model-check
 # Each lane writes a log, and a lane that fails shows its tail.
 CI_THREADS ?= 3
 CI_LOGS    := build/ci
-CI_LANES   := layout-1x grade compact function-1x function-eco
+CI_LANES   := layout-1x grade compact lp function-1x function-eco
 
 .PHONY: $(CI_LANES:%=ci-lane-%)
 
@@ -101,11 +110,13 @@ ci-lane-grade: ci-grade
 
 ci-lane-compact: ci-compact
 
+ci-lane-lp: ci-lp
+
 ci-lane-function-1x: signoff-function signoff-reads model-check views-check
 
 ci-lane-function-eco: eco-signoff-function eco-model-check ci-eco2
 
-ci: kit-gds kit macros eco-source grade-source eco2-source 1_floorplan
+ci: kit-gds kit macros eco-source grade-source eco2-source lp-source 1_floorplan
 	@mkdir -p $(CI_LOGS)
 	@pids=""; \
 	for lane in $(CI_LANES); do \
@@ -137,8 +148,9 @@ trial-synth:
 #  Sign-off
 # ------------------------------------------------------------------------------
 # Release 1.0, the ECO of release 1.1, the 140 GBd speed grade, the compact
-# derivative and its ECO of release 3.1 are each judged by the own scripts and
-# the sign-off command, side by side, and any of them failing fails. A release
+# derivative, its ECO of release 3.1 and the low-power layout of release 4.0
+# are each judged by the own scripts and the sign-off command, side by side,
+# and any of them failing fails. A release
 # run passes SIGNOFF_FLAGS=--release, a run that records figures --record.
 SIGNOFF_FLAGS ?=
 SIDE_JOBS     ?= 3
@@ -150,7 +162,7 @@ side_signoff = { $(MAKE) --no-print-directory $(1) && status=0 || status=1; \
 
 signoff: kit-gds views-check final signoff/$(DESIGN).power.toml eco-synth eco-final \
          grade-synth grade-final signoff/$(GRADE)/power.toml compact-synth compact-final signoff/$(COMPACT)/power.toml \
-         eco2-synth eco2-final
+         eco2-synth eco2-final lp-synth lp-final signoff/$(LP)/power.toml
 	@mkdir -p $(SIDE_LOGS)
 	@status=0; \
 	$(MAKE) --no-print-directory release-sums || status=1; \
@@ -159,17 +171,18 @@ signoff: kit-gds views-check final signoff/$(DESIGN).power.toml eco-synth eco-fi
 	( $(call side_signoff,grade-checks,$(GRADE_CONFIG),$(SIDE_LOGS)/2.0.log) ) & third=$$!; \
 	( $(call side_signoff,compact-checks,$(COMPACT_CONFIG),$(SIDE_LOGS)/3.0.log) ) & fourth=$$!; \
 	( $(call side_signoff,eco2-checks,$(ECO2_CONFIG),$(SIDE_LOGS)/3.1.log) ) & fifth=$$!; \
-	for job in $$first $$second $$third $$fourth $$fifth; do wait $$job || status=1; done; \
-	for release in 1.0 1.1 2.0 3.0 3.1; do \
+	( $(call side_signoff,lp-checks,$(LP_CONFIG),$(SIDE_LOGS)/4.0.log) ) & sixth=$$!; \
+	for job in $$first $$second $$third $$fourth $$fifth $$sixth; do wait $$job || status=1; done; \
+	for release in 1.0 1.1 2.0 3.0 3.1 4.0; do \
 	  echo "== $$release"; grep -h '^PASS\|^FAIL\|^SIGNOFF\|checks: \|scripts: ' $(SIDE_LOGS)/$$release.log; done; \
 	exit $$status
 
-# The released layouts must rebuild byte for byte as release 3.0 recorded
+# The released layouts must rebuild byte for byte as release 3.1 recorded
 # them.
 release-sums:
-	@sha256sum --check --quiet signoff/release_3_0.sha256 \
-	  && echo "PASS release sums: the 1.0, 1.1, 2.0 and 3.0 final DEF, netlist and GDS equal the release 3.0 record" \
-	  || { echo "FAIL release sums: a 1.0, 1.1, 2.0 or 3.0 final file differs from the release 3.0 record"; exit 1; }
+	@sha256sum --check --quiet signoff/release_3_1.sha256 \
+	  && echo "PASS release sums: the 1.0, 1.1, 2.0, 3.0 and 3.1 final DEF, netlist and GDS equal the release 3.1 record" \
+	  || { echo "FAIL release sums: a 1.0, 1.1, 2.0, 3.0 or 3.1 final file differs from the release 3.1 record"; exit 1; }
 
 # The sign-off's power sources follow the floorplan's feed array.
 signoff/$(DESIGN).power.toml: $(FLOW_DIR)/1_floorplan.odb scripts/feed_points_toml.py

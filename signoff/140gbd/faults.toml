@@ -10,7 +10,7 @@
 #  Released layouts
 # ------------------------------------------------------------------------------
 # A 1.0 final file that no longer equals the release record fails make
-# signoff before any sign-off run. The check reads all twelve final files of
+# signoff before any sign-off run. The check reads all fifteen final files of
 # the released layouts, so the copy needs every one.
 [[fault]]
 name    = "release_1_0_netlist_changed"
@@ -20,7 +20,8 @@ says    = "FAIL release sums"
 needs   = ["build/flow/final.def", "build/flow/final.v", "build/flow/final.gds",
            "build/eco1/flow/final.def", "build/eco1/flow/final.v", "build/eco1/flow/final.gds",
            "build/140gbd/flow/final.def", "build/140gbd/flow/final.v", "build/140gbd/flow/final.gds",
-           "build/compact/flow/final.def", "build/compact/flow/final.v", "build/compact/flow/final.gds"]
+           "build/compact/flow/final.def", "build/compact/flow/final.v", "build/compact/flow/final.gds",
+           "build/eco2/flow/final.def", "build/eco2/flow/final.v", "build/eco2/flow/final.gds"]
 release = true
 
 # ------------------------------------------------------------------------------

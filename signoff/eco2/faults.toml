@@ -33,7 +33,8 @@ says    = "FAIL release sums"
 needs   = ["build/flow/final.def", "build/flow/final.v", "build/flow/final.gds",
            "build/eco1/flow/final.def", "build/eco1/flow/final.v", "build/eco1/flow/final.gds",
            "build/140gbd/flow/final.def", "build/140gbd/flow/final.v", "build/140gbd/flow/final.gds",
-           "build/compact/flow/final.def", "build/compact/flow/final.v", "build/compact/flow/final.gds"]
+           "build/compact/flow/final.def", "build/compact/flow/final.v", "build/compact/flow/final.gds",
+           "build/eco2/flow/final.def", "build/eco2/flow/final.v", "build/eco2/flow/final.gds"]
 release = true
 
 # ------------------------------------------------------------------------------
