@@ -133,10 +133,11 @@ CORNER_INPUTS := $(FAST_CELL_LIBS) $(FAST_MACRO_LIBS) $(RCX_RULES) $(PNR_HOOKS)
 
 # A layout of its own may replace a stage's script by one of the same name in
 # STAGE_SCRIPT_DIR, which then joins the stage's inputs, and may add inputs to
-# a stage as STAGE_EXTRA_<stage>. FLOW_PIN_DEF names a DEF whose pins such a
-# script copies.
+# a stage as STAGE_EXTRA_<stage>. Of several folders there, the first that
+# holds the script gives it. FLOW_PIN_DEF names a DEF whose pins such a script
+# copies.
 STAGE_SCRIPT_DIR ?=
-stage_script = $(or $(wildcard $(if $(STAGE_SCRIPT_DIR),$(STAGE_SCRIPT_DIR)/$(1).tcl)),flow/$(1).tcl)
+stage_script = $(or $(firstword $(wildcard $(addsuffix /$(1).tcl,$(STAGE_SCRIPT_DIR)))),flow/$(1).tcl)
 stage_extra  = $(filter-out $($(1)_inputs),$(call stage_script,$(1))) $(STAGE_EXTRA_$(1))
 export FLOW_PIN_DEF
 

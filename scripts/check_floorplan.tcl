@@ -4,10 +4,10 @@
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-# A layout of its own reads its settings over the shared ones. The make
-# rules export FLOW_SETTINGS empty for the 1.x layouts.
+# A layout of its own reads its settings over the shared ones, in the order
+# given. The make rules export FLOW_SETTINGS empty for the 1.x layouts.
 set derivative [expr {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""}]
-if {$derivative} { source $::env(FLOW_SETTINGS) }
+foreach settings_file [expr {$derivative ? $::env(FLOW_SETTINGS) : {}}] { source $settings_file }
 
 set stage   $::env(FLOW_STAGE)
 set def     [expr {[info exists ::env(FLOW_CHECK_DEF)] ? $::env(FLOW_CHECK_DEF) : "$flow_dir/$stage.def"}]

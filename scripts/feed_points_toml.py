@@ -6,7 +6,11 @@
 import json
 import sys
 
-source, target = sys.argv[1:3]
+# A level whose limits set the power run's corner and window gets only the
+# feed points (--sources-only).
+arguments = sys.argv[1:]
+sources_only = "--sources-only" in arguments
+source, target = [argument for argument in arguments if argument != "--sources-only"][:2]
 with open(source) as handle:
     feeds = json.load(handle)
 
@@ -16,11 +20,14 @@ lines = [
     f"# M7 feed array at a pitch of {feeds['pitch_um']:.3f} um, the specification's array of 40 um or finer.",
     "",
     "[power]",
-    "# The specification's targets, the drop among them, hold at SS.",
-    'corner = "SS"',
-    'from_ns = "traffic_start_ns"',
-    'to_ns = "traffic_end_ns"',
 ]
+if not sources_only:
+    lines += [
+        "# The specification's targets, the drop among them, hold at SS.",
+        'corner = "SS"',
+        'from_ns = "traffic_start_ns"',
+        'to_ns = "traffic_end_ns"',
+    ]
 for net in ("VDD", "VSS"):
     points = ", ".join(f'["{layer}", {x:.3f}, {y:.3f}]' for layer, x, y in feeds[net])
     if not points:
