@@ -156,13 +156,13 @@ eco-paths: $(foreach layout,release eco,$(ECO_PATH_CORNERS:%=$(ECO_PATH_DIR)/$(l
 # ------------------------------------------------------------------------------
 #  Hand-off views of a release
 # ------------------------------------------------------------------------------
-# make handoff writes the views of release 3.1, the ECO of the compact
-# derivative, from its passed sign-off run into build/handoff, and checks
-# that its abstract keeps the outline and pins of release 3.0's. RELEASE=3.0,
-# 2.0, 1.1 and 1.0 write those of the earlier layouts into build/handoff-3.0,
-# build/handoff-2.0, build/handoff-1.1 and build/handoff-1.0. Each reads only
-# a signed layout and rebuilds nothing.
-RELEASE ?= 3.1
+# make handoff writes the views of release 4.0, the low-power layout of the
+# compact derivative, from its passed sign-off run into build/handoff, and
+# checks that its abstract keeps the outline and pins of release 3.1's.
+# RELEASE=3.1, 3.0, 2.0, 1.1 and 1.0 write those of the earlier layouts into
+# build/handoff-3.1, build/handoff-3.0 and so on; 3.1's abstract is checked
+# against 3.0's. Each reads only a signed layout and rebuilds nothing.
+RELEASE ?= 4.0
 
 .PHONY: handoff
 handoff:
@@ -175,10 +175,13 @@ else ifeq ($(RELEASE),2.0)
 else ifeq ($(RELEASE),3.0)
 	$(COMPACT_MAKE) handoff-views HANDOFF_RELEASE=3.0 HANDOFF_DIR=build/handoff-3.0 HANDOFF_RUN=build/signoff/$(COMPACT_NAME)
 else ifeq ($(RELEASE),3.1)
-	$(ECO2_MAKE) handoff-views HANDOFF_RELEASE=3.1 HANDOFF_DIR=build/handoff HANDOFF_RUN=build/signoff/$(ECO2_NAME)
+	$(ECO2_MAKE) handoff-views HANDOFF_RELEASE=3.1 HANDOFF_DIR=build/handoff-3.1 HANDOFF_RUN=build/signoff/$(ECO2_NAME)
 	$(MAKE) --no-print-directory eco2-abstract-compare
+else ifeq ($(RELEASE),4.0)
+	$(LP_MAKE) handoff-views HANDOFF_RELEASE=4.0 HANDOFF_DIR=build/handoff HANDOFF_RUN=build/signoff/$(LP_NAME)
+	$(MAKE) --no-print-directory lp-abstract-compare
 else
-	@echo "handoff: no release $(RELEASE); releases are 1.0, 1.1, 2.0, 3.0 and 3.1"; exit 1
+	@echo "handoff: no release $(RELEASE); releases are 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0"; exit 1
 endif
 
 # ------------------------------------------------------------------------------

@@ -144,3 +144,15 @@ lp-power-units:
 	@python3 scripts/signoff/power_units.py $(POWER_RUN) --netlist $(POWER_NETLIST) --limits $(POWER_LIMITS) \
 	    --json $(POWER_TABLE)/$(notdir $(POWER_RUN)).json > $(POWER_TABLE)/$(notdir $(POWER_RUN)).txt; \
 	  status=$$?; cat $(POWER_TABLE)/$(notdir $(POWER_RUN)).txt; exit $$status
+
+# ------------------------------------------------------------------------------
+#  Path classes
+# ------------------------------------------------------------------------------
+# The worst setup path of each core_clk path class on the revision's layout,
+# as make compact-classes gives them for the compact derivative
+.PHONY: lp-classes
+
+lp-classes:
+	$(MAKE) --no-print-directory grade-classes CLASS_DEF=$(or $(LP_CLASS_DEF),$(LP_FLOW)/final.def) \
+	    CLASS_SDC_FILE=constraints/$(DESIGN)_$(CLASS_MODE).sdc \
+	    CLASS_OUT=$(LP_DIR)/classes/$(basename $(notdir $(or $(LP_CLASS_DEF),final.def)))_$(CLASS_MODE)
