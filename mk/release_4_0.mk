@@ -156,3 +156,21 @@ lp-classes:
 	$(MAKE) --no-print-directory grade-classes CLASS_DEF=$(or $(LP_CLASS_DEF),$(LP_FLOW)/final.def) \
 	    CLASS_SDC_FILE=constraints/$(DESIGN)_$(CLASS_MODE).sdc \
 	    CLASS_OUT=$(LP_DIR)/classes/$(basename $(notdir $(or $(LP_CLASS_DEF),final.def)))_$(CLASS_MODE)
+
+# ------------------------------------------------------------------------------
+#  Hand-off models against release 3.1
+# ------------------------------------------------------------------------------
+# Clock insertion and the port arcs of the functional models of releases 3.1
+# and 4.0 at each corner, from the views that make handoff wrote, for the
+# integration notes. Nothing is rebuilt.
+LP_MODEL_REFERENCE ?= build/handoff-3.1
+LP_MODEL_NEW       ?= build/handoff
+
+.PHONY: lp-models-compare
+
+lp-models-compare:
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "== func $$corner"; \
+	  python3 scripts/handoff/compare_models.py $(LP_MODEL_REFERENCE)/$(DESIGN)_func_$$corner.lib \
+	      $(LP_MODEL_NEW)/$(DESIGN)_func_$$corner.lib --names 3.1 4.0 || exit 1; \
+	done
