@@ -101,11 +101,13 @@ lp-make-%:
 #  Abstract against release 3.1
 # ------------------------------------------------------------------------------
 # Release 4.0 drops into the 3.x slot, so its abstract must keep the outline
-# and pins of the release 3.1 abstract. Both are cut from built final DEFs.
+# and pins of the release 3.1 abstract. Both are cut from built final DEFs,
+# 3.1's into a folder of this rule's own, since the 3.1 hand-off may cut its
+# abstract at the same time.
 lp-abstract-compare:
-	+$(ECO2_MAKE) handoff-abstract ABSTRACT_DIR=$(ECO2_DIR)/abstract
+	+$(ECO2_MAKE) handoff-abstract ABSTRACT_DIR=$(LP_DIR)/abstract_3_1
 	+$(LP_MAKE) handoff-abstract ABSTRACT_DIR=$(LP_DIR)/abstract
-	python3 scripts/handoff/compare_abstract.py --reference $(ECO2_DIR)/abstract/$(DESIGN).lef \
+	python3 scripts/handoff/compare_abstract.py --reference $(LP_DIR)/abstract_3_1/$(DESIGN).lef \
 	    --layout $(LP_DIR)/abstract/$(DESIGN).lef
 
 # ------------------------------------------------------------------------------
