@@ -84,3 +84,20 @@ bridgton_ess_compact-eco2,setup_slack_ns,0.03842
 bridgton_ess_compact-eco2,synth_cells,24731
 bridgton_ess_compact-eco2,timed_endpoints,23312
 bridgton_ess_compact-eco2,wire_length_um,181996
+bridgton_ess_compact_lp,bench_block_latency_cycles,67
+bridgton_ess_compact_lp,bench_traffic_end_ns,51865.7
+bridgton_ess_compact_lp,bench_traffic_start_ns,46828.6
+bridgton_ess_compact_lp,bench_window_rate_pct,100
+bridgton_ess_compact_lp,cell_area_um2,4118.16
+bridgton_ess_compact_lp,core_area_um2,13882
+bridgton_ess_compact_lp,die_area_um2,14949
+bridgton_ess_compact_lp,excepted_endpoints,2592
+bridgton_ess_compact_lp,exceptions,10
+bridgton_ess_compact_lp,hold_slack_ns,0.0061
+bridgton_ess_compact_lp,max_delays_ns,0.984
+bridgton_ess_compact_lp,period_ns,0.984
+bridgton_ess_compact_lp,power_mw,46.576
+bridgton_ess_compact_lp,setup_slack_ns,0.012445
+bridgton_ess_compact_lp,synth_cells,25213
+bridgton_ess_compact_lp,timed_endpoints,21230
+bridgton_ess_compact_lp,wire_length_um,178408
