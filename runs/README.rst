@@ -182,3 +182,21 @@ core_clk unless noted, and area is the die area.
      - 0
      - 0
      - 14,949 (3.x), 18,291
+   * - 2026-12-26-lp-baseline
+     - a07e113 (layout), ed27142
+     - power check alone on the release 3.1 layout: 48.577 mW, with the sum by unit
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 14,949
+   * - 2026-12-26-lp-trials
+     - working tree, settings committed at a575050
+     - release 4.0 placement estimates and five routed trials with the power check alone (47.812 to 46.576 mW); trial E is the release layout
+     - +10.0 (flow, trial E)
+     - 0
+     - +6.3 (flow, FF)
+     - 0
+     - 0
+     - 14,949
