@@ -10,8 +10,9 @@ Bridgton-ESS specification and interface description. The speed grade for
 140 GBd (specification, section 14) was reviewed the same way, and its
 findings are S1 to S5, and so were the compact derivative (specification,
 section 15), whose findings are C1 to C5, and its metal-only ECO of release
-3.1 (specification, section 16), whose findings are E1 to E5. No
-requirement was eased. The last column names the test or run that covers the fault, with its
+3.1 (specification, section 16), whose findings are E1 to E5, and its
+low-power revision of release 4.0 (specification, section 17), whose
+findings are L1 to L4. No requirement was eased. The last column names the test or run that covers the fault, with its
 result at the commit that carries this file.
 
 1 Findings
@@ -204,6 +205,26 @@ argument, and layout runs by their record under runs/.
      - CI took 1,719 s on an idle machine, and a 3.1 part with the compact route, the ECO stage and its proof would add 400 to 500 s.
      - CI runs lock, design and bench on the 3.1 configuration only, the ECO stage and its proof run in make signoff, and the layouts' CI parts run side by side in four lanes.
      - CI time from a clean clone with an empty HOME, in the release record of 3.1.
+   * - L1
+     - high
+     - A goal on power_mw less macro_power_mw counts the macros' read-data nets, whose loads are cell inputs, in the macro term (1.0: 34.2 mW against 34.0 specified). Moving logic onto or off the macro outputs, as the counts register's revert does, shifts 0.1 to 0.15 mW between the terms with no saving.
+     - The goal bounds power_mw at 46.8 mW (48.58 less 1.78), with the macros' 34.0 mW fixed, and the command's breakdown of 3.1 is recorded first as the baseline of every saving.
+     - runs/2026-12-26-lp-baseline (3.1: 48.577 mW, 34.297 mW macro term) and runs/2026-12-26-lp-trials (4.0 layout: 46.576 mW, 34.171 mW macro term), and the power_mw goal in the 4.0 sign-off.
+   * - L2
+     - medium
+     - The clock-gating change was sized from the packer's accept rate and ranked last, while each of the packer's 13 word positions (416 flip-flops) is written once in 13 accepted words and the 20 error counters (320 flip-flops) never change without parity errors, yet all took the clock every cycle.
+     - One gate per word position, enabled by an accepted word at that position, and one for the counters, enabled by an increment, a clear or the core reset, since the counters are reset through their data inputs. Judged first.
+     - Bench (16 runs), coverage and mutants on the 4.0 RTL, the core_reset and both_resets runs with the gated counters, the four-state reset check on the 4.0 RTL and netlists, and the measured saving of 0.77 mW for both gates in runs/2026-12-26-lp-trials.
+   * - L3
+     - medium
+     - Judging every change at placement cannot judge the clock tree, hold and post-route recovery, and a placement estimate calibrated by one factor on 3.1's total hides the tree that removed flip-flops and clock gates take away.
+     - Placement estimates add the tree's share per sink, and the clock tree and post-route changes are judged on routed trials with the command's power check alone.
+     - runs/2026-12-26-lp-trials: estimates at placement, and the power check on five routed trials (47.812, 47.155, 46.810, 46.684 and 46.576 mW).
+   * - L4
+     - medium
+     - The clock tree is a power lever, so 4.0's insertion delay may move by tens of ps against 3.x (225.6 to 241.5 ps at SS), and a top level balanced for 3.1 sees every port window shifted while the abstract compare still passes.
+     - The drop-in rule is outline, pins and port budgets. The integration notes give 4.0's clock insertion at SS, TT and FF and its port arcs beside 3.1's, from the hand-off models, so that the top level balances its clock again.
+     - Integration notes, section 15, from make handoff of releases 4.0 and 3.1.
 
 2 Checked and found sound
 =========================
@@ -225,3 +246,13 @@ clearing both bits and a core reset alone keeping them, about 16 gates
 fitting the three reg_clk groups, every new reg_clk path between two
 flip-flops having at least two gates against 3.6 ps of reg_clk skew at FF,
 chain 7 keeping its order and length, and no new crossing.
+
+For release 4.0 the reviewer found these sound: about 5,030 flip-flops and
+4.5 to 5.5 mW on the clock side of the compact layout, the counts
+register's revert at about +38 ps placed and +12 to +18 ps routed on the
+compare cycle with the read cycle relaxed and the latency unchanged, the
+locked power settings, which a project file cannot change, the workload's
+name and its window of 640 blocks at full rate, the outline goal around
+14,949 um2, the spare rule with an empty list of used spares, the
+threshold-voltage swap helping hold at FF, and a sixth CI lane of the
+compact lane's size.

@@ -644,3 +644,50 @@ manifest.txt                       Names release 3.1, its sign-off run and commi
 
 The abstracts of releases 3.0 and 3.1 have the same cell name as the 1.x
 and 2.0 abstracts, so no two of them may be placed in one library.
+
+15 Release 4.0, the low-power layout
+====================================
+
+Release 4.0 is a new layout of the compact derivative with the function of
+release 3.1 and less power. It drops into the 3.x slot: the outline
+(154.656 x 96.660 um), the keep-out, the pin names, sides, positions and
+shapes, the supply pins and the feed points are those of sections 13.1 and
+13.2, and ``make handoff`` checks that its abstract keeps the outline and
+pins of the 3.1 abstract. The port budgets, modes and register map are
+those of release 3.1, so software and the top level's constraints need no
+change. Its clock trees are new, so the top level must balance its clock to
+the insertion delays of section 15.2.
+
+15.1 Power
+----------
+
+The block takes 46.6 mW on the workload at SS (release 3.1: 48.6 mW), of
+which 34.2 mW are in the macros, so the 32 slices of the DSP take about
+64 mW less. The static drop on the worst rail is given in section 15.4. The
+feed points and the top level's share of the drop are those of section
+13.2.
+
+15.2 Clocks
+-----------
+
+The insertion delay and skew of release 4.0's trees are given in the
+following table beside those of 3.x (section 13.3), over every register and
+macro clock pin with extracted wires. Both modes have the same trees.
+
+======== ====== ======================== ======================== ==================
+Clock    Corner Release 4.0              Release 3.x              Change of maximum
+======== ====== ======================== ======================== ==================
+core_clk SS     238.7 to 261.8 ps (23.2) 225.6 to 241.5 ps (15.9) +20.3 ps
+core_clk TT     173.0 to 189.8 ps (16.8) 162.2 to 175.1 ps (12.9) +14.7 ps
+core_clk FF     134.4 to 149.5 ps (15.1) 127.1 to 140.7 ps (13.6) +8.8 ps
+reg_clk  SS     107.0 to 113.3 ps (6.4)  107.4 to 111.7 ps (4.3)  +1.6 ps
+reg_clk  TT     77.9 to 83.2 ps (5.3)    78.8 to 82.2 ps (3.4)    +1.0 ps
+reg_clk  FF     60.3 to 67.0 ps (6.6)    62.3 to 65.9 ps (3.6)    +1.1 ps
+======== ====== ======================== ======================== ==================
+
+The skew is given in brackets. The core_clk tree is about 20 ps later at SS
+than in 3.x, because its leaves drive more registers at a slower edge, and
+the packer's word positions and the error counters sit behind clock gates
+of their own. A top level balanced for release 3.1 must move its core_clk
+insertion to the new figures. The timing models of the hand-off carry the
+figures of the clock tree paths, and section 15.3 compares them with 3.1's.

@@ -964,3 +964,204 @@ write_dropped and cfg_rdata[2] also capture crossings from the core domain
 under the 984 ps bound. No spare gate sits on those paths: the drop enters
 write_dropped's table term, which only reg_clk paths reach, and the status
 bit enters the local read term of cfg_rdata[2], not its response term.
+
+17 Release 4.0
+==============
+
+17.1 What differs
+-----------------
+
+The DSP carries 32 slices, so each milliwatt of a slice's cells counts 32
+times. Release 4.0 is a fifth layout of the block, named
+``bridgton_ess_compact_lp``, with the function of release 3.1 in its RTL, at
+130 GBd (core_clk 0.984 ns), in the slot of the compact derivative. The
+outline (154.656 x 96.660 um), keep-out, pin names, sides and positions,
+floorplan, power grid and the 36 spare groups are those of release 3.0, and
+every spare is tied again, because the change of release 3.1 is now in the
+RTL. Every limit of the compact derivative stands. The new target is the
+block's power on the workload at SS, at most 46.8 mW against 48.58 mW for
+release 3.1, with the workload, its window, the corner and the macro figures
+fixed by the specification's limits. The differences are given in the
+following table.
+
+============================== ============================== ==============================
+Item                           Release 3.1                    Release 4.0
+============================== ============================== ==============================
+Sources                        release 3.0 with eco/eco2      release 3.1 with the patches
+                                                              in low_power/
+Packer word store              416 flip-flops on the free     13 words of 32, each behind a
+                               clock                          clock gate of its own
+Error counters                 320 flip-flops on the free     one clock gate for all 20
+                               clock                          counters
+Counts register of a stage     three shifted 31-bit counts    the 63-bit table word, as in
+                               and three parity flags (96)    1.x (63)
+Clock tree leaves              aim at 33 ps at the registers  aim at 60 ps
+Macro clock chains             BUFx12f trunks                 BUFx2 trunks, BUFx12f for the
+                                                              allocator's eight pins
+Threshold voltage              as repaired                    LVT and SLVT logic with slack
+                                                              moved to RVT after the route
+Power at SS, workload          48.58 mW                       46.58 mW
+============================== ============================== ==============================
+
+The RTL changes are the patches in low_power/, which make applies after
+those of release 3.1 to a copy under build/lp. The design file, sign-off
+configuration and build folder are the revision's own, and its stage
+scripts (flow/lp) come before those of the compact derivative, so no
+earlier layout changes.
+
+17.2 Power of release 3.1
+-------------------------
+
+The sign-off command's power check on the release 3.1 layout gives
+48.58 mW, of which 34.30 mW is in the macros (the fixed 34.0 mW and the
+switching of their read-data nets), 3.60 mW in the clock network, 6.29 mW
+in the flip-flops and 4.40 mW in the other cells. Its per-instance figures,
+summed by unit by ``make lp-power-units``, are given in the following
+table. A cell that the flow named after the RTL belongs to its unit, and an
+unnamed cell to the unit that it drives.
+
+================= ====== ====== ========== ==========
+Unit              Cells  Flops  Flops (mW) Total (mW)
+================= ====== ====== ========== ==========
+Packer            1,372  424    0.402      0.466
+Allocator         4,733  247    0.399      1.836
+Stages 0 to 15    15,386 3,016  3.878      6.270
+Label delay       1,446  720    1.054      1.121
+Formatter         383    105    0.161      0.193
+Register side     784    158    0.063      0.067
+Error counters    2,043  320    0.313      0.371
+Clock tree        451    0      0          3.575
+Clock gates       18     0      0          0.022
+Hold buffers      1,413  0      0          0.231
+Ports             167    0      0          0.090
+Spares            396    36     0.033      0.033
+Macros            20     0      0          0.297
+================= ====== ====== ========== ==========
+
+A flip-flop that holds its value costs about 0.95 uW on the workload, and
+its share of the clock tree about 0.6 uW more (2.92 mW of tree buffers over
+4,898 sinks). The clock side of the flip-flops therefore holds most of what
+the block can recover, and the changes below take it in the order of the
+table.
+
+17.3 Changes
+------------
+
+Each change, its reason from the table, its estimate and its measured
+saving are given in the following table. The RTL changes were estimated at
+placement from the per-flip-flop power of section 17.2 and the tree's share
+per sink, and each change was measured on a routed trial with the sign-off
+command's power check (run record 2026-12-26-lp-trials).
+
+================================ =========================================== ========== ==========
+Change                           Reason in the release 3.1 table             Estimate   Measured
+================================ =========================================== ========== ==========
+Clock gates on the packer's 13   416 ring flip-flops at 0.39 mW, each        1.08 mW    0.77 mW
+word positions and the 20 error  written once in 13 words; 320 counter
+counters                         flip-flops at 0.31 mW, idle
+Counts register in its 1.x form  1,536 counts and parity flip-flops at       0.95 mW    0.66 mW
+                                 1.88 mW, 528 more than the 1.x form
+Clock tree: leaf slew and small  tree 3.58 mW, of it 0.37 mW in 59 BUFx12f   0.2 to     0.35 mW
+macro chain trunks               chain trunks                                0.5 mW
+Threshold voltage to RVT after   LVT and SLVT logic at 1.6 mW, of which      0.3 to     0.13 mW,
+the route, with the allocator's  0.24 mW leakage                             0.6 mW     with the
+chain on BUFx12f                                                                        chain
+Leaves at 60 ps instead of 50    296 leaves at 1.60 mW                       none       0.11 mW
+Fewer hold buffers               0.23 mW, 1,112 of 1,413 on scan paths       0.1 to     not made
+                                                                             0.2 mW
+================================ =========================================== ========== ==========
+
+The word-position gate is enabled by an accepted word at that position, so
+that its enable comes from in_valid through the position decode and meets
+the 390 ps input budget at the gate. The counter gate is enabled by any
+increment, any clear and the core reset, since the counters are reset
+through their data inputs and would otherwise keep their count over a
+reset. Both gates are the clock gate wrapper's, with the test enable on
+scan_en, so scan shifts every chain as before. The gated store needs each of
+the ring's 416 bits in exactly one word position, which holds at n = 16, and
+the packer stops elaboration at another n.
+
+The counts register in its 1.x form puts the mantissa shift and the parity
+back into the compare cycle (section 17.4). The macros' read-data nets then
+load the register alone, so the macros' share falls by 0.13 mW, which is a
+real saving of the read-data switching.
+
+The trees' leaves aim at 60 ps at SS. The sign-off limit is 60 ps at TT,
+where the layout reads at most 38.0 ps on a register clock pin. The macro clock chains delay the 25 fF macro
+pins to their registers' arrival with BUFx2 trunks, which need fewer and
+smaller stages than BUFx12f. One BUFx2 ahead of the allocator's eight
+threshold macro pins arrived 60 ps late in a trial, so chains of more than
+two pins keep BUFx12f.
+
+After the route, every LVT and SLVT logic cell whose outputs keep more than
+20 ps of setup slack moves to its RVT twin, which has the same footprint,
+so no wire changes. Cells on paths that fall under 10 ps, and cells that
+load the nets of such paths, go back, a round at a time. Flip-flops and
+clock gates keep their flavour, because their clock pins load trees that
+were balanced for them. The release layout moves 2,244 of 7,502 such cells.
+
+The hold buffers were not cut. The hold margins stay those of the compact
+derivative, and the gated branches and slower leaves raised the count from
+1,413 to 1,741 (0.28 mW), mostly on scan paths into SI pins at FF.
+
+17.4 Compare cycle and timing budget
+------------------------------------
+
+The compare cycle holds the register's clock to output into the 20 loads
+of each exponent bit, the mantissa shift by up to 15, the three 32-bit
+subtracts and the 4:1 select, as in the 1.x stage. The path classes of the
+release 4.0 layout at 0.984 ns, timed at SS by ``make lp-classes``, are
+given in the following table beside those of the compact derivative. The
+placed column has ideal clocks, the routed one extracted wires and the
+trees.
+
+=================================== ========== ========== ========== ==========
+Path class                          3.0,       3.0,       4.0,       4.0,
+                                    placed     routed     placed     routed
+=================================== ========== ========== ========== ==========
+Stage compare                       +51.0 ps   +49.2 ps   +38.6 ps   +22.3 ps
+Stage read                          +183.7 ps  +127.8 ps  +525.6 ps  +464.3 ps
+Stage result to next macro          +654.5 ps  +615.6 ps  +557.8 ps  +535.2 ps
+Threshold read data to residual     +47.8 ps   +42.0 ps   +57.6 ps   +21.9 ps
+Carry loop                          +77.8 ps   +72.1 ps   +32.5 ps   +59.4 ps
+Allocator state onward              +80.8 ps   +70.5 ps   +74.3 ps   +35.9 ps
+Stall to gate and read enables      +262.4 ps  +299.6 ps  +366.6 ps  +99.5 ps
+Crossings under the period bound    +210.8 ps  +121.2 ps  +244.3 ps  +192.3 ps
+=================================== ========== ========== ========== ==========
+
+The read cycle keeps only the macro's clock to output and the register's
+setup, so it gains about 340 ps. The compare cycle loses about 27 ps routed
+against the compact derivative's, and the threshold-voltage recovery then
+spends the routed slack of every class down to its floor, so several
+classes meet near +20 ps. The worst routed path of the layout is the
+threshold read data's parity into the counter gate's enable, at +17.1 ps,
+because the gate is clocked about 130 ps ahead of the counters. These are
+the flow's own figures. The sign-off figures are in section 17.5.
+
+17.5 Sign-off figures
+---------------------
+
+The sign-off figures of release 4.0 are given in the following table beside
+those of release 3.1. They come from the release run named in the README,
+whose layout is that of the routed trials' trial E.
+
+================================== ================ ================ ==========
+Figure                             Release 3.1      Release 4.0      Limit
+================================== ================ ================ ==========
+Power, workload at SS              48.58 mW         46.58 mW         46.8 mW
+Macro term of the power            34.30 mW         34.17 mW         .
+Setup at SS, func                  +38.4 ps         +12.4 ps         0
+Hold at FF                         +7.9 ps          +6.1 ps          0
+Scan shift setup at SS             +117.5 ps        +186.3 ps        0
+Static drop, worst rail            1.93% (12.2 mV)  1.85% (11.7 mV)  3%
+Register clock slew at TT          .                38.0 ps          60 ps
+Synthesized cells                  24,731           25,213           .
+Placed cells                       28,940           29,389           .
+SLVT share of logic cells          6.8%             6.2%             32%
+Wire length                        181,996 um       178,408 um       .
+================================== ================ ================ ==========
+
+The worst setup path is the threshold macros' read data through the parity
+check into the counter gate's enable, at +12.4 ps, and the worst hold path
+is a register port input at FF, at +6.1 ps. Macro timing and power rest on
+the estimated views of section 4, so these figures are estimates.
