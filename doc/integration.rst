@@ -691,3 +691,20 @@ the packer's word positions and the error counters sit behind clock gates
 of their own. A top level balanced for release 3.1 must move its core_clk
 insertion to the new figures. The timing models of the hand-off carry the
 figures of the clock tree paths, and section 15.3 compares them with 3.1's.
+
+15.4 Drop, spares and views
+---------------------------
+
+The block's own static drop at its workload power of 46.6 mW at SS is
+11.7 mV, 1.85% of 0.63 V, on VDD (VSS: 11.2 mV, 1.78%), so the top level
+must keep its own drop to the feed points of section 13.2 within 1.15%
+(7.2 mV).
+
+The 36 spare groups of section 13.4 stand at the same places, with every
+input tied and every output open. The spares that release 3.1 used are free
+again, because its change is in the RTL of release 4.0.
+
+``make handoff`` writes the views of release 4.0 into build/handoff, and
+``make handoff RELEASE=3.1`` those of release 3.1 into build/handoff-3.1.
+The abstract of 4.0 has the cell name bridgton_ess, as every earlier
+abstract, so no two of them may be placed in one library.

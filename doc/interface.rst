@@ -11,8 +11,9 @@ outcome wherever two requests can meet on one address or resource. The
 function itself is given in the Bridgton-ESS specification, section 2. All
 figures are for the window length n = 16 unless stated. This description is
 of release 3.1, which drops a stage table write to word address 64 to 127
-and reports it in STATUS.address_dropped (section 3.3). Releases 1.1, 2.0
-and 3.0 have the function of release 1.1, and release 1.0 differs from it in
+and reports it in STATUS.address_dropped (section 3.3). Release 4.0 has the
+function of release 3.1, and what this description says of 3.1 holds for
+it. Releases 1.1, 2.0 and 3.0 have the function of release 1.1, and release 1.0 differs from it in
 one outcome of a table write. Where an outcome depends on the release, the
 release is named.
 
@@ -203,7 +204,7 @@ steps to the next word, wrapping from 127 to 0.
 Release        Drained                                          Not drained
 ============== ================================================ ==================================
 1.0 to 3.0     Written at word k - 64, write_dropped unchanged  Dropped, write_dropped set
-3.1            Dropped, write_dropped and address_dropped set   Dropped, write_dropped and
+3.1 and 4.0    Dropped, write_dropped and address_dropped set   Dropped, write_dropped and
                                                                 address_dropped set
 ============== ================================================ ==================================
 
@@ -272,8 +273,8 @@ Table write just after pause is cleared                 Dropped, because a resum
 Table write while the core domain is in reset           Dropped, because drained is 0
 Table write with table number 20 to 31, drained         Dropped, write_dropped set (in release 1.0 write_dropped is unchanged)
 Table write with table number 20 to 31, not drained     Dropped, write_dropped set, in every release
-Stage table write to word 64 to 127, drained            3.1: dropped, both STATUS bits set. Earlier: written at word k - 64
-Stage table write to word 64 to 127, not drained        3.1: dropped, both STATUS bits set. Earlier: dropped, write_dropped set
+Stage table write to word 64 to 127, drained            3.1, 4.0: dropped, both STATUS bits set. Earlier: written at word k - 64
+Stage table write to word 64 to 127, not drained        3.1, 4.0: dropped, both STATUS bits set. Earlier: dropped, write_dropped set
 Threshold table write to word 64 to 127                 Written when drained, as for words 0 to 63, in every release
 STATUS write with bits 1 and 2 at 1, or bit 1 alone     write_dropped and address_dropped cleared
 STATUS write with bit 2 at 1 and bit 1 at 0             No change
