@@ -127,10 +127,12 @@ $(LP_DIR)/layout.png: $(LP_FLOW)/final.def flow/route_picture.tcl
 #  Power by unit
 # ------------------------------------------------------------------------------
 # The sign-off command's power check alone, in a folder of its own, and its
-# per-instance power summed by unit, which must add up to its power_mw.
-# POWER_RUN names the run's folder and POWER_NETLIST the final netlist that
-# it read, so that the sum also serves the release 3.1 layout.
-POWER_RUN     ?= build/signoff/$(LP)-power
+# per-instance power summed by unit, which must add up to its power_mw. The
+# run's table and report are copied beside the sum, because the sign-off
+# command's faults copy no file of its own output folders. POWER_RUN names
+# the folder that holds them and POWER_NETLIST the final netlist that the
+# run read, so that the sum also serves the release 3.1 layout.
+POWER_RUN     ?= $(LP_DIR)/power_run
 POWER_NETLIST ?= $(LP_FLOW)/final.v
 POWER_LIMITS  ?= signoff/$(LP_NAME).limits.toml
 POWER_TABLE   ?= $(LP_DIR)/power_units
@@ -139,6 +141,10 @@ POWER_TABLE   ?= $(LP_DIR)/power_units
 
 lp-power-table:
 	$(SIGNOFF) run $(LP_CONFIG) --only power --out build/signoff/$(LP)-power -j $(SIDE_JOBS)
+	rm -rf $(LP_DIR)/power_run
+	mkdir -p $(LP_DIR)/power_run/power
+	cp build/signoff/$(LP)-power/report.json $(LP_DIR)/power_run/
+	cp build/signoff/$(LP)-power/power/instances.tsv $(LP_DIR)/power_run/power/
 	$(MAKE) --no-print-directory lp-power-units
 
 lp-power-units:

@@ -40,9 +40,9 @@ release = true
 # cells without power, which the sum by unit must refuse.
 [[fault]]
 name    = "lp_power_units_packer_dropped"
-build   = "sed -i '/^u_packer\\./d' build/signoff/lp-power/power/instances.tsv"
+build   = "sed -i '/^u_packer\\./d' build/lp/power_run/power/instances.tsv"
 command = "make lp-power-units"
 says    = "FAIL power units"
-needs   = ["build/signoff/lp-power/power/instances.tsv", "build/signoff/lp-power/report.json",
+needs   = ["build/lp/power_run/power/instances.tsv", "build/lp/power_run/report.json",
            "build/lp/flow/final.v"]
 release = true
