@@ -209,7 +209,7 @@ argument, and layout runs by their record under runs/.
      - high
      - A goal on power_mw less macro_power_mw counts the macros' read-data nets, whose loads are cell inputs, in the macro term (1.0: 34.2 mW against 34.0 specified). Moving logic onto or off the macro outputs, as the counts register's revert does, shifts 0.1 to 0.15 mW between the terms with no saving.
      - The goal bounds power_mw at 46.8 mW (48.58 less 1.78), with the macros' 34.0 mW fixed, and the command's breakdown of 3.1 is recorded first as the baseline of every saving.
-     - runs/2026-12-26-lp-baseline (3.1: 48.577 mW, 34.297 mW macro term) and runs/2026-12-26-lp-trials (4.0 layout: 46.576 mW, 34.171 mW macro term), and the power_mw goal in the 4.0 sign-off.
+     - runs/2026-12-26-lp-baseline (3.1: 48.577 mW, 34.297 mW macro term) and runs/2026-12-26-lp-trials (4.0 layout: 46.576 mW, 34.171 mW macro term), and the power_mw goal in the 4.0 sign-off, which passed in run 2026-12-26-release-4.0 (goals 5 of 5).
    * - L2
      - medium
      - The clock-gating change was sized from the packer's accept rate and ranked last, while each of the packer's 13 word positions (416 flip-flops) is written once in 13 accepted words and the 20 error counters (320 flip-flops) never change without parity errors, yet all took the clock every cycle.
@@ -224,7 +224,7 @@ argument, and layout runs by their record under runs/.
      - medium
      - The clock tree is a power lever, so 4.0's insertion delay may move by tens of ps against 3.x (225.6 to 241.5 ps at SS), and a top level balanced for 3.1 sees every port window shifted while the abstract compare still passes.
      - The drop-in rule is outline, pins and port budgets. The integration notes give 4.0's clock insertion at SS, TT and FF and its port arcs beside 3.1's, from the hand-off models, so that the top level balances its clock again.
-     - Integration notes, section 15, from make handoff of releases 4.0 and 3.1.
+     - Integration notes, section 15.2, with 4.0's clock insertion at SS, TT and FF beside 3.x from the own clock check. The comparison of the hand-off models (make lp-models-compare, section 15.3) is not made yet, because the release run of 4.0 failed on one fault and its hand-off was not written.
 
 2 Checked and found sound
 =========================

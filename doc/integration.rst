@@ -685,12 +685,26 @@ reg_clk  TT     77.9 to 83.2 ps (5.3)    78.8 to 82.2 ps (3.4)    +1.0 ps
 reg_clk  FF     60.3 to 67.0 ps (6.6)    62.3 to 65.9 ps (3.6)    +1.1 ps
 ======== ====== ======================== ======================== ==================
 
-The skew is given in brackets. The core_clk tree is about 20 ps later at SS
-than in 3.x, because its leaves drive more registers at a slower edge, and
-the packer's word positions and the error counters sit behind clock gates
-of their own. A top level balanced for release 3.1 must move its core_clk
-insertion to the new figures. The timing models of the hand-off carry the
-figures of the clock tree paths, and section 15.3 compares them with 3.1's.
+The skew is given in brackets. The figures come from the own clock check on
+the 4.0 layout of run 2026-12-26-release-4.0 (the same layout as its
+recorded sign-off run), and those of 3.x from section 13.3. The core_clk
+tree is about 20 ps later at SS than in 3.x, because its leaves drive more
+registers at a slower edge, and the packer's word positions and the error
+counters sit behind clock gates of their own. A top level balanced for
+release 3.1 must move its core_clk insertion to the new figures.
+
+15.3 Timing models against release 3.1
+--------------------------------------
+
+The timing models of the hand-off carry the clock tree paths and the port
+arcs that a top level is balanced with. ``make lp-models-compare`` compares
+the functional models of releases 3.1 and 4.0 at SS, TT and FF, clock
+insertion and the largest setup, hold and clock-to-output arc of each
+interface. The 4.0 hand-off is written only from a passed release run, and
+the first release run of 4.0 failed on one fault of its configuration
+(run record 2026-12-26-release-4.0), so the comparison has not been made
+yet. Until it is, the clock insertion of section 15.2 is the figure to
+balance to.
 
 15.4 Drop, spares and views
 ---------------------------
