@@ -4,7 +4,7 @@ Bridgton-ESS is the enumerative sphere shaper slice of a coherent transponder
 DSP. It turns each 208-bit block from the framer into 128 amplitude labels
 from {1, 3, 5, 7} under a block energy bound, one window of 16 amplitudes per
 cycle, and is built as one flat ASAP7 block on a seven-layer stack (M1 to M7)
-with 16 stage-table and 4 threshold-table SRAM macros. It comes in three
+with 16 stage-table and 4 threshold-table SRAM macros. It comes in four
 layouts with the same ports, pin order and register map:
 
 - the 1.016 GHz grade for 130 GBd, core_clk 0.984 ns (`bridgton_ess`),
@@ -15,14 +15,18 @@ layouts with the same ports, pin order and register map:
   154.656 x 96.660 um (18% smaller) with 36 spare-cell groups for metal-only
   changes, release 3.0 with the function of release 1.1, and its metal-only
   ECO, release 3.1, which drops a stage table write to word address 64 to
-  127 and reports it in the new STATUS.address_dropped.
+  127 and reports it in the new STATUS.address_dropped;
+- the low-power revision of the compact derivative
+  (`bridgton_ess_compact_lp`), release 4.0, in the 3.x slot with the
+  function of release 3.1, at 46.6 mW on the workload at SS against
+  48.6 mW for release 3.1.
 
-![Routed layout of bridgton_ess_compact, release 3.1](runs/2026-12-26-release-3.1/layout.png)
+![Routed layout of bridgton_ess_compact_lp, release 4.0](runs/2026-12-26-release-4.0/layout.png)
 
-The picture is the routed layout of release 3.1 from run
-2026-12-26-release-3.1 (155 x 97 um, the north-east keep-out at the top
-right, three rows of stage macros with the threshold macros at the west).
-Its cells and their places are those of release 3.0.
+The picture is the routed layout of release 4.0 from run
+2026-12-26-release-4.0 (155 x 97 um, the north-east keep-out at the top
+right, three rows of stage macros with the threshold macros at the west),
+whose floorplan is that of release 3.0.
 
 ## Releases
 
@@ -37,11 +41,12 @@ gives.
 | 2.0 | b9c6c85 | 2026-12-25-release-2.0 | SIGNOFF PASS, release bars, all three configurations | the 140 GBd speed grade, a new layout of the 1.1 function at 0.914 ns; 1.0 and 1.1 rebuilt and signed off again |
 | 3.0 | fd24f72 | 2026-12-26-release-3.0 | SIGNOFF PASS, release bars, all four configurations | the compact derivative, a new layout of the 1.1 function with the 140 GBd grade's sources at 0.984 ns in an outline 18% smaller, with spare cells; 1.0, 1.1 and 2.0 rebuilt byte for byte and signed off again |
 | 3.1 | a07e113 | 2026-12-26-release-3.1 | SIGNOFF PASS, release bars, all five configurations | metal-only ECO on the 3.0 routed layout: a stage table write to word 64 to 127 is dropped and sets STATUS.write_dropped and STATUS.address_dropped; 13 spare gates and a spare flip-flop rewired, no cell added, removed, resized or moved; 1.0, 1.1, 2.0 and 3.0 rebuilt byte for byte and signed off again |
+| 4.0 | not released | 2026-12-26-release-4.0 at 1dbd2eb | SIGNOFF FAIL on the 4.0 configuration (faults 6 of 7, every other check passed); 1.0 to 3.1 SIGNOFF PASS and their hand-offs written | low-power layout of the compact derivative with the 3.1 function: clock gates on the packer's word positions and the error counters, the counts register in its 1.x form, a slower clock tree edge, small macro clock trunks and RVT recovery; 46.6 mW against 48.6 mW. The failed fault is mended at df18965, and the release run must be repeated |
 
 rtl/, tb/, model/ and the constraints, sign-off includes and flow settings of
 the released layouts stay as released, so that make rebuilds the 1.0, 1.1,
-2.0 and 3.0 databases byte for byte. `make signoff` checks that their final
-DEF, netlist and GDS keep the sha256 of the release 3.0 record (`make
+2.0, 3.0 and 3.1 databases byte for byte. `make signoff` checks that their
+final DEF, netlist and GDS keep the sha256 of the release 3.1 record (`make
 release-sums`).
 
 Release 1.1 is an ECO on the 1.0 routed database. Its RTL, model and
@@ -81,6 +86,22 @@ configuration is signoff/eco2/bridgton_ess_compact.toml, with a [frozen]
 table from the 3.0 final DEF. The specification, section 16, gives the
 change and its mapping.
 
+Release 4.0 is a new layout of the compact derivative for lower power. Its
+sources are the release 3.1 copy with the three patches in low_power/ (a
+clock gate for each of the packer's word positions, one for the error
+counters, and the stage's counts register in its 1.x form), applied by make
+to a copy under build/lp. It keeps the compact derivative's floorplan,
+placement scripts and constraints, and its own stage scripts (flow/lp, read
+before flow/compact) aim the clock tree's leaves at a slower edge, build the
+macro clock chains from small buffers and move LVT and SLVT logic with setup
+slack to RVT after the route. Its design file
+(designs/bridgton_ess_compact_lp.json), sign-off configuration
+(signoff/bridgton_ess_compact_lp.toml with signoff/lp) and build folder
+(build/lp) are its own. The specification, section 17, gives the power
+table of 3.1, each change with its reason and measured saving, and the
+timing budget. `make lp-power-units` sums a power run's per-instance figures
+by unit.
+
 ## Targets and results
 
 The figures of 1.0 come from run 2026-12-25-release at commit 4de42a2, those
@@ -89,29 +110,32 @@ of 1.1 from run 2026-12-25-release-1.1 at commit f02b78a, those of the
 of the compact derivative from run 2026-12-26-release-3.0 at commit fd24f72,
 which rebuilt the three earlier layouts byte for byte and gave their figures
 again, and those of release 3.1 from run 2026-12-26-release-3.1 at commit
-a07e113, which rebuilt the four earlier layouts byte for byte. Slack is
+a07e113, which rebuilt the four earlier layouts byte for byte. Those of
+release 4.0 come from run 2026-12-26-release-4.0 at commit 1dbd2eb, which
+rebuilt the five earlier layouts byte for byte and failed on one fault of
+the 4.0 configuration, so release 4.0 is not signed off. Slack is
 the sign-off command's, with extracted parasitics.
 
-| Target | Specification | Release 1.0: run 2026-12-25-release, 4de42a2 | Release 1.1: run 2026-12-25-release-1.1, f02b78a | Release 2.0, 140 GBd: run 2026-12-25-release-2.0, b9c6c85 | Release 3.0, compact: run 2026-12-26-release-3.0, fd24f72 | Release 3.1, compact ECO: run 2026-12-26-release-3.1, a07e113 | Source |
-|---|---|---|---|---|---|---|---|
-| Throughput | 100% window rate | 100% | 100% | 100% | 100% | 100% | bench workload |
-| Latency, last input word to last label | at most 96 cycles | 67 (design 59 to 74) | 67 | 67 | 67 | 67 | bench workload |
-| core_clk setup at SS, 5% OCV, 30 ps | slack >= 0 at 0.984 ns (1.x), 0.914 ns (2.0) | +33.6 ps | +33.6 ps | +27.4 ps | +38.4 ps (a crossing under the 984 ps bound) | +38.4 ps (the same crossing as 3.0) | sign-off |
-| Hold, SS and FF, both modes | slack >= 0 | +6.4 ps (FF) | +6.4 ps (FF) | +6.7 ps (FF) | +8.0 ps (FF) | +7.9 ps (FF) | sign-off |
-| Scan shift at 100 MHz, setup at SS | slack >= 0 | +176.3 ps | +176.3 ps | +163.3 ps | +118.4 ps | +117.5 ps | sign-off |
-| Port budgets 390, 440 ps and 2.0 ns | met | met, port registers within 7.1 ps of the mean | met | met, port registers within 28.9 ps of the mean | met, port registers within 9.8 ps of the mean | met, port registers within 9.8 ps of the mean | sign-off |
-| Outline | 1.6:1 at 52%, 18,200 to 18,300 um2 (3.0: at 65%) | 171.072 x 106.920 um, 18,291 um2 | unchanged | unchanged, abstract equal to 1.1's in outline and pins | 154.656 x 96.660 um, 14,949 um2, 64.7% at the floorplan (goal 14,300 to 15,300 um2 at 65%) | unchanged, abstract equal to 3.0's in outline and pins | sign-off, own script |
-| Keep-out, north-east, no cells or M1 to M5 | 10% of the outline | 10.2% | 10.2% | 10.2% | 10.05% (at least 10%) | 10.05% | own script |
-| SLVT share | at most 32% of instances | 10.6% | 10.6% | 7.9% | 6.8% | 6.8% | own script |
-| Static IR drop at SS | at most 3% per rail | 1.95% (12.3 mV of 0.63 V) | 1.95% | 1.98% (12.5 mV) | 1.93% (12.2 mV) | 1.93% (12.2 mV) | sign-off |
-| Power, workload at SS | estimate (2.0: about 53 mW) | 49.2 mW (34.2 mW macros) | 49.3 mW (the 1.1 workload run) | 53.1 mW (37.1 mW macros) | 48.6 mW (34.3 mW macros) | 48.6 mW (34.3 mW macros) | sign-off |
-| Cells | about 48,000 planned, at most 52,000 | 25,705 synthesized, 29,735 placed | 29,737 placed (2 added) | 25,572 synthesized, 29,756 placed | 24,829 synthesized, 28,940 placed, 432 of them spare cells | 24,731 synthesized from the patched RTL (reference), 28,940 placed as in 3.0, 14 of the 360 spare gates and flip-flops used | sign-off |
-| ECO: cells added, removed, moved; nets rerouted | ECO targets: 1.1 at most 6, 16, 0; 8. 3.1 at most 0, 0, 0 (and 0 resized); 26 | not applicable | 2, 0, 0; 8 | not applicable | not applicable | 0, 0, 0 (0 resized); 26 | sign-off, frozen |
-| GDS and DEF without M8, M9, V7, V8 | none | none | none | none | none | none | own script |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | sign-off |
-| Own checks seen to fail | every check | 18 of 18 faults caught (19 of 19 in the 1.1 run) | 19 of 19 (1.0 configuration), 2 of 2 (1.1) | 13 of 13 (19 of 19 and 2 of 2 for 1.0 and 1.1 in the same run) | 21 of 21 (19 of 19, 2 of 2 and 13 of 13 for 1.0, 1.1 and 2.0 in the same run) | 7 of 7 (19 of 19, 2 of 2, 13 of 13 and 23 of 23 for 1.0, 1.1, 2.0 and 3.0 in the same run) | sign-off |
-| Hand-off timing models against the flat block | within 5 ps, 1% and 1 ps | within 1.3 ps, worst port only | within 1.3 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | within 1.6 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | within 1.9 ps, 0.011% and 0.001 ps, every port, arc, clock pin and input | within 2.04 ps, 0.011% and 0.001 ps, every port, arc, clock pin and input | make handoff |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | sign-off |
+| Target | Specification | Release 1.0: run 2026-12-25-release, 4de42a2 | Release 1.1: run 2026-12-25-release-1.1, f02b78a | Release 2.0, 140 GBd: run 2026-12-25-release-2.0, b9c6c85 | Release 3.0, compact: run 2026-12-26-release-3.0, fd24f72 | Release 3.1, compact ECO: run 2026-12-26-release-3.1, a07e113 | Release 4.0, low power, not released: run 2026-12-26-release-4.0, 1dbd2eb | Source |
+|---|---|---|---|---|---|---|---|---|
+| Throughput | 100% window rate | 100% | 100% | 100% | 100% | 100% | 100% | bench workload |
+| Latency, last input word to last label | at most 96 cycles | 67 (design 59 to 74) | 67 | 67 | 67 | 67 | 67 | bench workload |
+| core_clk setup at SS, 5% OCV, 30 ps | slack >= 0 at 0.984 ns (1.x), 0.914 ns (2.0) | +33.6 ps | +33.6 ps | +27.4 ps | +38.4 ps (a crossing under the 984 ps bound) | +38.4 ps (the same crossing as 3.0) | +12.4 ps (threshold parity into the counter gate's enable) | sign-off |
+| Hold, SS and FF, both modes | slack >= 0 | +6.4 ps (FF) | +6.4 ps (FF) | +6.7 ps (FF) | +8.0 ps (FF) | +7.9 ps (FF) | +6.1 ps (FF) | sign-off |
+| Scan shift at 100 MHz, setup at SS | slack >= 0 | +176.3 ps | +176.3 ps | +163.3 ps | +118.4 ps | +117.5 ps | +186.3 ps | sign-off |
+| Port budgets 390, 440 ps and 2.0 ns | met | met, port registers within 7.1 ps of the mean | met | met, port registers within 28.9 ps of the mean | met, port registers within 9.8 ps of the mean | met, port registers within 9.8 ps of the mean | met, port registers within 13.5 ps of the mean | sign-off |
+| Outline | 1.6:1 at 52%, 18,200 to 18,300 um2 (3.0: at 65%) | 171.072 x 106.920 um, 18,291 um2 | unchanged | unchanged, abstract equal to 1.1's in outline and pins | 154.656 x 96.660 um, 14,949 um2, 64.7% at the floorplan (goal 14,300 to 15,300 um2 at 65%) | unchanged, abstract equal to 3.0's in outline and pins | unchanged from 3.x, abstract equal to 3.1's in outline and pins | sign-off, own script |
+| Keep-out, north-east, no cells or M1 to M5 | 10% of the outline | 10.2% | 10.2% | 10.2% | 10.05% (at least 10%) | 10.05% | 10.05% | own script |
+| SLVT share | at most 32% of instances | 10.6% | 10.6% | 7.9% | 6.8% | 6.8% | 6.2% | own script |
+| Static IR drop at SS | at most 3% per rail | 1.95% (12.3 mV of 0.63 V) | 1.95% | 1.98% (12.5 mV) | 1.93% (12.2 mV) | 1.93% (12.2 mV) | 1.85% (11.7 mV) | sign-off |
+| Power, workload at SS | estimate (2.0: about 53 mW); 4.0: at most 46.8 mW | 49.2 mW (34.2 mW macros) | 49.3 mW (the 1.1 workload run) | 53.1 mW (37.1 mW macros) | 48.6 mW (34.3 mW macros) | 48.6 mW (34.3 mW macros) | 46.6 mW (34.2 mW macros), 2.0 mW under 3.1 | sign-off |
+| Cells | about 48,000 planned, at most 52,000 | 25,705 synthesized, 29,735 placed | 29,737 placed (2 added) | 25,572 synthesized, 29,756 placed | 24,829 synthesized, 28,940 placed, 432 of them spare cells | 24,731 synthesized from the patched RTL (reference), 28,940 placed as in 3.0, 14 of the 360 spare gates and flip-flops used | 25,213 synthesized, 29,389 placed, 432 of them spare cells, all tied | sign-off |
+| ECO: cells added, removed, moved; nets rerouted | ECO targets: 1.1 at most 6, 16, 0; 8. 3.1 at most 0, 0, 0 (and 0 resized); 26 | not applicable | 2, 0, 0; 8 | not applicable | not applicable | 0, 0, 0 (0 resized); 26 | not applicable | sign-off, frozen |
+| GDS and DEF without M8, M9, V7, V8 | none | none | none | none | none | none | none | own script |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | sign-off |
+| Own checks seen to fail | every check | 18 of 18 faults caught (19 of 19 in the 1.1 run) | 19 of 19 (1.0 configuration), 2 of 2 (1.1) | 13 of 13 (19 of 19 and 2 of 2 for 1.0 and 1.1 in the same run) | 21 of 21 (19 of 19, 2 of 2 and 13 of 13 for 1.0, 1.1 and 2.0 in the same run) | 7 of 7 (19 of 19, 2 of 2, 13 of 13 and 23 of 23 for 1.0, 1.1, 2.0 and 3.0 in the same run) | 6 of 7 (the power table fault failed on its clean copy, mended at df18965) | sign-off |
+| Hand-off timing models against the flat block | within 5 ps, 1% and 1 ps | within 1.3 ps, worst port only | within 1.3 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | within 1.6 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | within 1.9 ps, 0.011% and 0.001 ps, every port, arc, clock pin and input | within 2.04 ps, 0.011% and 0.001 ps, every port, arc, clock pin and input | not written, no passed sign-off | make handoff |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | SIGNOFF FAIL, release bars, 29 of 30 checks (faults), not signed off | sign-off |
 
 Power, drop and macro timing rest on the project's generated macro views
 (scaled from the kit's fakeram7 figures) and the specification's macro power,
@@ -132,10 +156,45 @@ hand-off views, for release 1.0, the ECO of release 1.1, the 140 GBd grade
 of release 2.0, the compact derivative of release 3.0, with its own
 floorplan and spare-cell checks, and its metal-only ECO of release 3.1, with
 the GDS layer comparison against 3.0 and the spare check that takes the
-ECO's list of used spares.
+ECO's list of used spares. For release 4.0, the power table of 3.1 by unit,
+the three RTL patches with their bench faults, the low-power layout at
+46.576 mW against the goal of 46.8 mW, and every check of its configuration
+but one fault in the release run.
 
 Open:
 
+- Release 4.0 is not signed off. Its release run at 1dbd2eb gave SIGNOFF
+  FAIL on the 4.0 configuration in one fault: the power table fault named
+  files in the sign-off command's own output folder, which its copies leave
+  out, so it failed on the clean copy. Commit df18965 mends it (a trial of
+  that fault passed), and the release run and the 4.0 hand-off must be
+  repeated from a new clone (runs/2026-12-26-release-4.0).
+- The comparison of the 4.0 and 3.1 hand-off models (review row L4) waits
+  for the 4.0 hand-off. The integration notes give 4.0's clock insertion
+  from the own clock check.
+- Release 4.0's setup slack is +12.4 ps at SS (3.1: +38.4 ps), because its
+  RVT recovery takes every path down to a 10 ps floor on the flow's own
+  extraction, and its worst path is the threshold parity into the counter
+  gate's enable, which is clocked about 130 ps ahead of the counters.
+- Hold buffers rose from 1,413 to 1,741 in 4.0 (0.28 mW), mostly on scan
+  paths into SI pins, and the planned change to fewer hold buffers was not
+  made (runs/2026-12-26-lp-trials).
+- The router's own power recovery changed no cell on the routed layout, so
+  4.0's last stage moves cells to RVT by a script of its own.
+- The four-state reset check also passes with the counter gate's reset term
+  taken out, because the gate's enable is unknown in the first cycle and
+  the simulator treats the unknown gated clock as an edge. The bench's
+  both_resets, parity and address_drop runs fail on that fault
+  (lp_counter_gate_without_reset). No drawn mutant of the command touches
+  the new gate enables, so the four bench faults stand for them.
+- The 4.0 stage scripts flow/lp/8_clock_tree.tcl and flow/lp/12_eco.tcl
+  repeat most of the shared stages, because those are inputs of released
+  databases and read only the shared settings.
+- The kit's layer file written by make kit holds the absolute path of the
+  technology LEF, so a build folder that is moved keeps the old path, and
+  the GDS merge then drops every via with warnings only. A moved build must
+  run make kit again (delete build/kit/inputs.sha256) before a GDS is
+  written. A new clone is not affected.
 - The macros are abstracts with no layout, so the GDS holds them as black
   boxes and their timing, power and drop are estimates. The memory
   compiler's views must replace them before tape-out.
@@ -197,17 +256,20 @@ Open:
   because the 1.x scripts are inputs of the released databases and stay as
   they are.
 
-There is no signoff/pending or tb/pending file, because nothing fails.
+There is no signoff/pending or tb/pending file. The one failure of the 4.0
+release run is mended at df18965, and no check is known to fail at the
+current commit, but release 4.0 still needs its release run.
 
 ## Hand-off views
 
-`make handoff` writes the views of release 3.1 into build/handoff from its
+`make handoff` writes the views of release 4.0 into build/handoff from its
 passing sign-off run, after checking that every input listed in the run's
 report is unchanged, reads each back, and checks that its abstract keeps the
-outline and pins of release 3.0's. `make handoff RELEASE=3.0`,
-`RELEASE=2.0`, `RELEASE=1.1` and `RELEASE=1.0` write those of the earlier
-layouts into build/handoff-3.0, build/handoff-2.0, build/handoff-1.1 and
-build/handoff-1.0. The views are not committed. The compact derivative's
+outline and pins of release 3.1's; no 4.0 run has passed yet. `make handoff
+RELEASE=3.1`, `RELEASE=3.0`, `RELEASE=2.0`, `RELEASE=1.1` and `RELEASE=1.0`
+write those of the earlier layouts into build/handoff-3.1, build/handoff-3.0,
+build/handoff-2.0, build/handoff-1.1 and build/handoff-1.0; 3.1's abstract
+is checked against 3.0's. The views are not committed. The compact derivative's
 abstract has its own outline and pins but the same cell name, bridgton_ess,
 as the 1.x and 2.0 abstracts, so the two must never share a library.
 
@@ -223,7 +285,8 @@ as the 1.x and 2.0 abstracts, so the two must never share a library.
 doc/integration.rst tells chip integration how to use them, its section 12
 what differs between the grades, its section 13 the compact derivative's
 outline, pins, feed points and spare cells, and its section 14 the register
-change of release 3.1 and the spares that it used.
+change of release 3.1 and the spares that it used, and its section 15
+release 4.0 as a drop-in for 3.x.
 
 ## Use
 
@@ -232,7 +295,7 @@ The test command, which CI runs, is
     make ci
 
 It builds the kit setup, the macro views, the patched copies and the 1.0
-floorplan, and then runs five lanes side by side at three threads each. The
+floorplan, and then runs six lanes side by side at three threads each. The
 1.0 lane runs synthesis and layout through detailed placement with the
 floorplan check, the equivalence proof of the placed netlist and the early
 sign-off on the placed DEF, and then routes the 1.0 layout, runs the 1.1 ECO
@@ -240,7 +303,10 @@ stage on it and proves the ECO netlist equal to the patched RTL. The 140 GBd
 and compact lanes each run their flow through detailed placement with the
 floorplan check (and the spare-cell check for the compact derivative), the
 equivalence proof of the placed netlist and the early sign-off on the placed
-DEF. One function lane runs the sign-off command's lock, design, bench,
+DEF. The 4.0 lane runs lock, design and bench on the 4.0 configuration and
+its flow through detailed placement with the floorplan and spare-cell
+checks, the proof of the placed netlist and the early sign-off. One function
+lane runs the sign-off command's lock, design, bench,
 coverage and mutants checks on 1.0, the macro read check, the model
 self-test and the view checks, and the other runs lock, design and bench on
 the 1.1 and 3.1 configurations with their patched models' self-tests. An
@@ -248,14 +314,15 @@ unconstrained endpoint or an SDC name that matches nothing fails the early
 sign-off, an illegal macro fails the floorplan check, and a supply pin off
 its net stops the flow. Release 3.1's ECO stage and its proof need the
 compact route, so they run in `make signoff`. From a clean clone at commit
-8cc43db it passed in 12 minutes (711 s) while a release run rebuilt the
-layouts on the same machine, its lanes taking 541 to 694 s (record
-2026-12-26-release-3.1), under the 20 minutes that CI aims at.
+1dbd2eb with an empty HOME it passed in 13 minutes (782 s) while a release
+run rebuilt the layouts on the same machine, its lanes taking 573 to 763 s
+with the 4.0 lane the longest (record 2026-12-26-release-4.0), under the
+20 minutes that CI aims at.
 
-`make signoff` rebuilds the five layouts to GDS from a clean checkout,
-checks the 1.0, 1.1, 2.0 and 3.0 final files against the release 3.0 record,
-and then runs the own sign-off scripts and the whole sign-off command on each
-of the five configurations side by side; a release run passes
+`make signoff` rebuilds the six layouts to GDS from a clean checkout,
+checks the 1.0, 1.1, 2.0, 3.0 and 3.1 final files against the release 3.1
+record, and then runs the own sign-off scripts and the whole sign-off
+command on each of the six configurations side by side; a release run passes
 `SIGNOFF_FLAGS=--release`, and a run that records the figures
 `SIGNOFF_FLAGS=--record`. `make handoff` then writes the hand-off views.
 `make help` lists the other targets.
@@ -269,7 +336,7 @@ is not committed.
 
 ## Documents
 
-- doc/specification.rst: function, units, memories, clocks, floorplan, power and timing budget, the 140 GBd grade (section 14), the compact derivative (section 15) and release 3.1 (section 16)
+- doc/specification.rst: function, units, memories, clocks, floorplan, power and timing budget, the 140 GBd grade (section 14), the compact derivative (section 15), release 3.1 (section 16) and release 4.0 (section 17)
 - doc/interface.rst: ports, register map, protocols and the outcome of every collision
 - doc/integration.rst: views, pins, power, clocks, resets, scan and timing exceptions for chip integration
 - doc/design_review.rst: the review findings and the tests that cover them
