@@ -1063,8 +1063,8 @@ Counts register in its 1.x form  1,536 counts and parity flip-flops at       0.9
                                  1.88 mW, 528 more than the 1.x form
 Clock tree: leaf slew and small  tree 3.58 mW, of it 0.37 mW in 59 BUFx12f   0.2 to     0.35 mW
 macro chain trunks               chain trunks                                0.5 mW
-Threshold voltage to RVT after   LVT and SLVT logic at 1.6 mW, of which      0.3 to     0.13 mW,
-the route, with the allocator's  0.24 mW leakage                             0.6 mW     with the
+Threshold voltage to RVT after   4,768 LVT and SLVT logic cells at 1.98 mW,  0.3 to     0.13 mW,
+the route, with the allocator's  of which 0.14 mW leakage                    0.6 mW     with the
 chain on BUFx12f                                                                        chain
 Leaves at 60 ps instead of 50    296 leaves at 1.60 mW                       none       0.11 mW
 Fewer hold buffers               0.23 mW, 1,112 of 1,413 on scan paths       0.1 to     not made
