@@ -95,8 +95,13 @@ flag.
 Commit df18965 has the power table copy the run's table and report to
 build/lp/power_run, where the sum reads them, and the fault names those
 files. A trial of that fault alone (``signoff run ... --only faults``)
-caught it in 12 s (faults 1 of 1). The six other faults of 4.0 passed in
-this run: the four bench faults of the counter gate and the packer's word
+caught it in 12 s (faults 1 of 1). A whole sign-off of the 4.0
+configuration with the release bars, ``signoff run
+signoff/bridgton_ess_compact_lp.toml --release``, then ran at df18965 on the
+working build, whose 4.0 final files equal this run's, and gave SIGNOFF PASS
+with 30 checks, faults 7 of 7, record 19 of 19 and the same figures. It is
+not a release, because it did not come from a new clone with every layout
+rebuilt. The six other faults of 4.0 passed in this run: the four bench faults of the counter gate and the packer's word
 gates, the 3.1 release sums and the 4.0 abstract compare. Every other check
 of 4.0 passed, its goals among them, so the layout and its figures below
 stand; the release must be run again from a new clone at the mended commit.

@@ -166,9 +166,11 @@ Open:
 - Release 4.0 is not signed off. Its release run at 1dbd2eb gave SIGNOFF
   FAIL on the 4.0 configuration in one fault: the power table fault named
   files in the sign-off command's own output folder, which its copies leave
-  out, so it failed on the clean copy. Commit df18965 mends it (a trial of
-  that fault passed), and the release run and the 4.0 hand-off must be
-  repeated from a new clone (runs/2026-12-26-release-4.0).
+  out, so it failed on the clean copy. Commit df18965 mends it, and a whole
+  sign-off of the 4.0 configuration with the release bars on the working
+  build at df18965 then gave SIGNOFF PASS (30 checks, faults 7 of 7). The
+  release run and the 4.0 hand-off must be repeated from a new clone
+  (runs/2026-12-26-release-4.0).
 - The comparison of the 4.0 and 3.1 hand-off models (review row L4) waits
   for the 4.0 hand-off. The integration notes give 4.0's clock insertion
   from the own clock check.
