@@ -40,7 +40,7 @@ make handoff (release 4.0)          not run  no passed sign-off of 4.0
 .ci/run from a new clone            782 s    six lanes passed
 =================================== ======== ============================================
 
-The six layouts were built one after the other in about 25 minutes, and
+The six layouts were built one after the other in about 30 minutes, and
 the six sign-offs then ran side by side with three jobs each. The 4.0 lane
 ran its own checks first, the power table among them (its own power run),
 and was the last to end.

@@ -174,10 +174,10 @@ Open:
 - The comparison of the 4.0 and 3.1 hand-off models (review row L4) waits
   for the 4.0 hand-off. The integration notes give 4.0's clock insertion
   from the own clock check.
-- Release 4.0's setup slack is +12.4 ps at SS (3.1: +38.4 ps), because its
-  RVT recovery takes every path down to a 10 ps floor on the flow's own
-  extraction, and its worst path is the threshold parity into the counter
-  gate's enable, which is clocked about 130 ps ahead of the counters.
+- Release 4.0's setup slack is +12.4 ps at SS (3.1: +38.4 ps). Its RVT
+  recovery spends slack down to a 10 ps floor on the flow's own extraction,
+  and its worst path is the threshold parity into the counter gate's
+  enable, which is clocked about 130 ps ahead of the counters.
 - Hold buffers rose from 1,413 to 1,741 in 4.0 (0.28 mW), mostly on scan
   paths into SI pins, and the planned change to fewer hold buffers was not
   made (runs/2026-12-26-lp-trials).
