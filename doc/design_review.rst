@@ -224,7 +224,7 @@ argument, and layout runs by their record under runs/.
      - medium
      - The clock tree is a power lever, so 4.0's insertion delay may move by tens of ps against 3.x (225.6 to 241.5 ps at SS), and a top level balanced for 3.1 sees every port window shifted while the abstract compare still passes.
      - The drop-in rule is outline, pins and port budgets. The integration notes give 4.0's clock insertion at SS, TT and FF and its port arcs beside 3.1's, from the hand-off models, so that the top level balances its clock again.
-     - Integration notes, section 15.2, with 4.0's clock insertion at SS, TT and FF beside 3.x from the own clock check. The comparison of the hand-off models (make lp-models-compare, section 15.3) is not made yet, because the release run of 4.0 failed on one fault and its hand-off was not written.
+     - Integration notes, section 15.2, with 4.0's clock insertion at SS, TT and FF beside 3.x from the own clock check, and section 15.3, with make lp-models-compare on the 3.1 and 4.0 hand-off models of run 2026-12-26-release-4.0: core_clk insertion up to 25.5 ps later at SS, the largest clock-to-output arcs of in_ready, out_valid and cfg_ack up to 107.7 ps later, and every port within the budget of the 4.0 hand-off SDCs at SS, TT and FF.
 
 2 Checked and found sound
 =========================

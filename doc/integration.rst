@@ -698,13 +698,63 @@ release 3.1 must move its core_clk insertion to the new figures.
 
 The timing models of the hand-off carry the clock tree paths and the port
 arcs that a top level is balanced with. ``make lp-models-compare`` compares
-the functional models of releases 3.1 and 4.0 at SS, TT and FF, clock
-insertion and the largest setup, hold and clock-to-output arc of each
-interface. The 4.0 hand-off is written only from a passed release run, and
-the first release run of 4.0 failed on one fault of its configuration
-(run record 2026-12-26-release-4.0), so the comparison has not been made
-yet. Until it is, the clock insertion of section 15.2 is the figure to
-balance to.
+the functional models of releases 3.1 and 4.0 at SS, TT and FF: the clock
+insertion of each clock and the largest setup, hold and clock-to-output arc
+of each interface. Each figure is the largest (or, for the minimum
+insertion, the smallest) entry of the model's tables over their input slew
+and load indices, so it is larger than the own clock check's figure of
+section 15.2 for the same tree. The following table gives the figures of
+the models that ``make handoff`` and ``make handoff RELEASE=3.1`` wrote in
+run 2026-12-26-release-4.0, each as 3.1 / 4.0 in ps.
+
+========================================= =============== =============== ===============
+Figure, ps                                  SS, 3.1 / 4.0   TT, 3.1 / 4.0   FF, 3.1 / 4.0
+========================================= =============== =============== ===============
+core_clk insertion maximum                284.0 / 309.5   219.8 / 237.3   182.4 / 193.3
+core_clk insertion minimum                199.8 / 208.7   148.5 / 155.7   119.5 / 125.2
+reg_clk insertion maximum                 149.1 / 151.1   118.4 / 121.8   99.1 / 102.4
+reg_clk insertion minimum                 89.2 / 88.0     68.2 / 67.4     56.2 / 56.0
+framer stream, clock to output (core_clk) 853.5 / 935.1   582.7 / 632.2   432.3 / 460.9
+framer stream, hold (core_clk)            153.0 / 178.3   126.4 / 139.1   109.0 / 117.6
+framer stream, setup (core_clk)           333.3 / 311.6   215.3 / 190.8   151.6 / 127.7
+label stream, clock to output (core_clk)  872.2 / 937.9   597.0 / 635.4   444.4 / 466.0
+label stream, hold (core_clk)             146.1 / 162.8   114.2 / 130.6   95.2 / 110.9
+label stream, setup (core_clk)            242.9 / 291.7   168.9 / 185.6   126.6 / 126.4
+register port, clock to output (reg_clk)  806.1 / 913.9   537.1 / 612.3   387.6 / 443.9
+register port, hold (reg_clk)             79.0 / 83.7     63.6 / 68.4     52.6 / 57.5
+register port, setup (reg_clk)            724.1 / 781.0   482.8 / 524.1   344.4 / 372.8
+test, clock to output (core_clk)          903.0 / 903.4   601.2 / 605.6   431.9 / 439.8
+test, clock to output (reg_clk)           580.7 / 640.8   384.6 / 423.7   275.5 / 302.7
+test, hold (core_clk)                     183.6 / 187.9   138.6 / 148.8   113.5 / 126.1
+test, hold (reg_clk)                      65.4 / 67.6     56.9 / 58.7     50.8 / 52.5
+test, setup (core_clk)                    52.2 / 40.0     27.4 / 19.6     8.7 / 6.6
+test, setup (reg_clk)                     86.3 / 90.0     60.9 / 63.5     40.1 / 42.4
+========================================= =============== =============== ===============
+
+The framer stream is in_data, in_valid and in_ready; the label stream is
+out_data, out_sob, out_valid and out_ready; the register port is the cfg\_
+ports on reg_clk; the test ports are scan_in, scan_out, scan_en and
+test_mode. The core_clk tree is 9 to 26 ps later than in 3.1 at SS, as the
+own clock check shows (section 15.2). The largest clock-to-output arcs grow
+by 60 to 110 ps at SS, on the single control outputs in_ready, out_valid
+and cfg_ack. Their latest paths start at the reset synchronizers, whose
+outputs hold these ports low during a reset. The paths had more than 100 ps
+of setup slack, and in 4.0 their gates are RVT cells of the RVT recovery
+after the route (specification, section 17), where 3.1 had LVT and SLVT
+cells on the in_ready path, and the synchronizers' clock passes the small
+buffers of the new tree. The label stream's setup arc grows by 49 ps at SS,
+on out_ready, whose path was of SLVT and LVT cells in 3.1 and is of RVT
+cells in 4.0. In the flat timing view the earliest
+clock-to-output of these three ports moves by less than 35 ps.
+
+Every port keeps the budget of the 4.0 hand-off SDCs in the flat timing
+view of the hand-off, at SS, TT and FF in both modes. The smallest setup
+slack of a port is out_ready's +32.6 ps at SS (3.1: in_valid, +52.4 ps), and the
+smallest hold slack cfg_wdata[22]'s +6.1 ps at FF (3.1: cfg_wdata[18],
++7.9 ps). A top level that was closed with release 3.1's models must time
+again with the 4.0 models: its own paths into in_ready, out_valid and
+cfg_ack see the later arcs, and its clock must be balanced to the new
+insertion.
 
 15.4 Drop, spares and views
 ---------------------------

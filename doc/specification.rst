@@ -1143,9 +1143,8 @@ the flow's own figures. The sign-off figures are in section 17.5.
 
 The sign-off figures of release 4.0 are given in the following table beside
 those of release 3.1. They come from run 2026-12-26-release-4.0 at commit
-1dbd2eb, whose layout is that of the routed trials' trial E. That run failed
-on one fault of the 4.0 configuration, mended at df18965, and passed every
-other check of 4.0.
+b5d06bd, which signed off all six configurations, and whose 4.0 layout is
+that of the routed trials' trial E.
 
 ================================== ================ ================ ==========
 Figure                             Release 3.1      Release 4.0      Limit

@@ -200,9 +200,9 @@ core_clk unless noted, and area is the die area.
      - 0
      - 0
      - 14,949
-   * - 2026-12-26-release-4.0 (1.0 to 4.0), failed
-     - 1dbd2eb
-     - the six layouts rebuilt (1.0 to 3.1 byte for byte), whole sign-off with release bars on each: SIGNOFF PASS on 1.0 to 3.1 and their hand-offs, SIGNOFF FAIL on 4.0 in one fault (6 of 7), mended at df18965
+   * - 2026-12-26-release-4.0 (1.0 to 4.0)
+     - b5d06bd
+     - the six layouts rebuilt (1.0 to 3.1 byte for byte), whole sign-off with release bars on each, SIGNOFF PASS, hand-off of 4.0, 3.1, 3.0, 2.0, 1.1 and 1.0, and the 4.0 models compared with 3.1's; a first run at 1dbd2eb failed on one fault of the 4.0 configuration
      - +12.4 (4.0), +38.4 (3.x), +27.4 (2.0), +33.6 (1.x)
      - 0
      - +6.1 (4.0), +7.9 (3.1), +8.0 (3.0), +6.7 (2.0), +6.4 (1.x) (FF)

@@ -41,7 +41,7 @@ gives.
 | 2.0 | b9c6c85 | 2026-12-25-release-2.0 | SIGNOFF PASS, release bars, all three configurations | the 140 GBd speed grade, a new layout of the 1.1 function at 0.914 ns; 1.0 and 1.1 rebuilt and signed off again |
 | 3.0 | fd24f72 | 2026-12-26-release-3.0 | SIGNOFF PASS, release bars, all four configurations | the compact derivative, a new layout of the 1.1 function with the 140 GBd grade's sources at 0.984 ns in an outline 18% smaller, with spare cells; 1.0, 1.1 and 2.0 rebuilt byte for byte and signed off again |
 | 3.1 | a07e113 | 2026-12-26-release-3.1 | SIGNOFF PASS, release bars, all five configurations | metal-only ECO on the 3.0 routed layout: a stage table write to word 64 to 127 is dropped and sets STATUS.write_dropped and STATUS.address_dropped; 13 spare gates and a spare flip-flop rewired, no cell added, removed, resized or moved; 1.0, 1.1, 2.0 and 3.0 rebuilt byte for byte and signed off again |
-| 4.0 | not released | 2026-12-26-release-4.0 at 1dbd2eb | SIGNOFF FAIL on the 4.0 configuration (faults 6 of 7, every other check passed); 1.0 to 3.1 SIGNOFF PASS and their hand-offs written | low-power layout of the compact derivative with the 3.1 function: clock gates on the packer's word positions and the error counters, the counts register in its 1.x form, a slower clock tree edge, small macro clock trunks and RVT recovery; 46.6 mW against 48.6 mW. The failed fault is mended at df18965, and the release run must be repeated |
+| 4.0 | b5d06bd | 2026-12-26-release-4.0 | SIGNOFF PASS, release bars, all six configurations | low-power layout of the compact derivative with the 3.1 function: clock gates on the packer's word positions and the error counters, the counts register in its 1.x form, a slower clock tree edge, small macro clock trunks and RVT recovery after the route; 46.6 mW against 48.6 mW for 3.1 on the workload at SS; 1.0, 1.1, 2.0, 3.0 and 3.1 rebuilt byte for byte and signed off again. A first run at 1dbd2eb failed on one fault of the 4.0 configuration |
 
 rtl/, tb/, model/ and the constraints, sign-off includes and flow settings of
 the released layouts stay as released, so that make rebuilds the 1.0, 1.1,
@@ -111,12 +111,11 @@ of the compact derivative from run 2026-12-26-release-3.0 at commit fd24f72,
 which rebuilt the three earlier layouts byte for byte and gave their figures
 again, and those of release 3.1 from run 2026-12-26-release-3.1 at commit
 a07e113, which rebuilt the four earlier layouts byte for byte. Those of
-release 4.0 come from run 2026-12-26-release-4.0 at commit 1dbd2eb, which
-rebuilt the five earlier layouts byte for byte and failed on one fault of
-the 4.0 configuration, so release 4.0 is not signed off. Slack is
-the sign-off command's, with extracted parasitics.
+release 4.0 come from run 2026-12-26-release-4.0 at commit b5d06bd, which
+rebuilt the five earlier layouts byte for byte and gave their figures
+again. Slack is the sign-off command's, with extracted parasitics.
 
-| Target | Specification | Release 1.0: run 2026-12-25-release, 4de42a2 | Release 1.1: run 2026-12-25-release-1.1, f02b78a | Release 2.0, 140 GBd: run 2026-12-25-release-2.0, b9c6c85 | Release 3.0, compact: run 2026-12-26-release-3.0, fd24f72 | Release 3.1, compact ECO: run 2026-12-26-release-3.1, a07e113 | Release 4.0, low power, not released: run 2026-12-26-release-4.0, 1dbd2eb | Source |
+| Target | Specification | Release 1.0: run 2026-12-25-release, 4de42a2 | Release 1.1: run 2026-12-25-release-1.1, f02b78a | Release 2.0, 140 GBd: run 2026-12-25-release-2.0, b9c6c85 | Release 3.0, compact: run 2026-12-26-release-3.0, fd24f72 | Release 3.1, compact ECO: run 2026-12-26-release-3.1, a07e113 | Release 4.0, low power: run 2026-12-26-release-4.0, b5d06bd | Source |
 |---|---|---|---|---|---|---|---|---|
 | Throughput | 100% window rate | 100% | 100% | 100% | 100% | 100% | 100% | bench workload |
 | Latency, last input word to last label | at most 96 cycles | 67 (design 59 to 74) | 67 | 67 | 67 | 67 | 67 | bench workload |
@@ -133,9 +132,9 @@ the sign-off command's, with extracted parasitics.
 | ECO: cells added, removed, moved; nets rerouted | ECO targets: 1.1 at most 6, 16, 0; 8. 3.1 at most 0, 0, 0 (and 0 resized); 26 | not applicable | 2, 0, 0; 8 | not applicable | not applicable | 0, 0, 0 (0 resized); 26 | not applicable | sign-off, frozen |
 | GDS and DEF without M8, M9, V7, V8 | none | none | none | none | none | none | none | own script |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | 100%, 100%; 29 of 30, 20 of 20 | sign-off |
-| Own checks seen to fail | every check | 18 of 18 faults caught (19 of 19 in the 1.1 run) | 19 of 19 (1.0 configuration), 2 of 2 (1.1) | 13 of 13 (19 of 19 and 2 of 2 for 1.0 and 1.1 in the same run) | 21 of 21 (19 of 19, 2 of 2 and 13 of 13 for 1.0, 1.1 and 2.0 in the same run) | 7 of 7 (19 of 19, 2 of 2, 13 of 13 and 23 of 23 for 1.0, 1.1, 2.0 and 3.0 in the same run) | 6 of 7 (the power table fault failed on its clean copy, mended at df18965) | sign-off |
-| Hand-off timing models against the flat block | within 5 ps, 1% and 1 ps | within 1.3 ps, worst port only | within 1.3 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | within 1.6 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | within 1.9 ps, 0.011% and 0.001 ps, every port, arc, clock pin and input | within 2.04 ps, 0.011% and 0.001 ps, every port, arc, clock pin and input | not written, no passed sign-off | make handoff |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | SIGNOFF FAIL, release bars, 29 of 30 checks (faults), not signed off | sign-off |
+| Own checks seen to fail | every check | 18 of 18 faults caught (19 of 19 in the 1.1 run) | 19 of 19 (1.0 configuration), 2 of 2 (1.1) | 13 of 13 (19 of 19 and 2 of 2 for 1.0 and 1.1 in the same run) | 21 of 21 (19 of 19, 2 of 2 and 13 of 13 for 1.0, 1.1 and 2.0 in the same run) | 7 of 7 (19 of 19, 2 of 2, 13 of 13 and 23 of 23 for 1.0, 1.1, 2.0 and 3.0 in the same run) | 7 of 7 (19 of 19, 2 of 2, 13 of 13, 23 of 23 and 7 of 7 for 1.0, 1.1, 2.0, 3.0 and 3.1 in the same run) | sign-off |
+| Hand-off timing models against the flat block | within 5 ps, 1% and 1 ps | within 1.3 ps, worst port only | within 1.3 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | within 1.6 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | within 1.9 ps, 0.011% and 0.001 ps, every port, arc, clock pin and input | within 2.04 ps, 0.011% and 0.001 ps, every port, arc, clock pin and input | within 3.03 ps, 0.018% and 0.001 ps, every port, arc, clock pin and input; against 3.1's models, core_clk insertion up to 25.5 ps and control outputs' clock-to-output up to 107.7 ps later at SS (integration notes, section 15.3) | make handoff |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | SIGNOFF PASS, release bars, 30 checks | sign-off |
 
 Power, drop and macro timing rest on the project's generated macro views
 (scaled from the kit's fakeram7 figures) and the specification's macro power,
@@ -156,24 +155,20 @@ hand-off views, for release 1.0, the ECO of release 1.1, the 140 GBd grade
 of release 2.0, the compact derivative of release 3.0, with its own
 floorplan and spare-cell checks, and its metal-only ECO of release 3.1, with
 the GDS layer comparison against 3.0 and the spare check that takes the
-ECO's list of used spares. For release 4.0, the power table of 3.1 by unit,
-the three RTL patches with their bench faults, the low-power layout at
-46.576 mW against the goal of 46.8 mW, and every check of its configuration
-but one fault in the release run.
+ECO's list of used spares. Release 4.0, the low-power revision of the
+compact derivative: the power table of 3.1 by unit, the three RTL patches
+with their bench faults, the low-power layout at 46.576 mW against the goal
+of 46.8 mW, the whole sign-off with the release bars, the hand-off views and
+the comparison of its timing models with 3.1's.
 
 Open:
 
-- Release 4.0 is not signed off. Its release run at 1dbd2eb gave SIGNOFF
-  FAIL on the 4.0 configuration in one fault: the power table fault named
-  files in the sign-off command's own output folder, which its copies leave
-  out, so it failed on the clean copy. Commit df18965 mends it, and a whole
-  sign-off of the 4.0 configuration with the release bars on the working
-  build at df18965 then gave SIGNOFF PASS (30 checks, faults 7 of 7). The
-  release run and the 4.0 hand-off must be repeated from a new clone
-  (runs/2026-12-26-release-4.0).
-- The comparison of the 4.0 and 3.1 hand-off models (review row L4) waits
-  for the 4.0 hand-off. The integration notes give 4.0's clock insertion
-  from the own clock check.
+- Release 4.0's timing models are not drop-in equal to 3.1's: core_clk
+  insertion is up to 25.5 ps later at SS, and the latest clock-to-output
+  arcs of in_ready, out_valid and cfg_ack are 60 to 108 ps later, since the
+  RVT recovery took the slack of their paths from the reset synchronizers.
+  Every port keeps its budget, but a top level closed with 3.1's models
+  must time again with 4.0's (integration notes, section 15.3).
 - Release 4.0's setup slack is +12.4 ps at SS (3.1: +38.4 ps). Its RVT
   recovery spends slack down to a 10 ps floor on the flow's own extraction,
   and its worst path is the threshold parity into the counter gate's
@@ -258,20 +253,21 @@ Open:
   because the 1.x scripts are inputs of the released databases and stay as
   they are.
 
-There is no signoff/pending or tb/pending file. The one failure of the 4.0
-release run is mended at df18965, and no check is known to fail at the
-current commit, but release 4.0 still needs its release run.
+There is no signoff/pending or tb/pending file, and no check is known to
+fail at the current commit.
 
 ## Hand-off views
 
 `make handoff` writes the views of release 4.0 into build/handoff from its
 passing sign-off run, after checking that every input listed in the run's
 report is unchanged, reads each back, and checks that its abstract keeps the
-outline and pins of release 3.1's; no 4.0 run has passed yet. `make handoff
+outline and pins of release 3.1's. `make handoff
 RELEASE=3.1`, `RELEASE=3.0`, `RELEASE=2.0`, `RELEASE=1.1` and `RELEASE=1.0`
 write those of the earlier layouts into build/handoff-3.1, build/handoff-3.0,
 build/handoff-2.0, build/handoff-1.1 and build/handoff-1.0; 3.1's abstract
-is checked against 3.0's. The views are not committed. The compact derivative's
+is checked against 3.0's. With both written, `make lp-models-compare`
+compares the functional models of 4.0 and 3.1 at SS, TT and FF. The views
+are not committed. The compact derivative's
 abstract has its own outline and pins but the same cell name, bridgton_ess,
 as the 1.x and 2.0 abstracts, so the two must never share a library.
 
@@ -315,11 +311,11 @@ the 1.1 and 3.1 configurations with their patched models' self-tests. An
 unconstrained endpoint or an SDC name that matches nothing fails the early
 sign-off, an illegal macro fails the floorplan check, and a supply pin off
 its net stops the flow. Release 3.1's ECO stage and its proof need the
-compact route, so they run in `make signoff`. From a clean clone at commit
-1dbd2eb with an empty HOME it passed in 13 minutes (782 s) while a release
-run rebuilt the layouts on the same machine, its lanes taking 573 to 763 s
-with the 4.0 lane the longest (record 2026-12-26-release-4.0), under the
-20 minutes that CI aims at.
+compact route, so they run in `make signoff`. From a clean clone at the
+release commit b5d06bd with an empty HOME it passed in 10 minutes (587 s)
+after the release run, its lanes taking 410 to 575 s with the 4.0 lane the
+longest (record 2026-12-26-release-4.0), under the 20 minutes that CI aims
+at.
 
 `make signoff` rebuilds the six layouts to GDS from a clean checkout,
 checks the 1.0, 1.1, 2.0, 3.0 and 3.1 final files against the release 3.1
