@@ -736,7 +736,7 @@ out_data, out_sob, out_valid and out_ready; the register port is the cfg\_
 ports on reg_clk; the test ports are scan_in, scan_out, scan_en and
 test_mode. The core_clk tree is 9 to 26 ps later than in 3.1 at SS, as the
 own clock check shows (section 15.2). The largest clock-to-output arcs grow
-by 60 to 110 ps at SS, on the single control outputs in_ready, out_valid
+by 66 to 108 ps at SS, on the single control outputs in_ready, out_valid
 and cfg_ack. Their latest paths start at the reset synchronizers, whose
 outputs hold these ports low during a reset. The paths had more than 100 ps
 of setup slack, and in 4.0 their gates are RVT cells of the RVT recovery

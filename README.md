@@ -165,7 +165,7 @@ Open:
 
 - Release 4.0's timing models are not drop-in equal to 3.1's: core_clk
   insertion is up to 25.5 ps later at SS, and the latest clock-to-output
-  arcs of in_ready, out_valid and cfg_ack are 60 to 108 ps later, since the
+  arcs of in_ready, out_valid and cfg_ack are 66 to 108 ps later, since the
   RVT recovery took the slack of their paths from the reset synchronizers.
   Every port keeps its budget, but a top level closed with 3.1's models
   must time again with 4.0's (integration notes, section 15.3).
