@@ -736,20 +736,20 @@ out_data, out_sob, out_valid and out_ready; the register port is the cfg\_
 ports on reg_clk; the test ports are scan_in, scan_out, scan_en and
 test_mode. The core_clk tree is 9 to 26 ps later than in 3.1 at SS, as the
 own clock check shows (section 15.2). The largest clock-to-output arcs grow
-by 66 to 108 ps at SS, on the single control outputs in_ready, out_valid
-and cfg_ack. Their latest paths start at the reset synchronizers, whose
-outputs hold these ports low during a reset. The paths had more than 100 ps
-of setup slack, and in 4.0 their gates are RVT cells of the RVT recovery
-after the route (specification, section 17), where 3.1 had LVT and SLVT
-cells on the in_ready path, and the synchronizers' clock passes the small
-buffers of the new tree. The label stream's setup arc grows by 49 ps at SS,
-on out_ready, whose path was of SLVT and LVT cells in 3.1 and is of RVT
-cells in 4.0. In the flat timing view the earliest
-clock-to-output of these three ports moves by less than 35 ps.
+by 66 to 108 ps at SS, on the single control outputs in_ready, out_valid and
+cfg_ack. Their latest paths start at the reset synchronizers, whose outputs
+hold these ports low during a reset. The paths had more than 100 ps of setup
+slack, and in 4.0 their gates are RVT cells of the RVT recovery after the
+route (specification, section 17), where 3.1 had LVT and SLVT cells on the
+in_ready path, and the synchronizers' clock passes the small buffers of the
+new tree. The label stream's setup arc grows by 49 ps at SS, on out_ready,
+whose path was of SLVT and LVT cells in 3.1 and is of RVT cells in 4.0. In
+the flat timing view the earliest clock-to-output of these three ports moves
+by less than 35 ps.
 
-Every port keeps the budget of the 4.0 hand-off SDCs in the flat timing
-view of the hand-off, at SS, TT and FF in both modes. The smallest setup
-slack of a port is out_ready's +32.6 ps at SS (3.1: in_valid, +52.4 ps), and the
+Every port keeps the budget of the 4.0 hand-off SDCs in the flat timing view
+of the hand-off, at SS, TT and FF in both modes. The smallest setup slack of
+a port is out_ready's +32.6 ps at SS (3.1: in_valid, +52.4 ps), and the
 smallest hold slack cfg_wdata[22]'s +6.1 ps at FF (3.1: cfg_wdata[18],
 +7.9 ps). A top level that was closed with release 3.1's models must time
 again with the 4.0 models: its own paths into in_ready, out_valid and

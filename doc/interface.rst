@@ -12,10 +12,10 @@ function itself is given in the Bridgton-ESS specification, section 2. All
 figures are for the window length n = 16 unless stated. This description is
 of release 3.1, which drops a stage table write to word address 64 to 127
 and reports it in STATUS.address_dropped (section 3.3). Release 4.0 has the
-function of release 3.1, and what this description says of 3.1 holds for
-it. Releases 1.1, 2.0 and 3.0 have the function of release 1.1, and release
-1.0 differs from it in one outcome of a table write. Where an outcome depends on the release, the
-release is named.
+function of release 3.1, and what this description says of 3.1 holds for it.
+Releases 1.1, 2.0 and 3.0 have the function of release 1.1, and release 1.0
+differs from it in one outcome of a table write. Where an outcome depends on
+the release, the release is named.
 
 1 Ports
 =======
