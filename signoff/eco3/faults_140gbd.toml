@@ -1,0 +1,60 @@
+# ==============================================================================
+#  faults_140gbd.toml           broken inputs that release 2.1 must catch
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+#  Crossing bench against the release 2.0 RTL
+# ------------------------------------------------------------------------------
+# The pause synchronizer reset with the core again: STATUS.drained reads 1
+# for a reg_clk cycle after a core reset with pause at 0.
+[[fault]]
+name    = "eco3_140gbd_pause_sync_reset"
+build   = "sed -i '0,/[.]rst      (1.b0),/s//.rst      (core_rst),/' build/eco3/140gbd/src/rtl/bridgton_ess.sv"
+command = "make eco3-140gbd-signoff-crossing-rtl"
+says    = "FAIL"
+needs   = ["build/eco3/140gbd/src/rtl/*.sv"]
+
+# The release 2.0 core access: an access served before a core reset is
+# served again after it, and its response is written again while the register
+# domain takes it.
+[[fault]]
+name    = "eco3_140gbd_release_core_access"
+build   = "cp build/140gbd/src/rtl/ess_core_access.sv build/eco3/140gbd/src/rtl/ess_core_access.sv"
+command = "make eco3-140gbd-signoff-crossing-rtl"
+says    = "FAIL"
+needs   = ["build/eco3/140gbd/src/rtl/*.sv", "build/140gbd/src/rtl/ess_core_access.sv"]
+
+# ------------------------------------------------------------------------------
+#  Released layouts
+# ------------------------------------------------------------------------------
+# A 2.0 final file that no longer equals the release 4.0 record fails make
+# signoff before any sign-off run, and so the ECO's start. The check reads
+# all eighteen final files of the released layouts, so the copy needs every
+# one.
+[[fault]]
+name    = "release_2_0_netlist_changed"
+build   = "printf '\\n' >> build/140gbd/flow/final.v"
+command = "make release-sums-4-0"
+says    = "FAIL release sums"
+needs   = ["build/flow/final.def", "build/flow/final.v", "build/flow/final.gds",
+           "build/eco1/flow/final.def", "build/eco1/flow/final.v", "build/eco1/flow/final.gds",
+           "build/140gbd/flow/final.def", "build/140gbd/flow/final.v", "build/140gbd/flow/final.gds",
+           "build/compact/flow/final.def", "build/compact/flow/final.v", "build/compact/flow/final.gds",
+           "build/eco2/flow/final.def", "build/eco2/flow/final.v", "build/eco2/flow/final.gds",
+           "build/lp/flow/final.def", "build/lp/flow/final.v", "build/lp/flow/final.gds"]
+release = true
+
+# ------------------------------------------------------------------------------
+#  Equivalence of the ECO netlist
+# ------------------------------------------------------------------------------
+# With the held-request term of the acknowledge's next state tied low, the
+# core reset clears the acknowledge as in release 2.0, and the ECO netlist
+# must differ from the patched RTL.
+[[fault]]
+name    = "eco3_140gbd_acknowledge_not_held"
+build   = "sed -i \"s/[.]B(eco3_request_held)/.B(1'b0)/\" build/eco3/140gbd/flow/final.v"
+command = "make eco3-140gbd-equiv"
+says    = "differs from the RTL"
+needs   = ["build/eco3/140gbd/flow/final.v", "build/eco3/140gbd/synth/stages/*.v", "build/eco3/140gbd/synth/inputs.sha256",
+           "build/eco3/140gbd/src/rtl/*.sv"]
+release = true
