@@ -99,11 +99,12 @@ ci-lp: lp-signoff-function lp-place
 # once the inputs that several lanes read are built: the kit, the macro
 # views, the patched copies and the 1.0 floorplan. The 1.0 flow and the 1.1
 # ECO on its route share one lane. The function checks of 1.0 with the macro
-# read check, model and views take a lane, and those of 1.1 and 3.1 another.
-# Each lane writes a log, and a lane that fails shows its tail.
+# read check, model and views take a lane, those of 1.1 and 3.1 another, and
+# those of 2.1 and 4.1 with the crossing bench a third. Each lane writes a
+# log, and a lane that fails shows its tail.
 CI_THREADS ?= 3
 CI_LOGS    := build/ci
-CI_LANES   := layout-1x grade compact lp function-1x function-eco
+CI_LANES   := layout-1x grade compact lp function-1x function-eco function-eco3
 
 .PHONY: $(CI_LANES:%=ci-lane-%)
 
@@ -120,7 +121,15 @@ ci-lane-function-1x: signoff-function signoff-reads model-check views-check
 
 ci-lane-function-eco: eco-signoff-function eco-model-check ci-eco2
 
-ci: kit-gds kit macros eco-source grade-source eco2-source lp-source 1_floorplan
+# Releases 2.1 and 4.1: their function checks and the crossing bench on both
+# patched copies. The ECO stages and their proofs need the routed layouts, so
+# they run in make signoff.
+ci-lane-function-eco3: $(ECO3)-$(GRADE)-signoff-function $(ECO3)-$(LP)-signoff-function
+	$(MAKE) --no-print-directory $(ECO3)-$(GRADE)-signoff-crossing-rtl
+	$(MAKE) --no-print-directory $(ECO3)-$(LP)-signoff-crossing-rtl
+
+ci: kit-gds kit macros eco-source grade-source eco2-source lp-source $(ECO3)-$(GRADE)-source $(ECO3)-$(LP)-source \
+    1_floorplan
 	@mkdir -p $(CI_LOGS)
 	@pids=""; \
 	for lane in $(CI_LANES); do \

@@ -156,13 +156,14 @@ eco-paths: $(foreach layout,release eco,$(ECO_PATH_CORNERS:%=$(ECO_PATH_DIR)/$(l
 # ------------------------------------------------------------------------------
 #  Hand-off views of a release
 # ------------------------------------------------------------------------------
-# make handoff writes the views of release 4.0, the low-power layout of the
-# compact derivative, from its passed sign-off run into build/handoff, and
-# checks that its abstract keeps the outline and pins of release 3.1's.
-# RELEASE=3.1, 3.0, 2.0, 1.1 and 1.0 write those of the earlier layouts into
-# build/handoff-3.1, build/handoff-3.0 and so on; 3.1's abstract is checked
-# against 3.0's. Each reads only a signed layout and rebuilds nothing.
-RELEASE ?= 4.0
+# make handoff writes the views of release 4.1, the repaired low-power layout,
+# from its passed sign-off run into build/handoff, and checks that its
+# abstract keeps the outline and pins of release 4.0's. RELEASE=4.0, 3.1,
+# 3.0, 2.1, 2.0, 1.1 and 1.0 write those of the other layouts into
+# build/handoff-4.0, build/handoff-3.1 and so on; 4.0's abstract is checked
+# against 3.1's, 3.1's against 3.0's and 2.1's against 2.0's. Each reads only
+# a signed layout and rebuilds nothing.
+RELEASE ?= 4.1
 
 .PHONY: handoff
 handoff:
@@ -178,10 +179,18 @@ else ifeq ($(RELEASE),3.1)
 	$(ECO2_MAKE) handoff-views HANDOFF_RELEASE=3.1 HANDOFF_DIR=build/handoff-3.1 HANDOFF_RUN=build/signoff/$(ECO2_NAME)
 	$(MAKE) --no-print-directory eco2-abstract-compare
 else ifeq ($(RELEASE),4.0)
-	$(LP_MAKE) handoff-views HANDOFF_RELEASE=4.0 HANDOFF_DIR=build/handoff HANDOFF_RUN=build/signoff/$(LP_NAME)
+	$(LP_MAKE) handoff-views HANDOFF_RELEASE=4.0 HANDOFF_DIR=build/handoff-4.0 HANDOFF_RUN=build/signoff/$(LP_NAME)
 	$(MAKE) --no-print-directory lp-abstract-compare
+else ifeq ($(RELEASE),2.1)
+	$(ECO3_MAKE_$(GRADE)) handoff-views HANDOFF_RELEASE=2.1 HANDOFF_DIR=build/handoff-2.1 \
+	    HANDOFF_RUN=build/signoff/$(GRADE_NAME)-$(ECO3)
+	$(MAKE) --no-print-directory $(ECO3)-$(GRADE)-abstract-compare
+else ifeq ($(RELEASE),4.1)
+	$(ECO3_MAKE_$(LP)) handoff-views HANDOFF_RELEASE=4.1 HANDOFF_DIR=build/handoff \
+	    HANDOFF_RUN=build/signoff/$(LP_NAME)-$(ECO3)
+	$(MAKE) --no-print-directory $(ECO3)-$(LP)-abstract-compare
 else
-	@echo "handoff: no release $(RELEASE); releases are 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0"; exit 1
+	@echo "handoff: no release $(RELEASE); releases are 1.0, 1.1, 2.0, 2.1, 3.0, 3.1, 4.0 and 4.1"; exit 1
 endif
 
 # ------------------------------------------------------------------------------

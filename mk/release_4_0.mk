@@ -172,7 +172,7 @@ lp-classes:
 # and 4.0 at each corner, from the views that make handoff wrote, for the
 # integration notes. Nothing is rebuilt.
 LP_MODEL_REFERENCE ?= build/handoff-3.1
-LP_MODEL_NEW       ?= build/handoff
+LP_MODEL_NEW       ?= build/handoff-4.0
 
 .PHONY: lp-models-compare
 

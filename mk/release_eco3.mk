@@ -25,6 +25,12 @@ ECO3_NAME_$(LP)            = $(LP_NAME)
 ECO3_KEPT_$(GRADE)         = $(ECO_KEPT)
 ECO3_KEPT_$(LP)            = $(ECO_KEPT) spares.txt
 
+# Hand-off folders and release numbers of each level's release and its ECO
+ECO3_NUMBERS_$(GRADE)      = 2.0 2.1
+ECO3_NUMBERS_$(LP)         = 4.0 4.1
+ECO3_HANDOFFS_$(GRADE)     = build/handoff-2.0 build/handoff-2.1
+ECO3_HANDOFFS_$(LP)        = build/handoff-4.0 build/handoff
+
 # The 2.0 and 4.0 final files must equal the release 4.0 record before an
 # ECO stage starts from their databases.
 ECO3_RECORD := signoff/release_4_0.sha256
@@ -48,7 +54,8 @@ ECO3_MAKE_$(1) = $$(ECO3_BASE_MAKE_$(1)) DESIGN_JSON=$$(ECO3_JSON_$(1)) CONFIG=$
     ECO3_KEPT_FILES='$$(addprefix $$(ECO3_RELEASE_FLOW_$(1))/,$$(ECO3_KEPT_$(1)))'
 
 .PHONY: $(ECO3)-$(1)-source $(ECO3)-$(1)-synth $(ECO3)-$(1)-layout $(ECO3)-$(1)-final $(ECO3)-$(1)-equiv \
-        $(ECO3)-$(1)-checks $(ECO3)-$(1)-signoff-function $(ECO3)-$(1)-abstract-compare
+        $(ECO3)-$(1)-checks $(ECO3)-$(1)-signoff-function $(ECO3)-$(1)-abstract-compare \
+        $(ECO3)-$(1)-models-compare $(ECO3)-$(1)-picture
 
 # Patched copy
 $(ECO3)-$(1)-source: $$(ECO3_SRC_$(1))/applied
@@ -97,6 +104,24 @@ $(ECO3)-$(1)-abstract-compare:
 	+$$(ECO3_MAKE_$(1)) handoff-abstract
 	python3 scripts/handoff/compare_abstract.py --reference $$(ECO3_DIR_$(1))/abstract_release/$$(DESIGN).lef \
 	    --layout $$(ECO3_DIR_$(1))/abstract/$$(DESIGN).lef
+
+# Clock insertion and port arcs of the functional models of the release and
+# its ECO at each corner, from the views that make handoff wrote
+$(ECO3)-$(1)-models-compare:
+	@for corner in $$(HANDOFF_CORNERS); do \
+	  echo "== func $$$$corner"; \
+	  python3 scripts/handoff/compare_models.py \
+	      $$(word 1,$$(ECO3_HANDOFFS_$(1)))/$$(DESIGN)_func_$$$$corner.lib \
+	      $$(word 2,$$(ECO3_HANDOFFS_$(1)))/$$(DESIGN)_func_$$$$corner.lib --names $$(ECO3_NUMBERS_$(1)) || exit 1; \
+	done
+
+# The routed ECO layout at 0.1555 um per pixel, for the run records
+$(ECO3)-$(1)-picture: $$(ECO3_DIR_$(1))/layout.png
+
+$$(ECO3_DIR_$(1))/layout.png: $$(ECO3_FLOW_$(1))/final.def flow/route_picture.tcl
+	FLOW_DIR=$$(ECO3_FLOW_$(1)) FLOW_STAGE=final FLOW_PICTURE=$$@ FLOW_PICTURE_RESOLUTION=0.1555 \
+	$$(DEF_STEP) -log $$(ECO3_DIR_$(1))/layout_picture.log flow/route_picture.tcl > /dev/null \
+	    || { tail -5 $$(ECO3_DIR_$(1))/layout_picture.log; exit 1; }
 
 $(ECO3)-$(1)-checks:
 	$$(call run_checks,$(ECO3)-$(1)-signoff-scripts $(ECO3)-$(1)-equiv $(ECO3)-$(1)-abstract-compare,$$(ECO3_DIR_$(1)),$(ECO3)-$(1)-checks)

@@ -5,13 +5,13 @@
 # ------------------------------------------------------------------------------
 #  Crossing bench against the release 2.0 RTL
 # ------------------------------------------------------------------------------
-# The pause synchronizer reset with the core again: STATUS.drained reads 1
-# for a reg_clk cycle after a core reset with pause at 0.
+# The pause synchronizer reset to 1 with the core again: STATUS.drained reads
+# 1 for a reg_clk cycle after a core reset with pause at 0.
 [[fault]]
 name    = "eco3_140gbd_pause_sync_reset"
-build   = "sed -i '0,/[.]rst      (1.b0),/s//.rst      (core_rst),/' build/eco3/140gbd/src/rtl/bridgton_ess.sv"
+patch   = "tests/faults/eco3_140gbd_pause_sync_reset.patch"
 command = "make eco3-140gbd-signoff-crossing-rtl"
-says    = "FAIL"
+says    = "FAIL reset crossing"
 needs   = ["build/eco3/140gbd/src/rtl/*.sv"]
 
 # The release 2.0 core access: an access served before a core reset is
@@ -21,8 +21,17 @@ needs   = ["build/eco3/140gbd/src/rtl/*.sv"]
 name    = "eco3_140gbd_release_core_access"
 build   = "cp build/140gbd/src/rtl/ess_core_access.sv build/eco3/140gbd/src/rtl/ess_core_access.sv"
 command = "make eco3-140gbd-signoff-crossing-rtl"
-says    = "FAIL"
+says    = "FAIL reset crossing"
 needs   = ["build/eco3/140gbd/src/rtl/*.sv", "build/140gbd/src/rtl/ess_core_access.sv"]
+
+# A threshold write performed as the core reset ends, with the core-side
+# drained check taken out: the word is written, yet write_dropped is set.
+[[fault]]
+name    = "eco3_140gbd_threshold_write_unchecked"
+build   = "sed -i 's/perform [&][&] op_table [&][&] drained/perform \\&\\& op_table/' build/eco3/140gbd/src/rtl/ess_core_access.sv"
+command = "make eco3-140gbd-signoff-crossing-rtl"
+says    = "FAIL reset crossing"
+needs   = ["build/eco3/140gbd/src/rtl/*.sv"]
 
 # ------------------------------------------------------------------------------
 #  Released layouts
