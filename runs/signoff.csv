@@ -50,6 +50,23 @@ bridgton_ess_140gbd,setup_slack_ns,0.027421
 bridgton_ess_140gbd,synth_cells,25572
 bridgton_ess_140gbd,timed_endpoints,23238
 bridgton_ess_140gbd,wire_length_um,211706
+bridgton_ess_140gbd-eco3,bench_block_latency_cycles,67
+bridgton_ess_140gbd-eco3,bench_traffic_end_ns,51427.1
+bridgton_ess_140gbd-eco3,bench_traffic_start_ns,46748.4
+bridgton_ess_140gbd-eco3,bench_window_rate_pct,100
+bridgton_ess_140gbd-eco3,cell_area_um2,4339.68
+bridgton_ess_140gbd-eco3,core_area_um2,17108.8
+bridgton_ess_140gbd-eco3,die_area_um2,18291
+bridgton_ess_140gbd-eco3,excepted_endpoints,2588
+bridgton_ess_140gbd-eco3,exceptions,10
+bridgton_ess_140gbd-eco3,hold_slack_ns,0.006713
+bridgton_ess_140gbd-eco3,max_delays_ns,0.914
+bridgton_ess_140gbd-eco3,period_ns,0.914
+bridgton_ess_140gbd-eco3,power_mw,53.0644
+bridgton_ess_140gbd-eco3,setup_slack_ns,0.027423
+bridgton_ess_140gbd-eco3,synth_cells,25759
+bridgton_ess_140gbd-eco3,timed_endpoints,23238
+bridgton_ess_140gbd-eco3,wire_length_um,211636
 bridgton_ess_compact,bench_block_latency_cycles,67
 bridgton_ess_compact,bench_traffic_end_ns,51865.7
 bridgton_ess_compact,bench_traffic_start_ns,46828.6
@@ -101,3 +118,20 @@ bridgton_ess_compact_lp,setup_slack_ns,0.012445
 bridgton_ess_compact_lp,synth_cells,25213
 bridgton_ess_compact_lp,timed_endpoints,21230
 bridgton_ess_compact_lp,wire_length_um,178408
+bridgton_ess_compact_lp-eco3,bench_block_latency_cycles,67
+bridgton_ess_compact_lp-eco3,bench_traffic_end_ns,51865.7
+bridgton_ess_compact_lp-eco3,bench_traffic_start_ns,46828.6
+bridgton_ess_compact_lp-eco3,bench_window_rate_pct,100
+bridgton_ess_compact_lp-eco3,cell_area_um2,4118.25
+bridgton_ess_compact_lp-eco3,core_area_um2,13882
+bridgton_ess_compact_lp-eco3,die_area_um2,14949
+bridgton_ess_compact_lp-eco3,excepted_endpoints,2592
+bridgton_ess_compact_lp-eco3,exceptions,10
+bridgton_ess_compact_lp-eco3,hold_slack_ns,0.006102
+bridgton_ess_compact_lp-eco3,max_delays_ns,0.984
+bridgton_ess_compact_lp-eco3,period_ns,0.984
+bridgton_ess_compact_lp-eco3,power_mw,46.576
+bridgton_ess_compact_lp-eco3,setup_slack_ns,0.01243
+bridgton_ess_compact_lp-eco3,synth_cells,25060
+bridgton_ess_compact_lp-eco3,timed_endpoints,21230
+bridgton_ess_compact_lp-eco3,wire_length_um,178403
