@@ -12,8 +12,10 @@ findings are S1 to S5, and so were the compact derivative (specification,
 section 15), whose findings are C1 to C5, and its metal-only ECO of release
 3.1 (specification, section 16), whose findings are E1 to E5, and its
 low-power revision of release 4.0 (specification, section 17), whose
-findings are L1 to L4. No requirement was eased. The last column names the test or run that covers the fault, with its
-result at the commit that carries this file.
+findings are L1 to L4, and the core reset repair of releases 2.1 and 4.1
+(specification, section 18), whose findings are X1 to X4. No requirement
+was eased. The last column names the test or run that covers the fault,
+with its result at the commit that carries this file.
 
 1 Findings
 ==========
@@ -226,6 +228,27 @@ argument, and layout runs by their record under runs/.
      - The drop-in rule is outline, pins and port budgets. The integration notes give 4.0's clock insertion at SS, TT and FF and its port arcs beside 3.1's, from the hand-off models, so that the top level balances its clock again.
      - Integration notes, section 15.2, with 4.0's clock insertion at SS, TT and FF beside 3.x from the own clock check, and section 15.3, with make lp-models-compare on the 3.1 and 4.0 hand-off models of run 2026-12-26-release-4.0: core_clk insertion up to 25.5 ps later at SS, the largest clock-to-output arcs of in_ready, out_valid and cfg_ack up to 107.7 ps later, and every port within the budget of the 4.0 hand-off SDCs at SS, TT and FF.
 
+   * - X1
+     - medium
+     - With core_rst_n held for 4 core_clk cycles, a threshold write started on the second or third reg_clk edge after core_rst_n falls is accepted on the register domain's drained from before the reset, and its request reaches the core after the reset has ended, so it is written, while the draft of interface section 5 said it is dropped unless performed before the reset asserts.
+     - The row says what the design does: drained reads 0 in reg_clk for only one or two edges after a reset of the minimum length, a write accepted while it reads 1 is written while the shaper is paused and empty, and only a threshold write whose request reaches the core in its reset or in the first core_clk cycle after it is dropped there with write_dropped set. No RTL change.
+     - Crossing bench, test table_write_after_core_reset (specification, section 18.3).
+   * - X2
+     - low
+     - After a register reset lowers the request, a core-side synchronizer that resolves late keeps the request for one more edge, so the core's acknowledge falls on the fourth core_clk edge, not within three as the draft of specification section 5 said.
+     - Section 5 says four edges, three when no synchronizer resolves late. A register reset of 4 reg_clk cycles still outlasts it by far.
+     - Crossing bench, test register_reset_in_access.
+   * - X3
+     - low
+     - The draft's argument that a threshold write lands before the register reset can clear its held data (3.94 ns against 3.96 ns) left out the request's path delay into core_clk and the macro's hold, so a request path of 100 ps would break it as written.
+     - Section 5 bounds the write at three core_clk periods and a setup after the request reaches the first synchronizer flop (2.95 ns at 0.984 ns), which holds while that path takes under about 0.95 ns, and gives the routed figure (0.14 ns at SS in release 4.1).
+     - Sign-off slack of the crossing paths under their bound, and the routed path figure in specification section 5.
+   * - X4
+     - low
+     - The plan's bench tested a core reset alone begun inside a core access, and named no register reset in each cycle of a core access, no overlapping resets and no reset begun before the request, which the requirements ask for.
+     - The crossing bench adds a register reset in each cycle of a core access, both resets overlapping in either order, and table writes started from before core_rst_n falls to the sixth reg_clk edge after it.
+     - Crossing bench, tests register_reset_in_access, both_resets_in_access and table_write_after_core_reset.
+
 2 Checked and found sound
 =========================
 
@@ -256,3 +279,18 @@ name and its window of 640 blocks at full rate, the outline goal around
 14,949 um2, the spare rule with an empty list of used spares, the
 threshold-voltage swap helping hold at FF, and a sixth CI lane of the
 compact lane's size.
+
+For releases 2.1 and 4.1 the reviewer found these sound: every access
+performed exactly once and none on a reset edge (a core reset begun from
+16 ns before to 12 ns after a request, at both core_clk periods), an
+ERROR_COUNT read met by a core reset returning the count from before or 0,
+a threshold write delayed by a core reset being dropped as it ends, so that
+a register reset clearing the held data cannot tear it, STATUS.drained at 0
+after a core reset with pause at 0, the drained-low pulse of a minimum core
+reset (6 core_clk cycles) outlasting a reg_clk period, the core's
+acknowledge falling long before the register reset releases its
+synchronizer, the held operation fields changing only after the core's copy
+of the request has fallen, overlapping resets in either order, the start
+from an unknown state with core_rst_n held until reg_clk has risen twice,
+the counters' clear and clock gate keeping the plain perform, and the
+handshake's timing outside a reset.

@@ -14,8 +14,12 @@ of release 3.1, which drops a stage table write to word address 64 to 127
 and reports it in STATUS.address_dropped (section 3.3). Release 4.0 has the
 function of release 3.1, and what this description says of 3.1 holds for it.
 Releases 1.1, 2.0 and 3.0 have the function of release 1.1, and release 1.0
-differs from it in one outcome of a table write. Where an outcome depends on
-the release, the release is named.
+differs from it in one outcome of a table write. Releases 2.0 to 4.0 also
+differ from 1.x in the class picked from a threshold word whose thresholds do
+not ascend (Bridgton-ESS specification, section 14.3). Releases 2.1 and 4.1
+have the function of releases 2.0 and 4.0 with a core reset that keeps the
+register handshake (sections 5 and 6). Where an outcome depends on the
+release, the release is named.
 
 1 Ports
 =======
@@ -107,7 +111,8 @@ cycle, so one window of n amplitudes is delivered per cycle. The framer is
 then held off by in_ready for part of the time, because a block needs 6.5
 framer words and 8 label words. The latency from the edge that transfers a
 block's last framer word to the edge that transfers its last label word is at
-most 96 core_clk cycles when out_ready is held at 1.
+most 96 core_clk cycles when out_ready is held at 1, for a block that
+completes after the core domain has seen pause at 0.
 
 2.5 Back-pressure
 -----------------
@@ -133,10 +138,17 @@ The register port uses a four-phase handshake on reg_clk.
 4. The block drops cfg_ack after it has seen cfg_req at 0. The requester must
    not raise cfg_req again before cfg_ack is 0.
 
-Accesses to registers held in reg_clk are acknowledged on the second reg_clk
-edge after cfg_req rises. For a write, cfg_rdata is not defined. Accesses that reach the core domain (a threshold table write and the
-error counters) cross to core_clk and back, and take about ten reg_clk
-cycles. Every address is acknowledged, including unmapped ones.
+For a register held in reg_clk, cfg_ack is launched on the first reg_clk
+edge that samples cfg_req at 1, and falls on the first edge that samples
+cfg_req at 0. For a write, cfg_rdata is not defined. Accesses that reach the
+core domain (an accepted threshold table write and the error counters) cross
+to core_clk and back. At either core_clk period against reg_clk at 4.0 ns,
+such an access launches cfg_ack on the fourth reg_clk edge after cfg_req
+rises, and on the fifth when it follows another core access at once, because
+the new request waits for the previous acknowledge to fall. A synchronizer
+that resolves late adds an edge. Every other access, unmapped addresses and
+table writes dropped in reg_clk included, is acknowledged as a register held
+in reg_clk.
 
 3.2 Register map
 ----------------
@@ -270,7 +282,14 @@ Table write while blocks are shaped                     Dropped, write_dropped s
 Table write during back-pressure                        Dropped (blocks are in flight, so drained is 0)
 Table write while draining (pause 1, drained 0)         Dropped
 Table write just after pause is cleared                 Dropped, because a resume is pending or pause is 0
-Table write while the core domain is in reset           Dropped, because drained is 0
+Table write after core_rst_n falls                      Dropped while drained reads 0 in reg_clk. It reads 0 from the third or
+                                                        fourth reg_clk edge after core_rst_n falls (the fifth when a synchronizer
+                                                        resolves late) until about two reg_clk edges after the core reset ends,
+                                                        so a reset of the minimum length drops writes at one or two edges only.
+                                                        A table write accepted while drained reads 1 is written while the shaper
+                                                        is paused and empty. 2.1, 4.1: a threshold write whose request reaches
+                                                        the core in its reset or in the first core_clk cycle after it is instead
+                                                        dropped there, with write_dropped set
 Table write with table number 20 to 31, drained         Dropped, write_dropped set (in release 1.0 write_dropped is unchanged)
 Table write with table number 20 to 31, not drained     Dropped, write_dropped set, in every release
 Stage table write to word 64 to 127, drained            3.1, 4.0: dropped, both STATUS bits set. Earlier: written at word k - 64
@@ -281,9 +300,18 @@ STATUS write with bit 2 at 1 and bit 1 at 0             No change
 Stage table write to word 64 to 127 and STATUS clear    Cannot meet: the register port serves one access at a time
 Pause set in the middle of a block                      The block in the allocator completes, later blocks wait in the packer
 Pause cleared while blocks wait in the packer           They are handed over in order, with no bit lost
-ERROR_COUNT access while the core is in reset           Acknowledged after the core reset ends; a read then returns 0
+ERROR_COUNT access raised while the core is in reset    Acknowledged after the core reset ends, and a read then returns 0
+Core access met by a core reset                         2.1, 4.1: performed once. One performed before the reset is acknowledged
+                                                        with its response (a read returns the count from before the reset), one
+                                                        not yet performed is performed as the reset ends (a read returns 0).
+                                                        Earlier: can be performed again after the reset, and a read can return
+                                                        a response that is being written
+STATUS read after a core reset, pause at 0              2.1, 4.1: drained reads 0. Earlier: drained can read 1 for one reg_clk
+                                                        cycle about two reg_clk cycles after core_rst_n rises
 Clear and increment of one counter in one cycle         Clear wins
-Register access while the register domain is in reset   No acknowledge; a request still raised when the reset ends is served
+Register access while the register domain is in reset   No acknowledge. A request still raised when the reset ends is served
+                                                        from the fourth reg_clk edge after reg_rst_n rises. STATUS.drained reads
+                                                        0 until the sixth, so a table write served then is dropped
 Parity error on a read                                  Counter incremented once per window and table, window still shaped
 ======================================================= =========================================================================
 
@@ -301,12 +329,21 @@ Reset        Minimum length Ports held off          What it does alone
 core_rst_n   4 core_clk     in_ready 0, out_valid 0 Clears the packer, allocator, pipeline, output buffer and error
                                                     counters. Every label word not yet transferred is lost. Pause,
                                                     STATUS.write_dropped, STATUS.address_dropped and the tables are
-                                                    kept.
+                                                    kept. From 2.1 and 4.1 it leaves the register handshake as it
+                                                    is: an access already performed completes, one not yet performed
+                                                    waits for the reset to end.
 reg_rst_n    4 reg_clk      cfg_ack 0               Sets CONTROL.pause to 1 and clears the other registers of the
                                                     register domain, write_dropped and address_dropped included.
                                                     Blocks already handed over are shaped and delivered, later
                                                     blocks wait. The error counters are kept.
 ============ ============== ======================= =================================================================
+
+From releases 2.1 and 4.1 a core reset alone leaves the core domain's copies
+of pause and of the access request running, and the core's acknowledge falls
+only when the request does. The core performs no access on an edge at which
+its clock-aligned reset is asserted. In releases 1.0 to 4.0 the core reset
+also clears the core side of the handshake, which gives the outcomes of
+section 5 for those releases.
 
 Both clocks must run during a reset. From the first core_clk edge at which the
 clock-aligned core reset is asserted, in_ready and out_valid are 0, so no

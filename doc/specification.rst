@@ -168,6 +168,9 @@ C2 <= s < C3   5         s - C2
 C3 <= s        7         s - C3
 ============== ========= =========
 
+The first row whose condition holds is taken, also for counts that do not
+ascend.
+
 The sub-index is therefore the rank of the window among all windows of its
 energy, in lexicographic order with position 0 most significant and amplitude
 1 lowest.
@@ -281,8 +284,8 @@ asynchronous reg_clk can never meet a read.
 -----------
 
 The latency is counted from the edge that transfers a block's last input
-word to the edge that transfers its last label word, without back-pressure.
-The limit is 96 core cycles. The budget and the design's figures are given
+word to the edge that transfers its last label word, without back-pressure
+since the pipeline was last empty. The limit is 96 core cycles. The budget and the design's figures are given
 below.
 
 ============================================ ======= ========
@@ -333,8 +336,8 @@ Release  A table write sets write_dropped when
 
 Release 1.1 makes its change as an ECO on the routed layout of release 1.0,
 and release 3.1 makes its change as a metal-only ECO on the routed layout of
-the compact derivative, release 3.0 (section 16). Releases 2.0 and 3.0
-carry the rule of release 1.1.
+the compact derivative, release 3.0 (section 16). Releases 2.0, 2.1 and 3.0
+carry the rule of release 1.1, and releases 4.0 and 4.1 that of release 3.1.
 
 4 Memories
 ==========
@@ -384,7 +387,8 @@ Each domain has an active-low reset port with a synchronizer that asserts
 asynchronously and releases synchronously. Its output is registered once
 more, and that clock-aligned reset serves every other register and port of the
 domain synchronously, because no ASAP7 scan flip-flop has an asynchronous
-reset. A port therefore stops accepting transfers on the clock edge from which
+reset. From releases 2.1 and 4.1 the core-side flops of the pause and request
+synchronizers and the core's acknowledge are the exceptions (below). A port therefore stops accepting transfers on the clock edge from which
 its logic is in reset. The minimum reset length is 4 cycles of the domain's
 clock, with both clocks running. That covers the synchronizer, the registered
 reset and one edge of every gated clock, which the forced-open clock gates
@@ -394,7 +398,31 @@ section 6.
 Single bits cross between the domains through two-flop synchronizers (pause,
 drained, and the request and acknowledge of the core access handshake).
 Multi-bit data crosses only as held data that a synchronized request or
-acknowledge qualifies. Full scan uses the kit's scan flip-flops, with chains
+acknowledge qualifies.
+
+A reset of one domain alone must not give the other domain's side of a
+crossing a value that the sending domain did not give. From releases 2.1 and
+4.1 the core reset leaves the core-side pause and request synchronizers
+running, the core's acknowledge falls only when the request falls, and the
+core performs no access while its reset is asserted. The response is then
+held from the edge that raises the acknowledge until the register domain has
+taken it, and every access is performed once. The register reset clears the
+register-side drained and acknowledge synchronizers, which is safe: drained
+reads 0 until the synchronizer has passed the core's value, so table writes
+are dropped, and the reset lowers the request on its first edge, so the
+core's acknowledge is low within four core_clk edges (three when no
+synchronizer resolves late), long before a reset of 4 reg_clk cycles ends.
+The register reset also clears the held threshold write data on that first
+edge. The core performs a threshold write at most three core_clk periods
+and a setup time after the request reaches its first synchronizer flop
+(2.95 ns at 0.984 ns, 2.74 ns at 0.914 ns), and the earliest reg_clk edge
+that can clear the data comes one reg_clk cycle (3.96 ns) after the request
+rose. The data therefore stays held while the request's path into core_clk
+takes under about 0.95 ns. The constraints bound every crossing path by one
+core_clk period, and the request's routed path takes 0.14 ns at SS in
+release 4.1. In releases 1.0 to 4.0 the core reset
+clears the core side of the handshake, with the outcomes that the interface
+description gives in section 5. Full scan uses the kit's scan flip-flops, with chains
 kept within one clock domain. Clock gates are the kit's integrated clock gates
 behind a wrapper, with the test enable driven by scan_en. test_mode selects
 the reset ports directly, bypassing the synchronizers.
@@ -609,8 +637,8 @@ A word whose thresholds do not ascend can only come from a corrupted table,
 which its parity normally flags. Such a word is still used, as in the
 1.016 GHz grade, but class c is then picked for every c whose borrow is clear
 while that of c + 1 is set. More than one class can be picked, and the
-address, slack, residual and sub-index are then the bitwise OR of the picked
-classes' candidates. The labels of that window follow from those values, and
+address, slack, residual, sub-index and class number are then the bitwise OR
+of the picked classes' candidates. The labels of that window follow from those values, and
 the error counter counts the window as in section 4.
 
 14.4 Latency
@@ -1166,3 +1194,114 @@ The worst setup path is the threshold macros' read data through the parity
 check into the counter gate's enable, at +12.4 ps, and the worst hold path
 is a register port input at FF, at +6.1 ps. Macro timing and power rest on
 the estimated views of section 4, so these figures are estimates.
+
+18 Releases 2.1 and 4.1
+=======================
+
+18.1 Change
+-----------
+
+Releases 2.1 and 4.1 carry the reset rule of section 5 for the register
+handshake. A core reset alone then gives the core domain neither a pause nor
+a request that the register domain did not give. In releases 1.0 to 4.0 the
+core-side pause synchronizer resets to 1, so that STATUS.drained can read 1
+for one reg_clk cycle after a core reset with pause at 0, and the reset
+clears the core's request synchronizer and acknowledge, so that an access
+that the core has served is served again after the reset while the register
+domain may be taking its response. The RTL change is the same for both
+releases and is listed below.
+
+============================== ============================== ==============================
+Signal                         Releases 1.0 to 4.0            Releases 2.1 and 4.1
+============================== ============================== ==============================
+Core-side pause synchronizer   reset to 1 by the core reset   not reset
+Core-side request synchronizer reset to 0 by the core reset   not reset
+acknowledge, next state        0 in reset, else request       request and (acknowledge or
+                                                              not rst)
+perform                        request and not acknowledge    request and not acknowledge
+                                                              and not rst
+============================== ============================== ==============================
+
+Every outcome outside a core reset is that of the release that each one
+repairs, and so are the outline, pins, floorplan and clock trees. Release 2.1
+repairs the 140 GBd grade, release 2.0, and release 4.1 the low-power layout
+of the compact derivative, release 4.0, whose slots take the repair. Releases
+1.0, 1.1, 3.0 and 3.1 keep the earlier behaviour and stay as released.
+
+18.2 Implementation
+-------------------
+
+Each release is an ECO on the routed database of the release that it
+repairs, whose final files must first equal the release 4.0 record. The RTL
+patch in eco/eco3 is applied to a copy of that release's sources, which is
+synthesized only as the reference of the equivalence checks. The stage finds
+the flip-flops by their RTL names and adds seven gates, which the following
+table gives. It places each on the filler sites nearest the cells that it
+joins and removes the fillers under it, and no other cell moves.
+
+=========================== ======== ==================================================
+Cell                        Type     Function
+=========================== ======== ==================================================
+eco3_pause_in_inverter      INVx1    first pause flop takes the register-side pause
+eco3_pause_carry_inverter   INVx1    second pause flop takes the first
+eco3_request_in_inverter    INVx1    first request flop takes the register-side request
+eco3_request_carry_inverter INVx1    second request flop takes the first
+eco3_request_held_gate      NOR2x1   request and acknowledge, from the inverted outputs
+eco3_acknowledge_next_gate  OR2x2    old next state (request and not rst) or that term
+eco3_perform_gate_0         AND2x2   perform and not rst
+=========================== ======== ==================================================
+
+The synchronizers' four reset gates lose their loads and are removed, and so
+is any buffer that fed only them (two in release 2.1). The reset term of
+perform is the old next state's not-rst input, taken ahead of the buffers
+that drive it, because the buffered copy reached the gate about 190 ps
+later in release 4.1, which the threshold macros' write enables cannot
+take. The
+gated perform drives the response, its dropped flag and the threshold write
+enables. The error counters' clear and the counter clock gate of release
+4.1 keep the plain perform: the core reset clears the counters on every edge
+at which it is asserted, so the term changes nothing there, and those paths
+have no room for the reset tree's delay. Every net that gains or loses a pin
+is routed again, 21 in each release. The reset nets among them span the
+core, so no layer is frozen.
+
+18.3 Checks and release
+-----------------------
+
+The bench of each release is the locked bench of the release that it
+repairs. A bench of the project's own (scripts/signoff/crossing_reset_tb.sv)
+tests the repair on the RTL at the release's core_clk period, with reg_clk
+at 3.96, 4.0 and 4.04 ns and its phase swept in 16 ps steps. Its tests are
+given in the following table.
+
+============================= ==================================================
+Test                          Stimulus
+============================= ==================================================
+drained_after_core_reset      a core reset alone of 4 to 11 core_clk cycles with
+                              pause at 0, and a STATUS read raised at each point
+                              of the four reg_clk cycles after the release
+access_core_reset             a core reset of the minimum length begun in each
+                              core_clk cycle of an ERROR_COUNT read, an
+                              ERROR_COUNT clear and a threshold write
+table_write_after_core_reset  a threshold or stage table write raised at each
+                              reg_clk edge from before core_rst_n falls to the
+                              sixth edge after it
+register_reset_in_access      a register reset of the minimum length asserted
+                              at quarter-cycle steps of each core access
+both_resets_in_access         both resets in either order or together, with 11
+                              overlaps, during each core access
+============================= ==================================================
+
+It fails when drained reads 1 with pause at 0, when an access is performed
+twice, on an edge of the core reset or after its request has fallen, when
+the response changes between the acknowledge's rise and the register
+domain's load, when a read returns anything but the old count or 0, when a
+table word is written twice, with other data or in the core reset, when
+write_dropped does not match a word that was not written, or when a control
+output is unknown after the resets. It
+fails on the sources of releases 2.0 and 4.0, and the faults of each
+configuration put the earlier pause synchronizer and the earlier core access
+back into the patched copy. Equivalence of the ECO netlist with the patched
+RTL, every own check of the repaired release and the whole sign-off with the
+locked limits of its level pass on the ECO layout, and its abstract equals
+that of the release that it repairs in outline and pins.

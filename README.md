@@ -10,7 +10,8 @@ layouts with the same ports, pin order and register map:
 - the 1.016 GHz grade for 130 GBd, core_clk 0.984 ns (`bridgton_ess`),
   171 x 107 um, releases 1.0 and 1.1;
 - the 140 GBd grade at 1.094 GHz, core_clk 0.914 ns (`bridgton_ess_140gbd`),
-  in the same outline, release 2.0, with the function of release 1.1;
+  in the same outline, release 2.0, with the function of release 1.1, and
+  its ECO, release 2.1, with a core reset that keeps the register handshake;
 - the compact derivative for 130 GBd at 1.016 GHz (`bridgton_ess_compact`),
   154.656 x 96.660 um (18% smaller) with 36 spare-cell groups for metal-only
   changes, release 3.0 with the function of release 1.1, and its metal-only
@@ -19,7 +20,15 @@ layouts with the same ports, pin order and register map:
 - the low-power revision of the compact derivative
   (`bridgton_ess_compact_lp`), release 4.0, in the 3.x slot with the
   function of release 3.1, at 46.6 mW on the workload at SS against
-  48.6 mW for release 3.1.
+  48.6 mW for release 3.1, and its ECO, release 4.1, with the same core
+  reset repair as 2.1.
+
+In releases 1.0 to 4.0 a core reset alone can make STATUS.drained read 1
+with pause at 0, and can serve a second time a register access that the
+core had just served, with a read that may take a word in transition
+(interface description, section 5). Releases 2.1 and 4.1 repair this, and
+they are the releases offered for new designs. Releases 1.0, 1.1, 3.0, 3.1,
+2.0 and 4.0 stay buildable and signed off as released.
 
 ![Routed layout of bridgton_ess_compact_lp, release 4.0](runs/2026-12-26-release-4.0/layout.png)
 
@@ -45,9 +54,10 @@ gives.
 
 rtl/, tb/, model/ and the constraints, sign-off includes and flow settings of
 the released layouts stay as released, so that make rebuilds the 1.0, 1.1,
-2.0, 3.0 and 3.1 databases byte for byte. `make signoff` checks that their
-final DEF, netlist and GDS keep the sha256 of the release 3.1 record (`make
-release-sums`).
+2.0, 3.0, 3.1 and 4.0 databases byte for byte. `make signoff` checks that
+their final DEF, netlist and GDS keep the sha256 of the release 3.1 record
+(`make release-sums`) and of the release 4.0 record, which adds 4.0's three
+files (`make release-sums-4-0`).
 
 Release 1.1 is an ECO on the 1.0 routed database. Its RTL, model and
 testbench changes are the patches in eco/eco1, which make applies to a copy
@@ -101,6 +111,21 @@ slack to RVT after the route. Its design file
 table of 3.1, each change with its reason and measured saving, and the
 timing budget. `make lp-power-units` sums a power run's per-instance figures
 by unit.
+
+Releases 2.1 and 4.1 are ECOs on the routed databases of releases 2.0 and
+4.0. One RTL patch, eco/eco3, applied by make to a copy of each release's
+sources under build/eco3, keeps the core-side pause and request
+synchronizers out of the core reset, lets the core's acknowledge fall only
+with the request, and holds perform off during the core reset. The layout
+change is one scripted stage for both (flow/eco3_reset_crossing.tcl), which
+adds seven gates on filler sites beside the register block, removes the
+synchronizers' reset gates and routes the touched nets again, with a
+sign-off configuration for each in signoff/eco3 with a [frozen] table and
+its own targets. The 36 spare groups of 4.0 stay unused and tied. A bench
+of the project's own, scripts/signoff/crossing_reset_tb.sv, tests the
+repair on the RTL (`make eco3-lp-signoff-crossing-rtl`, and the same for
+140gbd). The specification, section 18, gives the change, the mapping and
+the checks.
 
 ## Targets and results
 
@@ -293,7 +318,7 @@ The test command, which CI runs, is
     make ci
 
 It builds the kit setup, the macro views, the patched copies and the 1.0
-floorplan, and then runs six lanes side by side at three threads each. The
+floorplan, and then runs seven lanes side by side at three threads each. The
 1.0 lane runs synthesis and layout through detailed placement with the
 floorplan check, the equivalence proof of the placed netlist and the early
 sign-off on the placed DEF, and then routes the 1.0 layout, runs the 1.1 ECO
@@ -306,21 +331,24 @@ its flow through detailed placement with the floorplan and spare-cell
 checks, the proof of the placed netlist and the early sign-off. One function
 lane runs the sign-off command's lock, design, bench,
 coverage and mutants checks on 1.0, the macro read check, the model
-self-test and the view checks, and the other runs lock, design and bench on
-the 1.1 and 3.1 configurations with their patched models' self-tests. An
+self-test and the view checks, the second runs lock, design and bench on
+the 1.1 and 3.1 configurations with their patched models' self-tests, and
+the third runs lock, design and bench on the 2.1 and 4.1 configurations and
+the crossing bench on both patched copies. An
 unconstrained endpoint or an SDC name that matches nothing fails the early
 sign-off, an illegal macro fails the floorplan check, and a supply pin off
 its net stops the flow. Release 3.1's ECO stage and its proof need the
-compact route, so they run in `make signoff`. From a clean clone at the
+compact route, so they run in `make signoff`, and so do the ECO stages of
+2.1 and 4.1 and their proofs. From a clean clone at the
 release commit b5d06bd with an empty HOME it passed in 10 minutes (587 s)
 after the release run, its lanes taking 410 to 575 s with the 4.0 lane the
 longest (record 2026-12-26-release-4.0), under the 20 minutes that CI aims
 at.
 
-`make signoff` rebuilds the six layouts to GDS from a clean checkout,
-checks the 1.0, 1.1, 2.0, 3.0 and 3.1 final files against the release 3.1
-record, and then runs the own sign-off scripts and the whole sign-off
-command on each of the six configurations side by side; a release run passes
+`make signoff` rebuilds the eight layouts to GDS from a clean checkout,
+checks the final files of 1.0 to 4.0 against the release 3.1 and 4.0
+records, and then runs the own sign-off scripts and the whole sign-off
+command on each of the eight configurations side by side; a release run passes
 `SIGNOFF_FLAGS=--release`, and a run that records the figures
 `SIGNOFF_FLAGS=--record`. `make handoff` then writes the hand-off views.
 `make help` lists the other targets.
@@ -334,7 +362,7 @@ is not committed.
 
 ## Documents
 
-- doc/specification.rst: function, units, memories, clocks, floorplan, power and timing budget, the 140 GBd grade (section 14), the compact derivative (section 15), release 3.1 (section 16) and release 4.0 (section 17)
+- doc/specification.rst: function, units, memories, clocks, floorplan, power and timing budget, the 140 GBd grade (section 14), the compact derivative (section 15), release 3.1 (section 16), release 4.0 (section 17) and releases 2.1 and 4.1 (section 18)
 - doc/interface.rst: ports, register map, protocols and the outcome of every collision
 - doc/integration.rst: views, pins, power, clocks, resets, scan and timing exceptions for chip integration
 - doc/design_review.rst: the review findings and the tests that cover them
