@@ -406,26 +406,30 @@ crossing a value that the sending domain did not give. From releases 2.1 and
 running, the core's acknowledge falls only when the request falls, and the
 core performs no access while its reset is asserted. The response is then
 held from the edge that raises the acknowledge until the register domain has
-taken it, and every access is performed once. The register reset clears the
-register-side drained and acknowledge synchronizers, which is safe: drained
-reads 0 until the synchronizer has passed the core's value, so table writes
-are dropped, and the reset lowers the request on its first edge, so the
-core's acknowledge is low within four core_clk edges (three when no
-synchronizer resolves late), long before a reset of 4 reg_clk cycles ends.
-The register reset also clears the held threshold write data on that first
-edge. The core performs a threshold write at most three core_clk periods
-and a setup time after the request reaches its first synchronizer flop
-(2.95 ns at 0.984 ns, 2.74 ns at 0.914 ns), and the earliest reg_clk edge
-that can clear the data comes one reg_clk cycle (3.96 ns) after the request
-rose. The data therefore stays held while the request's path into core_clk
-takes under about 0.95 ns. The constraints bound every crossing path by one
+taken it, and every access is performed once. In releases 1.0 to 4.0 the
+core reset clears the core side of the handshake, with the outcomes that
+the interface description gives in section 5.
+
+The register reset clears the register-side drained and acknowledge
+synchronizers, which is safe. drained reads 0 until the synchronizer has
+passed the core's value, so table writes are dropped, and the reset lowers
+the request on its first edge, so the core's acknowledge is low within four
+core_clk edges (three when no synchronizer resolves late), long before a
+reset of 4 reg_clk cycles ends. The register reset also clears the held
+threshold write data on that first edge. The core performs a threshold
+write at most three core_clk periods and a setup time after the request
+reaches its first synchronizer flop (2.95 ns at 0.984 ns, 2.74 ns at
+0.914 ns), and the earliest reg_clk edge that can clear the data comes one
+reg_clk cycle (3.96 ns) after the request rose. The data therefore stays
+held while the request's path into core_clk takes under about 0.95 ns
+(1.15 ns at 0.914 ns). The constraints bound every crossing path by one
 core_clk period, and the request's routed path takes 0.14 ns at SS in
-release 4.1. In releases 1.0 to 4.0 the core reset
-clears the core side of the handshake, with the outcomes that the interface
-description gives in section 5. Full scan uses the kit's scan flip-flops, with chains
-kept within one clock domain. Clock gates are the kit's integrated clock gates
-behind a wrapper, with the test enable driven by scan_en. test_mode selects
-the reset ports directly, bypassing the synchronizers.
+release 4.1 and 0.16 ns in release 2.1.
+
+Full scan uses the kit's scan flip-flops, with chains kept within one clock
+domain. Clock gates are the kit's integrated clock gates behind a wrapper,
+with the test enable driven by scan_en. test_mode selects the reset ports
+directly, bypassing the synchronizers.
 
 6 Technology setup
 ==================

@@ -209,3 +209,12 @@ core_clk unless noted, and area is the die area.
      - 0
      - 0
      - 14,949 (3.x, 4.0), 18,291
+   * - 2026-12-27-eco3
+     - 48550d0 to 952c786, working build
+     - ECO stages of 2.1 and 4.1 on the 2.0 and 4.0 routed layouts in four trials, then the whole sign-off of both on the working build (every check passed but faults and record, run before the crossing bench was committed)
+     - -241.2, -91.1, +10.0 and -44.2 (4.1, flow, trials 1 to 4); +12.4 (4.1), +27.4 (2.1) at sign-off
+     - -26,611 (trial 1), 0 (trial 3)
+     - +6.1 (4.1), +6.7 (2.1) (FF)
+     - 0
+     - 0
+     - 14,949 (4.1), 18,291 (2.1)
