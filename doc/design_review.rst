@@ -232,22 +232,22 @@ argument, and layout runs by their record under runs/.
      - medium
      - With core_rst_n held for 4 core_clk cycles, a threshold write started on the second or third reg_clk edge after core_rst_n falls is accepted on the register domain's drained from before the reset, and its request reaches the core after the reset has ended, so it is written, while the draft of interface section 5 said it is dropped unless performed before the reset asserts.
      - The row says what the design does: drained reads 0 in reg_clk for only one or two edges after a reset of the minimum length, a write accepted while it reads 1 is written while the shaper is paused and empty, and only a threshold write whose request reaches the core in its reset or in the first core_clk cycle after it is dropped there with write_dropped set. No RTL change.
-     - Crossing bench, test table_write_after_core_reset (specification, section 18.3).
+     - Crossing bench, test table_write_after_core_reset (specification, section 18.3): passed on 2.1 (5,110 scenarios at each reg_clk period) and 4.1 (5,460) in run 2026-12-27-release-4.1, and failed on the 2.0 and 4.0 sources in a run on the working build at 5ef4662.
    * - X2
      - low
      - After a register reset lowers the request, a core-side synchronizer that resolves late keeps the request for one more edge, so the core's acknowledge falls on the fourth core_clk edge, not within three as the draft of specification section 5 said.
      - Section 5 says four edges, three when no synchronizer resolves late. A register reset of 4 reg_clk cycles still outlasts it by far.
-     - Crossing bench, test register_reset_in_access.
+     - Crossing bench, test register_reset_in_access: passed on 2.1 (3,132 scenarios) and 4.1 (3,348) in run 2026-12-27-release-4.1.
    * - X3
      - low
      - The draft's argument that a threshold write lands before the register reset can clear its held data (3.94 ns against 3.96 ns) left out the request's path delay into core_clk and the macro's hold, so a request path of 100 ps would break it as written.
      - Section 5 bounds the write at three core_clk periods and a setup after the request reaches the first synchronizer flop (2.95 ns at 0.984 ns), which holds while that path takes under about 0.95 ns, and gives the routed figure (0.14 ns at SS in release 4.1).
-     - Sign-off slack of the crossing paths under their bound, and the routed path figure in specification section 5.
+     - Sign-off slack of the crossing paths under their bound (passed on 2.1 and 4.1 in run 2026-12-27-release-4.1), and the routed request path of 0.14 ns (4.1) and 0.16 ns (2.1) at SS in specification section 5.
    * - X4
      - low
      - The plan's bench tested a core reset alone begun inside a core access, and named no register reset in each cycle of a core access, no overlapping resets and no reset begun before the request, which the requirements ask for.
      - The crossing bench adds a register reset in each cycle of a core access, both resets overlapping in either order, and table writes started from before core_rst_n falls to the sixth reg_clk edge after it.
-     - Crossing bench, tests register_reset_in_access, both_resets_in_access and table_write_after_core_reset.
+     - Crossing bench, tests register_reset_in_access, both_resets_in_access and table_write_after_core_reset: all passed on 2.1 and 4.1 in run 2026-12-27-release-4.1, and both_resets_in_access and table_write_after_core_reset failed on the 2.0 and 4.0 sources in a run on the working build at 5ef4662.
 
 2 Checked and found sound
 =========================

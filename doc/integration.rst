@@ -808,3 +808,37 @@ Slot                     Without the repair      With the repair
 1.x outline, 1.094 GHz   2.0                     2.1
 3.x outline, 1.016 GHz   3.0, 3.1, 4.0           4.1
 ======================== ======================= ============================
+
+16.2 Timing models against releases 2.0 and 4.0
+-----------------------------------------------
+
+``make eco3-lp-models-compare`` and ``make eco3-140gbd-models-compare``
+compare the functional models of each ECO release with those of the
+release that it repairs, in the way of section 15.3. The figures that move
+by more than 1.5 ps are given in the following table, from the views of run
+2026-12-27-release-4.1. Every other figure, the clock insertion of both
+clocks included, is within 1.5 ps of the repaired release's at SS, TT and
+FF.
+
+======= =========================== ====== =========== =========== ========
+Release Figure                      Corner Repaired    ECO         Change
+======= =========================== ====== =========== =========== ========
+2.1     out_valid, clock to output  SS     754.1 ps    768.0 ps    +13.9 ps
+2.1     out_valid, clock to output  TT     534.8 ps    543.9 ps    +9.1 ps
+2.1     out_valid, clock to output  FF     409.2 ps    415.1 ps    +5.9 ps
+2.1     test inputs, setup          SS     121.5 ps    119.7 ps    -1.8 ps
+4.1     in_ready, clock to output   SS     935.1 ps    945.0 ps    +9.9 ps
+4.1     in_ready, clock to output   TT     632.2 ps    637.9 ps    +5.8 ps
+4.1     in_ready, clock to output   FF     460.9 ps    464.3 ps    +3.4 ps
+4.1     out_valid, clock to output  SS     937.9 ps    947.4 ps    +9.5 ps
+4.1     out_valid, clock to output  TT     635.4 ps    641.5 ps    +6.1 ps
+4.1     out_valid, clock to output  FF     466.0 ps    470.6 ps    +4.5 ps
+======= =========================== ====== =========== =========== ========
+
+The latest clock-to-output arcs of in_ready and out_valid run from the core
+reset's clock-aligned register through its test_mode select, and the net
+that the ECO taps for perform's reset term now also drives the new gate, so
+they are up to 13.9 ps later at SS. They stay within the port budgets,
+which the sign-off and the hand-off SDCs check. The test inputs' setup arc
+is 1.8 ps smaller. A top level closed with the models of 2.0 or 4.0 must time again
+with those of 2.1 or 4.1 for these arcs.

@@ -218,3 +218,12 @@ core_clk unless noted, and area is the die area.
      - 0
      - 0
      - 14,949 (4.1), 18,291 (2.1)
+   * - 2026-12-27-release-4.1 (1.0 to 4.1)
+     - 8fc7528
+     - the eight layouts rebuilt (1.0 to 4.0 byte for byte), whole sign-off with release bars on each, SIGNOFF PASS, hand-off of all eight, and the 2.1 and 4.1 models compared with 2.0's and 4.0's
+     - +12.4 (4.x), +38.4 (3.x), +27.4 (2.x), +33.6 (1.x)
+     - 0
+     - +6.1 (4.x), +7.9 (3.1), +8.0 (3.0), +6.7 (2.x), +6.4 (1.x) (FF)
+     - 0
+     - 0
+     - 14,949 (3.x, 4.x), 18,291

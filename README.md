@@ -30,10 +30,10 @@ core had just served, with a read that may take a word in transition
 they are the releases offered for new designs. Releases 1.0, 1.1, 3.0, 3.1,
 2.0 and 4.0 stay buildable and signed off as released.
 
-![Routed layout of bridgton_ess_compact_lp, release 4.0](runs/2026-12-26-release-4.0/layout.png)
+![Routed layout of bridgton_ess_compact_lp, release 4.1](runs/2026-12-27-release-4.1/layout.png)
 
-The picture is the routed layout of release 4.0 from run
-2026-12-26-release-4.0 (155 x 97 um, the north-east keep-out at the top
+The picture is the routed layout of release 4.1 from run
+2026-12-27-release-4.1 (155 x 97 um, the north-east keep-out at the top
 right, three rows of stage macros with the threshold macros at the west),
 whose floorplan is that of release 3.0.
 
@@ -51,6 +51,8 @@ gives.
 | 3.0 | fd24f72 | 2026-12-26-release-3.0 | SIGNOFF PASS, release bars, all four configurations | the compact derivative, a new layout of the 1.1 function with the 140 GBd grade's sources at 0.984 ns in an outline 18% smaller, with spare cells; 1.0, 1.1 and 2.0 rebuilt byte for byte and signed off again |
 | 3.1 | a07e113 | 2026-12-26-release-3.1 | SIGNOFF PASS, release bars, all five configurations | metal-only ECO on the 3.0 routed layout: a stage table write to word 64 to 127 is dropped and sets STATUS.write_dropped and STATUS.address_dropped; 13 spare gates and a spare flip-flop rewired, no cell added, removed, resized or moved; 1.0, 1.1, 2.0 and 3.0 rebuilt byte for byte and signed off again |
 | 4.0 | b5d06bd | 2026-12-26-release-4.0 | SIGNOFF PASS, release bars, all six configurations | low-power layout of the compact derivative with the 3.1 function: clock gates on the packer's word positions and the error counters, the counts register in its 1.x form, a slower clock tree edge, small macro clock trunks and RVT recovery after the route; 46.6 mW against 48.6 mW for 3.1 on the workload at SS; 1.0, 1.1, 2.0, 3.0 and 3.1 rebuilt byte for byte and signed off again. A first run at 1dbd2eb failed on one fault of the 4.0 configuration |
+| 2.1 | 8fc7528 | 2026-12-27-release-4.1 | SIGNOFF PASS, release bars, all eight configurations | ECO on the 2.0 routed layout: a core reset alone keeps the register handshake (no false STATUS.drained, every core access performed once, the response held until taken); seven gates added on filler sites, six cells removed |
+| 4.1 | 8fc7528 | 2026-12-27-release-4.1 | SIGNOFF PASS, release bars, all eight configurations | the same ECO on the 4.0 routed layout, seven gates added, four removed, the spares left tied; 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0 rebuilt byte for byte and signed off again |
 
 rtl/, tb/, model/ and the constraints, sign-off includes and flow settings of
 the released layouts stay as released, so that make rebuilds the 1.0, 1.1,
@@ -138,7 +140,8 @@ again, and those of release 3.1 from run 2026-12-26-release-3.1 at commit
 a07e113, which rebuilt the four earlier layouts byte for byte. Those of
 release 4.0 come from run 2026-12-26-release-4.0 at commit b5d06bd, which
 rebuilt the five earlier layouts byte for byte and gave their figures
-again. Slack is the sign-off command's, with extracted parasitics.
+again. Run 2026-12-27-release-4.1 at commit 8fc7528 rebuilt all six byte
+for byte and gave the same figures once more. Slack is the sign-off command's, with extracted parasitics.
 
 | Target | Specification | Release 1.0: run 2026-12-25-release, 4de42a2 | Release 1.1: run 2026-12-25-release-1.1, f02b78a | Release 2.0, 140 GBd: run 2026-12-25-release-2.0, b9c6c85 | Release 3.0, compact: run 2026-12-26-release-3.0, fd24f72 | Release 3.1, compact ECO: run 2026-12-26-release-3.1, a07e113 | Release 4.0, low power: run 2026-12-26-release-4.0, b5d06bd | Source |
 |---|---|---|---|---|---|---|---|---|
@@ -160,6 +163,22 @@ again. Slack is the sign-off command's, with extracted parasitics.
 | Own checks seen to fail | every check | 18 of 18 faults caught (19 of 19 in the 1.1 run) | 19 of 19 (1.0 configuration), 2 of 2 (1.1) | 13 of 13 (19 of 19 and 2 of 2 for 1.0 and 1.1 in the same run) | 21 of 21 (19 of 19, 2 of 2 and 13 of 13 for 1.0, 1.1 and 2.0 in the same run) | 7 of 7 (19 of 19, 2 of 2, 13 of 13 and 23 of 23 for 1.0, 1.1, 2.0 and 3.0 in the same run) | 7 of 7 (19 of 19, 2 of 2, 13 of 13, 23 of 23 and 7 of 7 for 1.0, 1.1, 2.0, 3.0 and 3.1 in the same run) | sign-off |
 | Hand-off timing models against the flat block | within 5 ps, 1% and 1 ps | within 1.3 ps, worst port only | within 1.3 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | within 1.6 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | within 1.9 ps, 0.011% and 0.001 ps, every port, arc, clock pin and input | within 2.04 ps, 0.011% and 0.001 ps, every port, arc, clock pin and input | within 3.03 ps, 0.018% and 0.001 ps, every port, arc, clock pin and input; against 3.1's models, core_clk insertion up to 25.5 ps and control outputs' clock-to-output up to 107.7 ps later at SS (integration notes, section 15.3) | make handoff |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | SIGNOFF PASS, release bars, 30 checks | sign-off |
+
+The ECO releases 2.1 and 4.1 keep every figure of the releases that they
+repair but those given in the following table, from run
+2026-12-27-release-4.1 at commit 8fc7528, which rebuilt the six earlier
+layouts byte for byte and signed off all eight configurations.
+
+| Target | Specification or ECO target | Release 2.0 | Release 2.1 | Release 4.0 | Release 4.1 | Source |
+|---|---|---|---|---|---|---|
+| Core reset alone, STATUS and core accesses | interface description, sections 5 and 6 | defect, the crossing bench fails on its sources | crossing bench, 5 tests, every scenario passed | defect, the crossing bench fails on its sources | crossing bench, 5 tests, every scenario passed | own script |
+| core_clk setup at SS | slack >= 0 | +27.4 ps | +27.4 ps | +12.4 ps | +12.4 ps | sign-off |
+| Hold, SS and FF, both modes | slack >= 0 | +6.7 ps (FF) | +6.7 ps (FF) | +6.1 ps (FF) | +6.1 ps (FF) | sign-off |
+| Power, workload at SS | 4.0: at most 46.8 mW | 53.1 mW | 53.1 mW | 46.58 mW | 46.58 mW | sign-off |
+| ECO: cells added, removed, resized, moved; nets rerouted | at most 7, 6, 0, 0; 30 (2.1) and 7, 4, 0, 0; 30 (4.1) | not applicable | 7, 6, 0, 0; 27 | not applicable | 7, 4, 0, 0; 25 | sign-off, frozen |
+| Equivalence of the ECO netlist with the patched RTL | proved | not applicable | proved | not applicable | proved | sign-off, own script |
+| Hand-off timing models against the flat block | within 5 ps, 1% and 1 ps | within 1.6 ps, 0.02% and 0.001 ps | within 1.53 ps, 0.014% and 0.001 ps; against 2.0's, out_valid's latest clock-to-output up to 13.9 ps later at SS | within 3.03 ps, 0.018% and 0.001 ps | within 3.03 ps, 0.018% and 0.001 ps; against 4.0's, in_ready's and out_valid's latest clock-to-output up to 9.9 ps later at SS, core_clk insertion unchanged (integration notes, section 16.2) | make handoff |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars, 31 checks | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars, 31 checks | sign-off |
 
 Power, drop and macro timing rest on the project's generated macro views
 (scaled from the kit's fakeram7 figures) and the specification's macro power,
@@ -184,9 +203,37 @@ ECO's list of used spares. Release 4.0, the low-power revision of the
 compact derivative: the power table of 3.1 by unit, the three RTL patches
 with their bench faults, the low-power layout at 46.576 mW against the goal
 of 46.8 mW, the whole sign-off with the release bars, the hand-off views and
-the comparison of its timing models with 3.1's.
+the comparison of its timing models with 3.1's. Releases 2.1 and 4.1: the
+core reset repair as one RTL patch and one ECO stage on the 2.0 and 4.0
+routed layouts, the crossing bench with its faults, an independent review
+of the plan (review rows X1 to X4), the whole sign-off with the release
+bars, the hand-off views and the comparison of their timing models with
+those of 2.0 and 4.0.
 
 Open:
+
+- Releases 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0 keep the core reset defect of
+  the interface description, section 5. The 1.x slot at 1.016 GHz has no
+  repaired layout: release 2.1 has its outline and pins but is signed off at
+  0.914 ns only (integration notes, section 16.1).
+- The crossing bench runs on the RTL only, in zero delay, so a response that
+  changes while cfg_rdata loads it shows as a whole-word change and not as
+  a word in transition, and the register reset's margin on the held data
+  (specification, section 5) rests on the routed path delay, not on a
+  simulation. Its random start is the counter value only, not a random
+  state of every register.
+- The repair adds seven cells on filler sites in 4.1 rather than taking
+  spare cells, so that one stage serves 2.1, which has no spares, and 4.0's
+  36 spare groups stay free. 4.1's base layers therefore differ from 4.0's,
+  and no metal-only version was made.
+- The core-side pause and request synchronizers and the core's acknowledge
+  have no reset. From power-up they are unknown until the register reset has
+  lowered the request and core_clk has run, which the rule for both resets
+  together (interface description, section 6) covers and the four-state
+  reset check passes.
+- No drawn mutant of the sign-off command touches the held-off perform of
+  2.1 and 4.1 (one, on the acknowledge's reset term, is caught by the locked
+  bench); the crossing bench's faults stand for them.
 
 - Release 4.0's timing models are not drop-in equal to 3.1's: core_clk
   insertion is up to 25.5 ps later at SS, and the latest clock-to-output
@@ -283,15 +330,17 @@ fail at the current commit.
 
 ## Hand-off views
 
-`make handoff` writes the views of release 4.0 into build/handoff from its
+`make handoff` writes the views of release 4.1 into build/handoff from its
 passing sign-off run, after checking that every input listed in the run's
 report is unchanged, reads each back, and checks that its abstract keeps the
-outline and pins of release 3.1's. `make handoff
-RELEASE=3.1`, `RELEASE=3.0`, `RELEASE=2.0`, `RELEASE=1.1` and `RELEASE=1.0`
-write those of the earlier layouts into build/handoff-3.1, build/handoff-3.0,
-build/handoff-2.0, build/handoff-1.1 and build/handoff-1.0; 3.1's abstract
-is checked against 3.0's. With both written, `make lp-models-compare`
-compares the functional models of 4.0 and 3.1 at SS, TT and FF. The views
+outline and pins of release 4.0's. `make handoff RELEASE=4.0`, `RELEASE=3.1`,
+`RELEASE=3.0`, `RELEASE=2.1`, `RELEASE=2.0`, `RELEASE=1.1` and `RELEASE=1.0`
+write those of the other layouts into build/handoff-4.0, build/handoff-3.1
+and so on; 4.0's abstract is checked against 3.1's, 3.1's against 3.0's and
+2.1's against 2.0's. With both written, `make lp-models-compare` compares
+the functional models of 4.0 and 3.1 at SS, TT and FF, and `make
+eco3-lp-models-compare` and `make eco3-140gbd-models-compare` those of 4.1
+and 4.0 and of 2.1 and 2.0. The views
 are not committed. The compact derivative's
 abstract has its own outline and pins but the same cell name, bridgton_ess,
 as the 1.x and 2.0 abstracts, so the two must never share a library.
@@ -308,8 +357,9 @@ as the 1.x and 2.0 abstracts, so the two must never share a library.
 doc/integration.rst tells chip integration how to use them, its section 12
 what differs between the grades, its section 13 the compact derivative's
 outline, pins, feed points and spare cells, and its section 14 the register
-change of release 3.1 and the spares that it used, and its section 15
-release 4.0 as a drop-in for 3.x.
+change of release 3.1 and the spares that it used, its section 15
+release 4.0 as a drop-in for 3.x, and its section 16 releases 2.1 and 4.1
+and which release to take for each slot.
 
 ## Use
 
@@ -339,11 +389,11 @@ unconstrained endpoint or an SDC name that matches nothing fails the early
 sign-off, an illegal macro fails the floorplan check, and a supply pin off
 its net stops the flow. Release 3.1's ECO stage and its proof need the
 compact route, so they run in `make signoff`, and so do the ECO stages of
-2.1 and 4.1 and their proofs. From a clean clone at the
-release commit b5d06bd with an empty HOME it passed in 10 minutes (587 s)
-after the release run, its lanes taking 410 to 575 s with the 4.0 lane the
-longest (record 2026-12-26-release-4.0), under the 20 minutes that CI aims
-at.
+2.1 and 4.1 and their proofs. From a clean clone at the release commit
+8fc7528 with an empty HOME it passed in 17 minutes (1,013 s) while the
+release run shared the machine, its lanes taking 450 to 589 s but the 2.1
+and 4.1 lane, which took 999 s (record 2026-12-27-release-4.1), under the
+20 minutes that CI aims at.
 
 `make signoff` rebuilds the eight layouts to GDS from a clean checkout,
 checks the final files of 1.0 to 4.0 against the release 3.1 and 4.0
