@@ -231,6 +231,11 @@ Open:
   lowered the request and core_clk has run, which the rule for both resets
   together (interface description, section 6) covers and the four-state
   reset check passes.
+- The 2.1 and 4.1 stage repeats the register queries of the 3.1 stage and
+  the route, fill and save steps of the 1.1 stage, because those stages are
+  inputs of released databases and stay as they are. The crossing bench
+  repeats the port list and instance of the other benches, and two of its
+  tests share a sweep loop written twice.
 - No drawn mutant of the sign-off command touches the held-off perform of
   2.1 and 4.1 (one, on the acknowledge's reset term, is caught by the locked
   bench); the crossing bench's faults stand for them.
