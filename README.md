@@ -394,11 +394,12 @@ unconstrained endpoint or an SDC name that matches nothing fails the early
 sign-off, an illegal macro fails the floorplan check, and a supply pin off
 its net stops the flow. Release 3.1's ECO stage and its proof need the
 compact route, so they run in `make signoff`, and so do the ECO stages of
-2.1 and 4.1 and their proofs. From a clean clone at the release commit
-8fc7528 with an empty HOME it passed in 17 minutes (1,013 s) while the
-release run shared the machine, its lanes taking 450 to 589 s but the 2.1
-and 4.1 lane, which took 999 s (record 2026-12-27-release-4.1), under the
-20 minutes that CI aims at.
+2.1 and 4.1 and their proofs. From a clean clone at b22a0b6, whose changes
+after the release commit 8fc7528 are documents only, with an empty HOME it
+passed in 12 minutes (697 s), its lanes taking 327 to 686 s with the 2.1 and
+4.1 lane the longest, under the 20 minutes that CI aims at. At 8fc7528 it
+passed in 1,013 s while the release run shared the machine (record
+2026-12-27-release-4.1).
 
 `make signoff` rebuilds the eight layouts to GDS from a clean checkout,
 checks the final files of 1.0 to 4.0 against the release 3.1 and 4.0
