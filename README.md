@@ -234,8 +234,9 @@ Open:
 - The 2.1 and 4.1 stage repeats the register queries of the 3.1 stage and
   the route, fill and save steps of the 1.1 stage, because those stages are
   inputs of released databases and stay as they are. The crossing bench
-  repeats the port list and instance of the other benches, and two of its
-  tests share a sweep loop written twice.
+  repeats the port list and instance of the other benches, and its register
+  reset and both-resets scenarios repeat the same set-up and request steps
+  around their different reset stimulus.
 - No drawn mutant of the sign-off command touches the held-off perform of
   2.1 and 4.1 (one, on the acknowledge's reset term, is caught by the locked
   bench); the crossing bench's faults stand for them.
