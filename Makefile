@@ -16,7 +16,7 @@ include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help ci ci-eco ci-grade ci-compact ci-eco2 ci-lp signoff signoff-function signoff-early trial-synth release-sums \
-        release-sums-4-0
+        release-sums-4-0 release-sums-4-1
 
 # ------------------------------------------------------------------------------
 #  Kit folders
@@ -33,18 +33,19 @@ endif
 
 help:
 	@echo "make ci          checks of every landing: function, flow to placement, equivalence, early sign-off"
-	@echo "make signoff     rebuild 1.0, the 1.1 ECO, the 140 GBd grade, its 2.1 ECO, the compact derivative,"
-	@echo "                 its 3.1 ECO, the 4.0 low-power layout and its 4.1 ECO to GDS, the whole sign-off"
-	@echo "                 and own scripts of each"
+	@echo "make signoff     rebuild 1.0, the 1.1 ECO and its 1.2 ECO, the 140 GBd grade, its 2.1 ECO, the"
+	@echo "                 compact derivative, its 3.1 ECO, the 4.0 low-power layout and its 4.1 ECO to GDS,"
+	@echo "                 the whole sign-off and own scripts of each"
 	@echo "make eco-final   release 1.1: patched copy, ECO stage on the 1.0 routed layout, GDS"
 	@echo "make place       synthesis and layout through detailed placement"
 	@echo "make grade-place the 140 GBd grade through detailed placement (grade-final to GDS)"
 	@echo "make compact-place  the compact derivative through detailed placement (compact-final to GDS)"
 	@echo "make eco2-final  release 3.1: patched copy, ECO stage on the compact routed layout, GDS"
 	@echo "make lp-place    release 4.0, the low-power layout, through detailed placement (lp-final to GDS)"
-	@echo "make eco3-140gbd-final, eco3-lp-final  releases 2.1 and 4.1: patched copies, ECO stages on the"
-	@echo "                 2.0 and 4.0 routed layouts, GDS"
-	@echo "make handoff     hand-off views of release 4.0 from its passed sign-off run (RELEASE=3.1, 3.0, 2.0, 1.1 or 1.0 for those)"
+	@echo "make eco3-1x-final, eco3-140gbd-final, eco3-lp-final  releases 1.2, 2.1 and 4.1: patched copies,"
+	@echo "                 ECO stages on the 1.1, 2.0 and 4.0 routed layouts, GDS"
+	@echo "make handoff     hand-off views of release 4.1 from its passed sign-off run (RELEASE=1.2, 4.0, 3.1, 3.0,"
+	@echo "                 2.1, 2.0, 1.1 or 1.0 for those)"
 	@echo "make handoff-abstract  abstract LEF and its check alone, without the sign-off run"
 	@echo "make trial-synth synthesis at n = 12 and 14 for the window-length record"
 	@echo "make model-check reference model self-test"
@@ -99,12 +100,13 @@ ci-lp: lp-signoff-function lp-place
 # once the inputs that several lanes read are built: the kit, the macro
 # views, the patched copies and the 1.0 floorplan. The 1.0 flow and the 1.1
 # ECO on its route share one lane. The function checks of 1.0 with the macro
-# read check, model and views take a lane, those of 1.1 and 3.1 another, and
-# those of 2.1 and 4.1 with the crossing bench a third. Each lane writes a
-# log, and a lane that fails shows its tail.
+# read check, model and views take a lane, those of 1.1 and 3.1 another,
+# those of 2.1 and 4.1 with the crossing bench a third, and those of 1.2 with
+# the crossing bench a fourth. Each lane writes a log, and a lane that fails
+# shows its tail.
 CI_THREADS ?= 3
 CI_LOGS    := build/ci
-CI_LANES   := layout-1x grade compact lp function-1x function-eco function-eco3
+CI_LANES   := layout-1x grade compact lp function-1x function-eco function-eco3 function-eco3-1x
 
 .PHONY: $(CI_LANES:%=ci-lane-%)
 
@@ -128,8 +130,12 @@ ci-lane-function-eco3: $(ECO3)-$(GRADE)-signoff-function $(ECO3)-$(LP)-signoff-f
 	$(MAKE) --no-print-directory $(ECO3)-$(GRADE)-signoff-crossing-rtl
 	$(MAKE) --no-print-directory $(ECO3)-$(LP)-signoff-crossing-rtl
 
+# Release 1.2: its function checks and the crossing bench on its patched copy
+ci-lane-function-eco3-1x: $(ECO3)-$(ONE_X)-signoff-function
+	$(MAKE) --no-print-directory $(ECO3)-$(ONE_X)-signoff-crossing-rtl
+
 ci: kit-gds kit macros eco-source grade-source eco2-source lp-source $(ECO3)-$(GRADE)-source $(ECO3)-$(LP)-source \
-    1_floorplan
+    $(ECO3)-$(ONE_X)-source 1_floorplan
 	@mkdir -p $(CI_LOGS)
 	@pids=""; \
 	for lane in $(CI_LANES); do \
@@ -160,11 +166,11 @@ trial-synth:
 # ------------------------------------------------------------------------------
 #  Sign-off
 # ------------------------------------------------------------------------------
-# Release 1.0, the ECO of release 1.1, the 140 GBd speed grade, its ECO of
-# release 2.1, the compact derivative, its ECO of release 3.1, the low-power
-# layout of release 4.0 and its ECO of release 4.1 are each judged by the own
-# scripts and the sign-off command, side by side, and any of them failing
-# fails. A release run passes SIGNOFF_FLAGS=--release, a run that records
+# Release 1.0, the ECOs of releases 1.1 and 1.2, the 140 GBd speed grade, its
+# ECO of release 2.1, the compact derivative, its ECO of release 3.1, the
+# low-power layout of release 4.0 and its ECO of release 4.1 are each judged
+# by the own scripts and the sign-off command, side by side, and any of them
+# failing fails. A release run passes SIGNOFF_FLAGS=--release, a run that records
 # figures --record.
 SIGNOFF_FLAGS ?=
 SIDE_JOBS     ?= 3
@@ -177,11 +183,13 @@ side_signoff = { $(MAKE) --no-print-directory $(1) && status=0 || status=1; \
 signoff: kit-gds views-check final signoff/$(DESIGN).power.toml eco-synth eco-final \
          grade-synth grade-final signoff/$(GRADE)/power.toml compact-synth compact-final signoff/$(COMPACT)/power.toml \
          eco2-synth eco2-final lp-synth lp-final signoff/$(LP)/power.toml \
-         $(ECO3)-$(GRADE)-synth $(ECO3)-$(GRADE)-final $(ECO3)-$(LP)-synth $(ECO3)-$(LP)-final
+         $(ECO3)-$(GRADE)-synth $(ECO3)-$(GRADE)-final $(ECO3)-$(LP)-synth $(ECO3)-$(LP)-final \
+         $(ECO3)-$(ONE_X)-synth $(ECO3)-$(ONE_X)-final
 	@mkdir -p $(SIDE_LOGS)
 	@status=0; \
 	$(MAKE) --no-print-directory release-sums || status=1; \
 	$(MAKE) --no-print-directory release-sums-4-0 || status=1; \
+	$(MAKE) --no-print-directory release-sums-4-1 || status=1; \
 	( $(call side_signoff,signoff-scripts,$(CONFIG),$(SIDE_LOGS)/1.0.log) ) & first=$$!; \
 	( $(call side_signoff,eco-checks,$(ECO_CONFIG),$(SIDE_LOGS)/1.1.log) ) & second=$$!; \
 	( $(call side_signoff,grade-checks,$(GRADE_CONFIG),$(SIDE_LOGS)/2.0.log) ) & third=$$!; \
@@ -190,14 +198,16 @@ signoff: kit-gds views-check final signoff/$(DESIGN).power.toml eco-synth eco-fi
 	( $(call side_signoff,lp-checks,$(LP_CONFIG),$(SIDE_LOGS)/4.0.log) ) & sixth=$$!; \
 	( $(call side_signoff,$(ECO3)-$(GRADE)-checks,$(ECO3_CONFIG_$(GRADE)),$(SIDE_LOGS)/2.1.log) ) & seventh=$$!; \
 	( $(call side_signoff,$(ECO3)-$(LP)-checks,$(ECO3_CONFIG_$(LP)),$(SIDE_LOGS)/4.1.log) ) & eighth=$$!; \
-	for job in $$first $$second $$third $$fourth $$fifth $$sixth $$seventh $$eighth; do wait $$job || status=1; done; \
-	for release in 1.0 1.1 2.0 2.1 3.0 3.1 4.0 4.1; do \
+	( $(call side_signoff,$(ECO3)-$(ONE_X)-checks,$(ECO3_CONFIG_$(ONE_X)),$(SIDE_LOGS)/1.2.log) ) & ninth=$$!; \
+	for job in $$first $$second $$third $$fourth $$fifth $$sixth $$seventh $$eighth $$ninth; do wait $$job || status=1; done; \
+	for release in 1.0 1.1 1.2 2.0 2.1 3.0 3.1 4.0 4.1; do \
 	  echo "== $$release"; grep -h '^PASS\|^FAIL\|^SIGNOFF\|checks: \|scripts: ' $(SIDE_LOGS)/$$release.log; done; \
 	exit $$status
 
 # The released layouts must rebuild byte for byte as release 3.1 recorded
-# them, and with 4.0 as release 4.0 recorded them. The first target is the
-# one that the faults of the earlier releases name.
+# them, with 4.0 as release 4.0 recorded them, and with 2.1 and 4.1 as
+# release 4.1 recorded them. The first target is the one that the faults of
+# the earlier releases name.
 release-sums:
 	@sha256sum --check --quiet signoff/release_3_1.sha256 \
 	  && echo "PASS release sums: the 1.0, 1.1, 2.0, 3.0 and 3.1 final DEF, netlist and GDS equal the release 3.1 record" \
@@ -207,6 +217,11 @@ release-sums-4-0:
 	@sha256sum --check --quiet signoff/release_4_0.sha256 \
 	  && echo "PASS release sums: the 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0 final DEF, netlist and GDS equal the release 4.0 record" \
 	  || { echo "FAIL release sums: a 1.0, 1.1, 2.0, 3.0, 3.1 or 4.0 final file differs from the release 4.0 record"; exit 1; }
+
+release-sums-4-1:
+	@sha256sum --check --quiet signoff/release_4_1.sha256 \
+	  && echo "PASS release sums: the 1.0 to 4.1 final DEF, netlist and GDS equal the release 4.1 record" \
+	  || { echo "FAIL release sums: a final file of 1.0 to 4.1 differs from the release 4.1 record"; exit 1; }
 
 # The sign-off's power sources follow the floorplan's feed array.
 signoff/$(DESIGN).power.toml: $(FLOW_DIR)/1_floorplan.odb scripts/feed_points_toml.py

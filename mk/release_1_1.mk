@@ -159,10 +159,10 @@ eco-paths: $(foreach layout,release eco,$(ECO_PATH_CORNERS:%=$(ECO_PATH_DIR)/$(l
 # make handoff writes the views of release 4.1, the repaired low-power layout,
 # from its passed sign-off run into build/handoff, and checks that its
 # abstract keeps the outline and pins of release 4.0's. RELEASE=4.0, 3.1,
-# 3.0, 2.1, 2.0, 1.1 and 1.0 write those of the other layouts into
+# 3.0, 2.1, 2.0, 1.2, 1.1 and 1.0 write those of the other layouts into
 # build/handoff-4.0, build/handoff-3.1 and so on; 4.0's abstract is checked
-# against 3.1's, 3.1's against 3.0's and 2.1's against 2.0's. Each reads only
-# a signed layout and rebuilds nothing.
+# against 3.1's, 3.1's against 3.0's, 2.1's against 2.0's and 1.2's against
+# 1.1's. Each reads only a signed layout and rebuilds nothing.
 RELEASE ?= 4.1
 
 .PHONY: handoff
@@ -185,12 +185,16 @@ else ifeq ($(RELEASE),2.1)
 	$(ECO3_MAKE_$(GRADE)) handoff-views HANDOFF_RELEASE=2.1 HANDOFF_DIR=build/handoff-2.1 \
 	    HANDOFF_RUN=build/signoff/$(GRADE_NAME)-$(ECO3)
 	$(MAKE) --no-print-directory $(ECO3)-$(GRADE)-abstract-compare
+else ifeq ($(RELEASE),1.2)
+	$(ECO3_MAKE_$(ONE_X)) handoff-views HANDOFF_RELEASE=1.2 HANDOFF_DIR=build/handoff-1.2 \
+	    HANDOFF_RUN=build/signoff/$(DESIGN)-$(ECO3)
+	$(MAKE) --no-print-directory $(ECO3)-$(ONE_X)-abstract-compare
 else ifeq ($(RELEASE),4.1)
 	$(ECO3_MAKE_$(LP)) handoff-views HANDOFF_RELEASE=4.1 HANDOFF_DIR=build/handoff \
 	    HANDOFF_RUN=build/signoff/$(LP_NAME)-$(ECO3)
 	$(MAKE) --no-print-directory $(ECO3)-$(LP)-abstract-compare
 else
-	@echo "handoff: no release $(RELEASE); releases are 1.0, 1.1, 2.0, 2.1, 3.0, 3.1, 4.0 and 4.1"; exit 1
+	@echo "handoff: no release $(RELEASE); releases are 1.0, 1.1, 1.2, 2.0, 2.1, 3.0, 3.1, 4.0 and 4.1"; exit 1
 endif
 
 # ------------------------------------------------------------------------------

@@ -1,38 +1,50 @@
 # ==============================================================================
-#  release_eco3.mk              releases 2.1 and 4.1, core reset repair ECOs
+#  release_eco3.mk              releases 1.2, 2.1 and 4.1, core reset ECOs
 # ==============================================================================
 
 # The repair of the core reset against the register-domain crossings is one
-# RTL patch, eco/eco3, applied to a copy of the sources of release 2.0 and of
-# release 4.0. Each copy is synthesized only as the reference of the
-# equivalence checks, and the layout change is a stage on that release's
-# routed database. Nothing that rebuilds 2.0 or 4.0 changes.
+# RTL patch, eco/eco3, applied to a copy of the sources of releases 1.1, 2.0
+# and 4.0. Each copy is synthesized only as the reference of the equivalence
+# checks, and the layout change is a stage on that release's routed
+# database. Nothing that rebuilds 1.1, 2.0 or 4.0 changes.
 ECO3         := eco3
 ECO3_PATCHES := $(sort $(wildcard eco/$(ECO3)/*.patch))
 ECO3_SCRIPT  := flow/eco3_reset_crossing.tcl
-ECO3_LEVELS  := $(GRADE) $(LP)
+ONE_X        := 1x
+ECO3_LEVELS  := $(ONE_X) $(GRADE) $(LP)
 
-# Per level: the release's patches, its flow folder, its make, its name and
-# the files of its flow that the ECO keeps as laid
-ECO3_BASE_PATCHES_$(GRADE) = $(GRADE_PATCHES)
-ECO3_BASE_PATCHES_$(LP)    = $(LP_PATCHES)
-ECO3_RELEASE_FLOW_$(GRADE) = $(GRADE_FLOW)
-ECO3_RELEASE_FLOW_$(LP)    = $(LP_FLOW)
-ECO3_BASE_MAKE_$(GRADE)    = $(GRADE_MAKE)
-ECO3_BASE_MAKE_$(LP)       = $(LP_MAKE)
-ECO3_NAME_$(GRADE)         = $(GRADE_NAME)
-ECO3_NAME_$(LP)            = $(LP_NAME)
-ECO3_KEPT_$(GRADE)         = $(ECO_KEPT)
-ECO3_KEPT_$(LP)            = $(ECO_KEPT) spares.txt
+# Per level: the release's patches, its flow folder and last stage, its make,
+# its name and the files of its flow that the ECO keeps as laid. Release 1.1
+# is itself an ECO, so its last stage is that ECO's.
+ECO3_BASE_PATCHES_$(ONE_X)  = $(ECO_PATCHES)
+ECO3_BASE_PATCHES_$(GRADE)  = $(GRADE_PATCHES)
+ECO3_BASE_PATCHES_$(LP)     = $(LP_PATCHES)
+ECO3_RELEASE_FLOW_$(ONE_X)  = $(ECO_FLOW_DIR)
+ECO3_RELEASE_FLOW_$(GRADE)  = $(GRADE_FLOW)
+ECO3_RELEASE_FLOW_$(LP)     = $(LP_FLOW)
+ECO3_RELEASE_STAGE_$(ONE_X) = $(ECO_STAGE)
+ECO3_RELEASE_STAGE_$(GRADE) = 12_eco
+ECO3_RELEASE_STAGE_$(LP)    = 12_eco
+ECO3_BASE_MAKE_$(ONE_X)     = $(ECO_MAKE)
+ECO3_BASE_MAKE_$(GRADE)     = $(GRADE_MAKE)
+ECO3_BASE_MAKE_$(LP)        = $(LP_MAKE)
+ECO3_NAME_$(ONE_X)          = $(DESIGN)
+ECO3_NAME_$(GRADE)          = $(GRADE_NAME)
+ECO3_NAME_$(LP)             = $(LP_NAME)
+ECO3_KEPT_$(ONE_X)          = $(ECO_KEPT)
+ECO3_KEPT_$(GRADE)          = $(ECO_KEPT)
+ECO3_KEPT_$(LP)             = $(ECO_KEPT) spares.txt
 
 # Hand-off folders and release numbers of each level's release and its ECO
-ECO3_NUMBERS_$(GRADE)      = 2.0 2.1
-ECO3_NUMBERS_$(LP)         = 4.0 4.1
-ECO3_HANDOFFS_$(GRADE)     = build/handoff-2.0 build/handoff-2.1
-ECO3_HANDOFFS_$(LP)        = build/handoff-4.0 build/handoff
+ECO3_NUMBERS_$(ONE_X)       = 1.1 1.2
+ECO3_NUMBERS_$(GRADE)       = 2.0 2.1
+ECO3_NUMBERS_$(LP)          = 4.0 4.1
+ECO3_HANDOFFS_$(ONE_X)      = build/handoff-1.1 build/handoff-1.2
+ECO3_HANDOFFS_$(GRADE)      = build/handoff-2.0 build/handoff-2.1
+ECO3_HANDOFFS_$(LP)         = build/handoff-4.0 build/handoff
 
-# The 2.0 and 4.0 final files must equal the release 4.0 record before an
-# ECO stage starts from their databases.
+# The 1.1, 2.0 and 4.0 final files must equal the release 4.0 record before
+# an ECO stage starts from their databases.
 ECO3_RECORD := signoff/release_4_0.sha256
 
 # $(1): level
@@ -42,7 +54,7 @@ ECO3_SRC_$(1)    := build/$(ECO3)/$(1)/src
 ECO3_FLOW_$(1)   := build/$(ECO3)/$(1)/flow
 ECO3_JSON_$(1)    = designs/$$(ECO3_NAME_$(1))_$(ECO3).json
 ECO3_CONFIG_$(1)  = signoff/$(ECO3)/$$(ECO3_NAME_$(1)).toml
-ECO3_START_$(1)   = $$(ECO3_RELEASE_FLOW_$(1))/12_eco.odb
+ECO3_START_$(1)   = $$(ECO3_RELEASE_FLOW_$(1))/$$(ECO3_RELEASE_STAGE_$(1)).odb
 
 ECO3_MAKE_$(1) = $$(ECO3_BASE_MAKE_$(1)) DESIGN_JSON=$$(ECO3_JSON_$(1)) CONFIG=$$(ECO3_CONFIG_$(1)) \
     SYNTH_DIR=$$(ECO3_DIR_$(1))/synth FLOW_DIR=$$(ECO3_FLOW_$(1)) FINAL_STAGE=$(ECO3) \
