@@ -160,12 +160,12 @@ and clears the other register-domain registers; blocks already handed over
 are still delivered. The tables are never cleared by a reset. The
 Bridgton-ESS interface description, section 6, gives the full behaviour.
 
-In releases 1.0 to 4.0 a core reset alone can make STATUS.drained read 1
-for one reg_clk cycle with pause at 0, and can serve again an ERROR_COUNT
-access or threshold write that the core served just before it, with a read
-that may return a word in transition. Releases 2.1 and 4.1 (section 16) do
-neither, so a system that resets the core domain alone while software uses
-the register port should take those.
+In releases 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0 a core reset alone can make
+STATUS.drained read 1 for one reg_clk cycle with pause at 0, and can serve
+again an ERROR_COUNT access or threshold write that the core served just
+before it, with a read that may return a word in transition. Releases 1.2,
+2.1 and 4.1 (section 16) do neither, so a system that resets the core domain
+alone while software uses the register port should take those.
 
 6 Scan and test
 ===============
@@ -780,31 +780,31 @@ again, because its change is in the RTL of release 4.0.
 The abstract of 4.0 has the cell name bridgton_ess, as every earlier
 abstract, so no two of them may be placed in one library.
 
-16 Releases 2.1 and 4.1, the core reset repair
-==============================================
+16 Releases 1.2, 2.1 and 4.1, the core reset repair
+===================================================
 
-Releases 2.1 and 4.1 are ECOs on the routed layouts of releases 2.0 and 4.0
-that repair a core reset alone against the register handshake (section 5,
-and the Bridgton-ESS interface description, sections 5 and 6). Seven gates
-are added on filler sites near the register block and four to six gates
-that lose their loads are removed. Every other cell, the clock trees, the
-outline, keep-out, pins, supply pins and feed points are those of the
-release that each repairs, and ``make handoff`` checks that each abstract
-equals that release's in outline and pins. A top level built for 2.0 or 4.0
-takes 2.1 or 4.1 in the same slot with the same constraints and register
-map. The 36 spare groups of 4.0 stay unused, with every input tied, in 4.1.
+Releases 1.2, 2.1 and 4.1 are ECOs on the routed layouts of releases 1.1,
+2.0 and 4.0 that repair a core reset alone against the register handshake
+(section 5, and the Bridgton-ESS interface description, sections 5 and 6).
+Seven gates are added on filler sites near the register block and four to
+six gates that lose their loads are removed. Every other cell, the clock
+trees, the outline, keep-out, pins, supply pins and feed points are those of
+the release that each repairs, and ``make handoff`` checks that each
+abstract equals that release's in outline and pins. A top level built for
+1.1, 2.0 or 4.0 takes 1.2, 2.1 or 4.1 in the same slot with the same
+constraints and register map. The 36 spare groups of 4.0 stay unused, with
+every input tied, in 4.1.
 
 16.1 Which release to use
 -------------------------
 
 The releases that carry the repair are given in the following table, by
-slot. The 1.x slot at 1.016 GHz has no repaired layout. Release 2.1 has the
-1.x outline and pins, but it is signed off at 0.914 ns only.
+slot.
 
 ======================== ======================= ============================
 Slot                     Without the repair      With the repair
 ======================== ======================= ============================
-1.x outline, 1.016 GHz   1.0, 1.1                none
+1.x outline, 1.016 GHz   1.0, 1.1                1.2
 1.x outline, 1.094 GHz   2.0                     2.1
 3.x outline, 1.016 GHz   3.0, 3.1, 4.0           4.1
 ======================== ======================= ============================

@@ -16,9 +16,9 @@ function of release 3.1, and what this description says of 3.1 holds for it.
 Releases 1.1, 2.0 and 3.0 have the function of release 1.1, and release 1.0
 differs from it in one outcome of a table write. Releases 2.0 to 4.0 also
 differ from 1.x in the class picked from a threshold word whose thresholds do
-not ascend (Bridgton-ESS specification, section 14.3). Releases 2.1 and 4.1
-have the function of releases 2.0 and 4.0 with a core reset that keeps the
-register handshake (sections 5 and 6). Where an outcome depends on the
+not ascend (Bridgton-ESS specification, section 14.3). Releases 1.2, 2.1 and
+4.1 have the function of releases 1.1, 2.0 and 4.0 with a core reset that
+keeps the register handshake (sections 5 and 6). Where an outcome depends on the
 release, the release is named.
 
 1 Ports
@@ -287,13 +287,13 @@ Table write after core_rst_n falls                      Dropped while drained re
                                                         resolves late) until about two reg_clk edges after the core reset ends,
                                                         so a reset of the minimum length drops writes at one or two edges only.
                                                         A table write accepted while drained reads 1 is written while the shaper
-                                                        is paused and empty. 2.1, 4.1: a threshold write whose request reaches
-                                                        the core in its reset or in the first core_clk cycle after it is instead
-                                                        dropped there, with write_dropped set
+                                                        is paused and empty. 1.2, 2.1, 4.1: a threshold write whose request
+                                                        reaches the core in its reset or in the first core_clk cycle after it is
+                                                        instead dropped there, with write_dropped set
 Table write with table number 20 to 31, drained         Dropped, write_dropped set (in release 1.0 write_dropped is unchanged)
 Table write with table number 20 to 31, not drained     Dropped, write_dropped set, in every release
-Stage table write to word 64 to 127, drained            3.1, 4.0: dropped, both STATUS bits set. Earlier: written at word k - 64
-Stage table write to word 64 to 127, not drained        3.1, 4.0: dropped, both STATUS bits set. Earlier: dropped, write_dropped set
+Stage table write to word 64 to 127, drained            3.1, 4.0, 4.1: dropped, both STATUS bits set. Other releases: written at word k - 64
+Stage table write to word 64 to 127, not drained        3.1, 4.0, 4.1: dropped, both STATUS bits set. Other releases: dropped, write_dropped set
 Threshold table write to word 64 to 127                 Written when drained, as for words 0 to 63, in every release
 STATUS write with bits 1 and 2 at 1, or bit 1 alone     write_dropped and address_dropped cleared
 STATUS write with bit 2 at 1 and bit 1 at 0             No change
@@ -301,13 +301,13 @@ Stage table write to word 64 to 127 and STATUS clear    Cannot meet: the registe
 Pause set in the middle of a block                      The block in the allocator completes, later blocks wait in the packer
 Pause cleared while blocks wait in the packer           They are handed over in order, with no bit lost
 ERROR_COUNT access raised while the core is in reset    Acknowledged after the core reset ends, and a read then returns 0
-Core access met by a core reset                         2.1, 4.1: performed once. One performed before the reset is acknowledged
-                                                        with its response (a read returns the count from before the reset), one
-                                                        not yet performed is performed as the reset ends (a read returns 0).
-                                                        Earlier: can be performed again after the reset, and a read can return
-                                                        a response that is being written
-STATUS read after a core reset, pause at 0              2.1, 4.1: drained reads 0. Earlier: drained can read 1 for one reg_clk
-                                                        cycle about two reg_clk cycles after core_rst_n rises
+Core access met by a core reset                         1.2, 2.1, 4.1: performed once. One performed before the reset is
+                                                        acknowledged with its response (a read returns the count from before the
+                                                        reset), one not yet performed is performed as the reset ends (a read
+                                                        returns 0). Other releases: can be performed again after the reset, and a
+                                                        read can return a response that is being written
+STATUS read after a core reset, pause at 0              1.2, 2.1, 4.1: drained reads 0. Other releases: drained can read 1 for
+                                                        one reg_clk cycle about two reg_clk cycles after core_rst_n rises
 Clear and increment of one counter in one cycle         Clear wins
 Register access while the register domain is in reset   No acknowledge. A request still raised when the reset ends is served
                                                         from the fourth reg_clk edge after reg_rst_n rises. STATUS.drained reads
@@ -329,19 +329,19 @@ Reset        Minimum length Ports held off          What it does alone
 core_rst_n   4 core_clk     in_ready 0, out_valid 0 Clears the packer, allocator, pipeline, output buffer and error
                                                     counters. Every label word not yet transferred is lost. Pause,
                                                     STATUS.write_dropped, STATUS.address_dropped and the tables are
-                                                    kept. From 2.1 and 4.1 it leaves the register handshake as it
-                                                    is: an access already performed completes, one not yet performed
-                                                    waits for the reset to end.
+                                                    kept. In 1.2, 2.1 and 4.1 it leaves the register handshake as
+                                                    it is: an access already performed completes, one not yet
+                                                    performed waits for the reset to end.
 reg_rst_n    4 reg_clk      cfg_ack 0               Sets CONTROL.pause to 1 and clears the other registers of the
                                                     register domain, write_dropped and address_dropped included.
                                                     Blocks already handed over are shaped and delivered, later
                                                     blocks wait. The error counters are kept.
 ============ ============== ======================= =================================================================
 
-From releases 2.1 and 4.1 a core reset alone leaves the core domain's copies
+In releases 1.2, 2.1 and 4.1 a core reset alone leaves the core domain's copies
 of pause and of the access request running, and the core's acknowledge falls
 only when the request does. The core performs no access on an edge at which
-its clock-aligned reset is asserted. In releases 1.0 to 4.0 the core reset
+its clock-aligned reset is asserted. In the other releases the core reset
 also clears the core side of the handshake, which gives the outcomes of
 section 5 for those releases.
 

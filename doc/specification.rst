@@ -20,8 +20,10 @@ level named ``bridgton_ess``. A second speed grade for 140 GBd,
 ``bridgton_ess_140gbd``, runs the same function at 1.094 GHz in the same
 outline (section 14). A compact derivative, ``bridgton_ess_compact``, runs it
 at 1.016 GHz in an outline 18% smaller, with spare cells for metal-only
-changes (section 15). The ports, registers and protocols are given in the
-Bridgton-ESS interface description.
+changes (section 15). Releases 1.2, 2.1 and 4.1 repair a core reset alone
+against the register handshake in each of these slots (section 18). The
+ports, registers and protocols are given in the Bridgton-ESS interface
+description.
 
 2 Function
 ==========
@@ -336,8 +338,9 @@ Release  A table write sets write_dropped when
 
 Release 1.1 makes its change as an ECO on the routed layout of release 1.0,
 and release 3.1 makes its change as a metal-only ECO on the routed layout of
-the compact derivative, release 3.0 (section 16). Releases 2.0, 2.1 and 3.0
-carry the rule of release 1.1, and releases 4.0 and 4.1 that of release 3.1.
+the compact derivative, release 3.0 (section 16). Releases 1.2, 2.0, 2.1
+and 3.0 carry the rule of release 1.1, and releases 4.0 and 4.1 that of
+release 3.1.
 
 4 Memories
 ==========
@@ -387,7 +390,7 @@ Each domain has an active-low reset port with a synchronizer that asserts
 asynchronously and releases synchronously. Its output is registered once
 more, and that clock-aligned reset serves every other register and port of the
 domain synchronously, because no ASAP7 scan flip-flop has an asynchronous
-reset. From releases 2.1 and 4.1 the core-side flops of the pause and request
+reset. In releases 1.2, 2.1 and 4.1 the core-side flops of the pause and request
 synchronizers and the core's acknowledge are the exceptions (below). A port therefore stops accepting transfers on the clock edge from which
 its logic is in reset. The minimum reset length is 4 cycles of the domain's
 clock, with both clocks running. That covers the synchronizer, the registered
@@ -401,14 +404,14 @@ Multi-bit data crosses only as held data that a synchronized request or
 acknowledge qualifies.
 
 A reset of one domain alone must not give the other domain's side of a
-crossing a value that the sending domain did not give. From releases 2.1 and
-4.1 the core reset leaves the core-side pause and request synchronizers
+crossing a value that the sending domain did not give. In releases 1.2, 2.1
+and 4.1 the core reset leaves the core-side pause and request synchronizers
 running, the core's acknowledge falls only when the request falls, and the
 core performs no access while its reset is asserted. The response is then
 held from the edge that raises the acknowledge until the register domain has
-taken it, and every access is performed once. In releases 1.0 to 4.0 the
-core reset clears the core side of the handshake, with the outcomes that
-the interface description gives in section 5.
+taken it, and every access is performed once. In releases 1.0, 1.1, 2.0,
+3.0, 3.1 and 4.0 the core reset clears the core side of the handshake, with
+the outcomes that the interface description gives in section 5.
 
 The register reset clears the register-side drained and acknowledge
 synchronizers, which is safe. drained reads 0 until the synchronizer has
@@ -423,8 +426,9 @@ reaches its first synchronizer flop (2.95 ns at 0.984 ns, 2.74 ns at
 reg_clk cycle (3.96 ns) after the request rose. The data therefore stays
 held while the request's path into core_clk takes under about 0.95 ns
 (1.15 ns at 0.914 ns). The constraints bound every crossing path by one
-core_clk period, and the request's routed path takes 0.14 ns at SS in
-release 4.1 and 0.16 ns in release 2.1.
+core_clk period, and the request's routed path from the register-side flop's
+clock pin to the first synchronizer flop takes 0.14 ns at SS in releases 1.2
+and 4.1 and 0.13 ns in release 2.1.
 
 Full scan uses the kit's scan flip-flops, with chains kept within one clock
 domain. Clock gates are the kit's integrated clock gates behind a wrapper,
@@ -1199,24 +1203,24 @@ check into the counter gate's enable, at +12.4 ps, and the worst hold path
 is a register port input at FF, at +6.1 ps. Macro timing and power rest on
 the estimated views of section 4, so these figures are estimates.
 
-18 Releases 2.1 and 4.1
-=======================
+18 Releases 1.2, 2.1 and 4.1
+============================
 
 18.1 Change
 -----------
 
-Releases 2.1 and 4.1 carry the reset rule of section 5 for the register
+Releases 1.2, 2.1 and 4.1 carry the reset rule of section 5 for the register
 handshake. A core reset alone then gives the core domain neither a pause nor
-a request that the register domain did not give. In releases 1.0 to 4.0 the
+a request that the register domain did not give. In the earlier releases the
 core-side pause synchronizer resets to 1, so that STATUS.drained can read 1
 for one reg_clk cycle after a core reset with pause at 0, and the reset
 clears the core's request synchronizer and acknowledge, so that an access
 that the core has served is served again after the reset while the register
-domain may be taking its response. The RTL change is the same for both
+domain may be taking its response. The RTL change is the same for the three
 releases and is listed below.
 
 ============================== ============================== ==============================
-Signal                         Releases 1.0 to 4.0            Releases 2.1 and 4.1
+Signal                         Earlier releases               Releases 1.2, 2.1 and 4.1
 ============================== ============================== ==============================
 Core-side pause synchronizer   reset to 1 by the core reset   not reset
 Core-side request synchronizer reset to 0 by the core reset   not reset
@@ -1227,10 +1231,11 @@ perform                        request and not acknowledge    request and not ac
 ============================== ============================== ==============================
 
 Every outcome outside a core reset is that of the release that each one
-repairs, and so are the outline, pins, floorplan and clock trees. Release 2.1
-repairs the 140 GBd grade, release 2.0, and release 4.1 the low-power layout
-of the compact derivative, release 4.0, whose slots take the repair. Releases
-1.0, 1.1, 3.0 and 3.1 keep the earlier behaviour and stay as released.
+repairs, and so are the outline, pins, floorplan and clock trees. Release 1.2
+repairs release 1.1 at 1.016 GHz in the 1.x outline, release 2.1 the 140 GBd
+grade, release 2.0, and release 4.1 the low-power layout of the compact
+derivative, release 4.0, so that each slot has a repaired release. The
+earlier releases keep their behaviour and stay as released.
 
 18.2 Implementation
 -------------------
@@ -1256,18 +1261,19 @@ eco3_perform_gate_0         AND2x2   perform and not rst
 =========================== ======== ==================================================
 
 The synchronizers' four reset gates lose their loads and are removed, and so
-is any buffer that fed only them (two in release 2.1). The reset term of
+is any buffer that fed only them (two in release 2.1, none in 1.2 and 4.1). The reset term of
 perform is the old next state's not-rst input, taken ahead of the buffers
 that drive it, because the buffered copy reached the gate about 190 ps
 later in release 4.1, which the threshold macros' write enables cannot
-take. The
-gated perform drives the response, its dropped flag and the threshold write
-enables. The error counters' clear and the counter clock gate of release
+take. The gated perform drives the response, its dropped flag and the
+threshold write enables. The error counters' clear and the counter clock gate of release
 4.1 keep the plain perform: the core reset clears the counters on every edge
 at which it is asserted, so the term changes nothing there, and those paths
 have no room for the reset tree's delay. Every net that gains or loses a pin
-is routed again, 21 in each release. The reset nets among them span the
-core, so no layer is frozen.
+is routed again, 21 in releases 2.1 and 4.1 and 20 in release 1.2, where
+perform reaches the response, its flag and the threshold write enables
+through one buffer. The reset nets among them span the core, so no layer is
+frozen.
 
 18.3 Checks and release
 -----------------------
@@ -1302,10 +1308,10 @@ the response changes between the acknowledge's rise and the register
 domain's load, when a read returns anything but the old count or 0, when a
 table word is written twice, with other data or in the core reset, when
 write_dropped does not match a word that was not written, or when a control
-output is unknown after the resets. It
-fails on the sources of releases 2.0 and 4.0, and the faults of each
-configuration put the earlier pause synchronizer and the earlier core access
-back into the patched copy. Equivalence of the ECO netlist with the patched
+output is unknown after the resets. It fails on the sources of releases 1.1,
+2.0 and 4.0, and the faults of each configuration put the earlier pause
+synchronizer and the earlier core access back into the patched copy (for
+1.2 also the whole 1.1 RTL). Equivalence of the ECO netlist with the patched
 RTL, every own check of the repaired release and the whole sign-off with the
 locked limits of its level pass on the ECO layout, and its abstract equals
 that of the release that it repairs in outline and pins.

@@ -218,6 +218,15 @@ core_clk unless noted, and area is the die area.
      - 0
      - 0
      - 14,949 (4.1), 18,291 (2.1)
+   * - 2026-12-27-eco3-1x
+     - 2d21cf2, working build
+     - ECO stage of 1.2 on the 1.1 routed layout, the crossing bench on the 1.1 sources (12 of 15 runs failed) and the 1.2 sources (15 passed), whole sign-off of 1.2 with --record, SIGNOFF PASS
+     - +26.6 (flow), +33.6 at sign-off
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 18,291
    * - 2026-12-27-release-4.1 (1.0 to 4.1)
      - 8fc7528
      - the eight layouts rebuilt (1.0 to 4.0 byte for byte), whole sign-off with release bars on each, SIGNOFF PASS, hand-off of all eight, and the 2.1 and 4.1 models compared with 2.0's and 4.0's

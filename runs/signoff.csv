@@ -33,6 +33,23 @@ bridgton_ess-eco1,setup_slack_ns,0.033563
 bridgton_ess-eco1,synth_cells,26023
 bridgton_ess-eco1,timed_endpoints,21126
 bridgton_ess-eco1,wire_length_um,199687
+bridgton_ess-eco3,bench_block_latency_cycles,67
+bridgton_ess-eco3,bench_traffic_end_ns,51865.7
+bridgton_ess-eco3,bench_traffic_start_ns,46828.6
+bridgton_ess-eco3,bench_window_rate_pct,100
+bridgton_ess-eco3,cell_area_um2,4173.32
+bridgton_ess-eco3,core_area_um2,17108.8
+bridgton_ess-eco3,die_area_um2,18291
+bridgton_ess-eco3,excepted_endpoints,2588
+bridgton_ess-eco3,exceptions,10
+bridgton_ess-eco3,hold_slack_ns,0.006377
+bridgton_ess-eco3,max_delays_ns,0.984
+bridgton_ess-eco3,period_ns,0.984
+bridgton_ess-eco3,power_mw,49.2936
+bridgton_ess-eco3,setup_slack_ns,0.03357
+bridgton_ess-eco3,synth_cells,25747
+bridgton_ess-eco3,timed_endpoints,21126
+bridgton_ess-eco3,wire_length_um,199732
 bridgton_ess_140gbd,bench_block_latency_cycles,67
 bridgton_ess_140gbd,bench_traffic_end_ns,51427.1
 bridgton_ess_140gbd,bench_traffic_start_ns,46748.4

@@ -8,10 +8,11 @@ with 16 stage-table and 4 threshold-table SRAM macros. It comes in four
 layouts with the same ports, pin order and register map:
 
 - the 1.016 GHz grade for 130 GBd, core_clk 0.984 ns (`bridgton_ess`),
-  171 x 107 um, releases 1.0 and 1.1;
+  171 x 107 um, releases 1.0 and 1.1, and the ECO of 1.1, release 1.2,
+  with a core reset that keeps the register handshake;
 - the 140 GBd grade at 1.094 GHz, core_clk 0.914 ns (`bridgton_ess_140gbd`),
   in the same outline, release 2.0, with the function of release 1.1, and
-  its ECO, release 2.1, with a core reset that keeps the register handshake;
+  its ECO, release 2.1, with the same core reset repair as 1.2;
 - the compact derivative for 130 GBd at 1.016 GHz (`bridgton_ess_compact`),
   154.656 x 96.660 um (18% smaller) with 36 spare-cell groups for metal-only
   changes, release 3.0 with the function of release 1.1, and its metal-only
@@ -21,14 +22,15 @@ layouts with the same ports, pin order and register map:
   (`bridgton_ess_compact_lp`), release 4.0, in the 3.x slot with the
   function of release 3.1, at 46.6 mW on the workload at SS against
   48.6 mW for release 3.1, and its ECO, release 4.1, with the same core
-  reset repair as 2.1.
+  reset repair as 1.2.
 
-In releases 1.0 to 4.0 a core reset alone can make STATUS.drained read 1
-with pause at 0, and can serve a second time a register access that the
-core had just served, with a read that may take a word in transition
-(interface description, section 5). Releases 2.1 and 4.1 repair this, and
-they are the releases offered for new designs. Releases 1.0, 1.1, 3.0, 3.1,
-2.0 and 4.0 stay buildable and signed off as released.
+In releases 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0 a core reset alone can make
+STATUS.drained read 1 with pause at 0, and can serve a second time a
+register access that the core had just served, with a read that may take a
+word in transition (interface description, section 5). Releases 1.2, 2.1
+and 4.1 repair this, one in each slot, and they are the releases offered for
+new designs. The six earlier releases stay buildable and signed off as
+released.
 
 ![Routed layout of bridgton_ess_compact_lp, release 4.1](runs/2026-12-27-release-4.1/layout.png)
 
@@ -56,10 +58,11 @@ gives.
 
 rtl/, tb/, model/ and the constraints, sign-off includes and flow settings of
 the released layouts stay as released, so that make rebuilds the 1.0, 1.1,
-2.0, 3.0, 3.1 and 4.0 databases byte for byte. `make signoff` checks that
-their final DEF, netlist and GDS keep the sha256 of the release 3.1 record
-(`make release-sums`) and of the release 4.0 record, which adds 4.0's three
-files (`make release-sums-4-0`).
+2.0, 2.1, 3.0, 3.1, 4.0 and 4.1 databases byte for byte. `make signoff`
+checks that their final DEF, netlist and GDS keep the sha256 of the release
+3.1 record (`make release-sums`), of the release 4.0 record, which adds
+4.0's three files (`make release-sums-4-0`), and of the release 4.1 record,
+which adds those of 2.1 and 4.1 (`make release-sums-4-1`).
 
 Release 1.1 is an ECO on the 1.0 routed database. Its RTL, model and
 testbench changes are the patches in eco/eco1, which make applies to a copy
@@ -114,20 +117,20 @@ table of 3.1, each change with its reason and measured saving, and the
 timing budget. `make lp-power-units` sums a power run's per-instance figures
 by unit.
 
-Releases 2.1 and 4.1 are ECOs on the routed databases of releases 2.0 and
-4.0. One RTL patch, eco/eco3, applied by make to a copy of each release's
-sources under build/eco3, keeps the core-side pause and request
+Releases 1.2, 2.1 and 4.1 are ECOs on the routed databases of releases
+1.1, 2.0 and 4.0. One RTL patch, eco/eco3, applied by make to a copy of each
+release's sources under build/eco3, keeps the core-side pause and request
 synchronizers out of the core reset, lets the core's acknowledge fall only
 with the request, and holds perform off during the core reset. The layout
-change is one scripted stage for both (flow/eco3_reset_crossing.tcl), which
-adds seven gates on filler sites beside the register block, removes the
-synchronizers' reset gates and routes the touched nets again, with a
+change is one scripted stage for all three (flow/eco3_reset_crossing.tcl),
+which adds seven gates on filler sites beside the register block, removes
+the synchronizers' reset gates and routes the touched nets again, with a
 sign-off configuration for each in signoff/eco3 with a [frozen] table and
 its own targets. The 36 spare groups of 4.0 stay unused and tied. A bench
 of the project's own, scripts/signoff/crossing_reset_tb.sv, tests the
-repair on the RTL (`make eco3-lp-signoff-crossing-rtl`, and the same for
-140gbd). The specification, section 18, gives the change, the mapping and
-the checks.
+repair on the RTL (`make eco3-1x-signoff-crossing-rtl`, and the same for
+140gbd and lp). The specification, section 18, gives the change, the
+mapping and the checks.
 
 ## Targets and results
 
@@ -340,13 +343,14 @@ fail at the current commit.
 passing sign-off run, after checking that every input listed in the run's
 report is unchanged, reads each back, and checks that its abstract keeps the
 outline and pins of release 4.0's. `make handoff RELEASE=4.0`, `RELEASE=3.1`,
-`RELEASE=3.0`, `RELEASE=2.1`, `RELEASE=2.0`, `RELEASE=1.1` and `RELEASE=1.0`
-write those of the other layouts into build/handoff-4.0, build/handoff-3.1
-and so on; 4.0's abstract is checked against 3.1's, 3.1's against 3.0's and
-2.1's against 2.0's. With both written, `make lp-models-compare` compares
-the functional models of 4.0 and 3.1 at SS, TT and FF, and `make
-eco3-lp-models-compare` and `make eco3-140gbd-models-compare` those of 4.1
-and 4.0 and of 2.1 and 2.0. The views
+`RELEASE=3.0`, `RELEASE=2.1`, `RELEASE=2.0`, `RELEASE=1.2`, `RELEASE=1.1`
+and `RELEASE=1.0` write those of the other layouts into build/handoff-4.0,
+build/handoff-3.1 and so on; 4.0's abstract is checked against 3.1's, 3.1's
+against 3.0's, 2.1's against 2.0's and 1.2's against 1.1's. With both
+written, `make lp-models-compare` compares the functional models of 4.0 and
+3.1 at SS, TT and FF, and `make eco3-lp-models-compare`, `make
+eco3-140gbd-models-compare` and `make eco3-1x-models-compare` those of 4.1
+and 4.0, of 2.1 and 2.0 and of 1.2 and 1.1. The views
 are not committed. The compact derivative's
 abstract has its own outline and pins but the same cell name, bridgton_ess,
 as the 1.x and 2.0 abstracts, so the two must never share a library.
@@ -364,8 +368,8 @@ doc/integration.rst tells chip integration how to use them, its section 12
 what differs between the grades, its section 13 the compact derivative's
 outline, pins, feed points and spare cells, and its section 14 the register
 change of release 3.1 and the spares that it used, its section 15
-release 4.0 as a drop-in for 3.x, and its section 16 releases 2.1 and 4.1
-and which release to take for each slot.
+release 4.0 as a drop-in for 3.x, and its section 16 releases 1.2, 2.1 and
+4.1 and which release to take for each slot.
 
 ## Use
 
@@ -374,7 +378,7 @@ The test command, which CI runs, is
     make ci
 
 It builds the kit setup, the macro views, the patched copies and the 1.0
-floorplan, and then runs seven lanes side by side at three threads each. The
+floorplan, and then runs eight lanes side by side at three threads each. The
 1.0 lane runs synthesis and layout through detailed placement with the
 floorplan check, the equivalence proof of the placed netlist and the early
 sign-off on the placed DEF, and then routes the 1.0 layout, runs the 1.1 ECO
@@ -390,22 +394,23 @@ coverage and mutants checks on 1.0, the macro read check, the model
 self-test and the view checks, the second runs lock, design and bench on
 the 1.1 and 3.1 configurations with their patched models' self-tests, and
 the third runs lock, design and bench on the 2.1 and 4.1 configurations and
-the crossing bench on both patched copies. An
+the crossing bench on both patched copies, and the fourth does the same for
+1.2. An
 unconstrained endpoint or an SDC name that matches nothing fails the early
 sign-off, an illegal macro fails the floorplan check, and a supply pin off
 its net stops the flow. Release 3.1's ECO stage and its proof need the
 compact route, so they run in `make signoff`, and so do the ECO stages of
-2.1 and 4.1 and their proofs. From a clean clone at b22a0b6, whose changes
+1.2, 2.1 and 4.1 and their proofs. From a clean clone at b22a0b6, whose changes
 after the release commit 8fc7528 are documents only, with an empty HOME it
 passed in 12 minutes (697 s), its lanes taking 327 to 686 s with the 2.1 and
 4.1 lane the longest, under the 20 minutes that CI aims at. At 8fc7528 it
 passed in 1,013 s while the release run shared the machine (record
 2026-12-27-release-4.1).
 
-`make signoff` rebuilds the eight layouts to GDS from a clean checkout,
-checks the final files of 1.0 to 4.0 against the release 3.1 and 4.0
+`make signoff` rebuilds the nine layouts to GDS from a clean checkout,
+checks the final files of 1.0 to 4.1 against the release 3.1, 4.0 and 4.1
 records, and then runs the own sign-off scripts and the whole sign-off
-command on each of the eight configurations side by side; a release run passes
+command on each of the nine configurations side by side; a release run passes
 `SIGNOFF_FLAGS=--release`, and a run that records the figures
 `SIGNOFF_FLAGS=--record`. `make handoff` then writes the hand-off views.
 `make help` lists the other targets.
@@ -419,7 +424,7 @@ is not committed.
 
 ## Documents
 
-- doc/specification.rst: function, units, memories, clocks, floorplan, power and timing budget, the 140 GBd grade (section 14), the compact derivative (section 15), release 3.1 (section 16), release 4.0 (section 17) and releases 2.1 and 4.1 (section 18)
+- doc/specification.rst: function, units, memories, clocks, floorplan, power and timing budget, the 140 GBd grade (section 14), the compact derivative (section 15), release 3.1 (section 16), release 4.0 (section 17) and releases 1.2, 2.1 and 4.1 (section 18)
 - doc/interface.rst: ports, register map, protocols and the outcome of every collision
 - doc/integration.rst: views, pins, power, clocks, resets, scan and timing exceptions for chip integration
 - doc/design_review.rst: the review findings and the tests that cover them
