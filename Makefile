@@ -222,8 +222,8 @@ release-sums-4-0:
 
 release-sums-4-1:
 	@sha256sum --check --quiet signoff/release_4_1.sha256 \
-	  && echo "PASS release sums: the 1.0 to 4.1 final DEF, netlist and GDS equal the release 4.1 record" \
-	  || { echo "FAIL release sums: a final file of 1.0 to 4.1 differs from the release 4.1 record"; exit 1; }
+	  && echo "PASS release sums: the 1.0, 1.1, 2.0, 2.1, 3.0, 3.1, 4.0 and 4.1 final DEF, netlist and GDS equal the release 4.1 record" \
+	  || { echo "FAIL release sums: a 1.0, 1.1, 2.0, 2.1, 3.0, 3.1, 4.0 or 4.1 final file differs from the release 4.1 record"; exit 1; }
 
 # The sign-off's power sources follow the floorplan's feed array.
 signoff/$(DESIGN).power.toml: $(FLOW_DIR)/1_floorplan.odb scripts/feed_points_toml.py

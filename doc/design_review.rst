@@ -13,7 +13,8 @@ section 15), whose findings are C1 to C5, and its metal-only ECO of release
 3.1 (specification, section 16), whose findings are E1 to E5, and its
 low-power revision of release 4.0 (specification, section 17), whose
 findings are L1 to L4, and the core reset repair of releases 2.1 and 4.1
-(specification, section 18), whose findings are X1 to X4. No requirement
+(specification, section 18), whose findings are X1 to X4, and its
+application to release 1.1 as release 1.2, whose findings are X5 to X8. No requirement
 was eased. The last column names the test or run that covers the fault,
 with its result at the commit that carries this file.
 
@@ -242,12 +243,33 @@ argument, and layout runs by their record under runs/.
      - low
      - The draft's argument that a threshold write lands before the register reset can clear its held data (3.94 ns against 3.96 ns) left out the request's path delay into core_clk and the macro's hold, so a request path of 100 ps would break it as written.
      - Section 5 bounds the write at three core_clk periods and a setup after the request reaches the first synchronizer flop (2.95 ns at 0.984 ns), which holds while that path takes under about 0.95 ns, and gives the routed figure (0.14 ns at SS in release 4.1).
-     - Sign-off slack of the crossing paths under their bound (passed on 2.1 and 4.1 in run 2026-12-27-release-4.1), and the routed request path of 0.14 ns (4.1) and 0.16 ns (2.1) at SS in specification section 5.
+     - Sign-off slack of the crossing paths under their bound (passed on 2.1 and 4.1 in run 2026-12-27-release-4.1), and the routed request path of 0.14 ns (4.1) and 0.16 ns (1.2, 2.1) at SS in specification section 5.
    * - X4
      - low
      - The plan's bench tested a core reset alone begun inside a core access, and named no register reset in each cycle of a core access, no overlapping resets and no reset begun before the request, which the requirements ask for.
      - The crossing bench adds a register reset in each cycle of a core access, both resets overlapping in either order, and table writes started from before core_rst_n falls to the sixth reg_clk edge after it.
      - Crossing bench, tests register_reset_in_access, both_resets_in_access and table_write_after_core_reset: all passed on 2.1 and 4.1 in run 2026-12-27-release-4.1, and both_resets_in_access and table_write_after_core_reset failed on the 2.0 and 4.0 sources in a run on the working build at 5ef4662.
+
+   * - X5
+     - medium
+     - The draft for release 1.2 gave the request's routed path into core_clk as 0.13 ns for 2.1 and 0.14 ns for 1.2, from a timing session without the 5% derate, while the sign-off's own slack on that path gives 0.16 ns for both (984 ps less 802.4 ps of slack and about 22 ps of setup for 1.2), and it called the earlier 0.16 ns unrecorded.
+     - Specification section 5 gives the sign-off's figures (0.16 ns for 1.2 and 2.1, 0.14 ns for 4.1) and how they are derived. The run record keeps the session's reading as a note.
+     - Sign-off sta.tsv of the 1.2 run on the working build (runs/2026-12-27-eco3-1x, section 4) and of run 2026-12-27-release-4.1.
+   * - X6
+     - medium
+     - The README and integration section 16 offered 1.2 for new designs while its own checks, the faults planted only at a release, the hand-off and the comparison of its models with 1.1's had not run, and section 16.2 had no 1.2 rows. On the flow's extraction in_ready's latest arrival moves by 3.9 ps, over the section's 1.5 ps threshold.
+     - The release run of 1.2 with the release bars, its hand-off and make eco3-1x-models-compare, with the 1.2 rows in section 16.2.
+     - Run 2026-12-27-release-1.2.
+   * - X7
+     - low
+     - Specification section 18.2 said the reset term is taken ahead of the reset's buffers, but the stage walks back through buffers only, and in 1.2 the term sits behind the inverter pair after the test_mode select, about 100 ps later. The run record named the inverter as the select.
+     - Section 18.2 and the run record say where the term is taken in 1.2 and give the sign-off slack of the write enable path through it (+134.3 ps at SS). The stage is an input of the 2.1 and 4.1 databases and stays as it is.
+     - Sign-off slack of threshold macro 1's write enable from the core reset in the 1.2 runs.
+   * - X8
+     - low
+     - Section 18.2 gave one buffer between perform and its loads as the reason that 1.2 reroutes 20 nets where 2.1 and 4.1 reroute 21. The load count does not change the net count. The reset term's net also feeds two of the removed gates in 1.2, so one net fewer is touched.
+     - The section gives that cause.
+     - The stage's net list in runs/2026-12-27-eco3-1x, section 2.
 
 2 Checked and found sound
 =========================
@@ -294,3 +316,15 @@ of the request has fallen, overlapping resets in either order, the start
 from an unknown state with core_rst_n held until reg_clk has risen twice,
 the counters' clear and clock gate keeping the plain perform, and the
 handshake's timing outside a reset.
+
+For release 1.2 the reviewer found these sound: the patched 1.1 copy, which
+differs from the 1.1 sources in the two patched files only and whose core
+access, synchronizers, drained monitor and error counters equal those of
+the patched 2.0 copy, the one perform gate of the 1.1 netlist, whose buffer
+load leads to the response, its dropped flag and the four threshold write
+enables and whose other load leads only to the error counters, the polarity
+of the reset term, the [frozen] exceptions against the stage's removed
+cells, each fault failing for the reason that its comment gives, the
+margin of the register reset's argument at 0.984 ns, and the make rules of
+the new level (its start check, start database, kept files, run name,
+abstract comparison, CI lane and design file).

@@ -390,9 +390,10 @@ Each domain has an active-low reset port with a synchronizer that asserts
 asynchronously and releases synchronously. Its output is registered once
 more, and that clock-aligned reset serves every other register and port of the
 domain synchronously, because no ASAP7 scan flip-flop has an asynchronous
-reset. In releases 1.2, 2.1 and 4.1 the core-side flops of the pause and request
-synchronizers and the core's acknowledge are the exceptions (below). A port therefore stops accepting transfers on the clock edge from which
-its logic is in reset. The minimum reset length is 4 cycles of the domain's
+reset. In releases 1.2, 2.1 and 4.1 the core-side flops of the pause and
+request synchronizers and the core's acknowledge are the exceptions (below).
+A port therefore stops accepting transfers on the clock edge from which its
+logic is in reset. The minimum reset length is 4 cycles of the domain's
 clock, with both clocks running. That covers the synchronizer, the registered
 reset and one edge of every gated clock, which the forced-open clock gates
 pass. What each reset does alone is given in the interface description,
@@ -426,9 +427,9 @@ reaches its first synchronizer flop (2.95 ns at 0.984 ns, 2.74 ns at
 reg_clk cycle (3.96 ns) after the request rose. The data therefore stays
 held while the request's path into core_clk takes under about 0.95 ns
 (1.15 ns at 0.914 ns). The constraints bound every crossing path by one
-core_clk period, and the request's routed path from the register-side flop's
-clock pin to the first synchronizer flop takes 0.14 ns at SS in releases 1.2
-and 4.1 and 0.13 ns in release 2.1.
+core_clk period, and the sign-off times the request's routed path to the
+first synchronizer flop at 0.16 ns at SS in releases 1.2 and 2.1 and
+0.14 ns in release 4.1 (the bound less its slack and the flop's setup).
 
 Full scan uses the kit's scan flip-flops, with chains kept within one clock
 domain. Clock gates are the kit's integrated clock gates behind a wrapper,
@@ -1220,7 +1221,7 @@ domain may be taking its response. The RTL change is the same for the three
 releases and is listed below.
 
 ============================== ============================== ==============================
-Signal                         Earlier releases               Releases 1.2, 2.1 and 4.1
+Signal                         Earlier releases               Releases 1.2, 2.1, 4.1
 ============================== ============================== ==============================
 Core-side pause synchronizer   reset to 1 by the core reset   not reset
 Core-side request synchronizer reset to 0 by the core reset   not reset
@@ -1261,19 +1262,22 @@ eco3_perform_gate_0         AND2x2   perform and not rst
 =========================== ======== ==================================================
 
 The synchronizers' four reset gates lose their loads and are removed, and so
-is any buffer that fed only them (two in release 2.1, none in 1.2 and 4.1). The reset term of
-perform is the old next state's not-rst input, taken ahead of the buffers
-that drive it, because the buffered copy reached the gate about 190 ps
-later in release 4.1, which the threshold macros' write enables cannot
-take. The gated perform drives the response, its dropped flag and the
-threshold write enables. The error counters' clear and the counter clock gate of release
-4.1 keep the plain perform: the core reset clears the counters on every edge
-at which it is asserted, so the term changes nothing there, and those paths
+is any buffer that fed only them (two in release 2.1, none in 1.2 and 4.1).
+The reset term of perform is the old next state's not-rst input, taken
+ahead of the buffers that drive it, because the buffered copy reached the
+gate about 190 ps later in release 4.1, which the threshold macros' write
+enables cannot take. The stage walks back through buffers only, so in
+release 1.2 the term is taken behind the inverter pair that follows the
+test_mode select, about 100 ps later than the select's output, and the
+write enables still meet timing with about 134 ps of slack at SS. The gated
+perform drives the response, its dropped flag and the threshold write
+enables. The error counters' clear and the counter clock gate of release 4.1
+keep the plain perform: the core reset clears the counters on every edge at
+which it is asserted, so the term changes nothing there, and those paths
 have no room for the reset tree's delay. Every net that gains or loses a pin
 is routed again, 21 in releases 2.1 and 4.1 and 20 in release 1.2, where
-perform reaches the response, its flag and the threshold write enables
-through one buffer. The reset nets among them span the core, so no layer is
-frozen.
+the reset term's net also feeds two of the removed gates. The reset nets
+among them span the core, so no layer is frozen.
 
 18.3 Checks and release
 -----------------------

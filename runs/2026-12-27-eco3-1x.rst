@@ -25,8 +25,13 @@ gate forming perform from the low acknowledge, whose loads are a buffer
 (rebuffer3032) and a gate that leads only to the 320 error counter flops.
 The buffer leads to the 17 response flops, the dropped flag and the four
 threshold macros' write enables, so it takes the gated perform, and the
-counters keep the plain one. The reset term is net _07996_, the output of
-the test_mode select _29904_, ahead of the reset's buffers.
+counters keep the plain one. The reset term is net _07996_, driven by
+_29904_ (INVx4), the second inverter of the pair that follows the test_mode
+select _27778_, because the stage walks back through buffers only. The
+core reset's path through it to threshold macro 1's write enable has
++134.3 ps at SS at sign-off, where release 1.1's worst write enable path
+(from the acknowledge) had +285.2 ps. The net also fed two of the removed
+reset gates, so one net fewer is routed again than in 2.1 and 4.1.
 
 ==================== ============================================== =====================
 Figure               Stage report                                   Release 1.1
@@ -76,24 +81,27 @@ reset's handling alone.
 ==============
 
 The register reset's margin on the held threshold data (specification,
-section 5) rests on the request's routed path into core_clk. It was timed in
-an openroad session on each final DEF with the project's RC rules, the SS
-libraries and the functional SDC of the layout, from the clock pin of
-u_register_block.request to the D pin of u_request_sync.capture.
+section 5) rests on the request's routed path into core_clk, from
+u_register_block.request to u_request_sync.capture. The sign-off's slack on
+that path at SS under its bound (func mode, sta.tsv of each run) is given in
+the following table, with the path's delay as the bound less the slack and
+the flop's setup of about 22 ps.
 
-======= =========== ============= ================
-Release Launch      Data arrival  Bound (max_delay)
-======= =========== ============= ================
-1.1     0 ps        174.9 ps      984 ps
-1.2     0 ps        141.9 ps      984 ps
-2.1     0 ps        133.8 ps      914 ps
-4.1     0 ps        135.4 ps      984 ps
-======= =========== ============= ================
+======= ============ ============ ============
+Release Bound        Slack        Path delay
+======= ============ ============ ============
+1.1     984 ps       +776.6 ps    0.19 ns
+1.2     984 ps       +802.4 ps    0.16 ns
+2.1     914 ps       +728.6 ps    0.16 ns
+4.1     984 ps       +822.2 ps    0.14 ns
+======= ============ ============ ============
 
-Specification section 5 had given 0.16 ns for 2.1, from a measurement that
-no record kept; the same session gives 0.13 ns, which the specification now
-states. Every figure is far below the room of about 0.95 ns (1.15 ns at
-0.914 ns).
+The 1.1, 2.1 and 4.1 figures come from run 2026-12-27-release-4.1 and the
+1.2 figure from the run of section 5. Every delay is far below the room of
+about 0.95 ns (1.15 ns at 0.914 ns). A first reading of the same path in an
+openroad session without the 5% derate gave 0.13 to 0.14 ns for 1.2, 2.1 and
+4.1. It was put into the specification for 2.1 at commit 4f8688b in place of
+the sign-off's 0.16 ns and was taken back.
 
 5 Sign-off on the working build
 ===============================
@@ -130,5 +138,5 @@ the ECO netlist equal to the patched RTL in 12 s. The machine held at most
 ==============
 
 The own checks of the ECO layout (``make eco3-1x-checks``), the two faults
-planted only at a release and the hand-off ran in the release run, whose
-record gives them.
+planted only at a release, the hand-off and the comparison of the 1.2 and
+1.1 timing models were not run here. They belong to the release run.

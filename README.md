@@ -216,9 +216,15 @@ those of 2.0 and 4.0.
 Open:
 
 - Releases 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0 keep the core reset defect of
-  the interface description, section 5. The 1.x slot at 1.016 GHz has no
-  repaired layout: release 2.1 has its outline and pins but is signed off at
-  0.914 ns only (integration notes, section 16.1).
+  the interface description, section 5. Each slot has a repaired release
+  (1.2, 2.1 and 4.1, integration notes, section 16.1).
+- The description at the head of eco/eco3/rtl.patch names releases 2.0 and
+  4.0 only. The patch is an input of the 2.1 and 4.1 copies and stays as
+  released, and make applies it unchanged to the 1.1 sources for 1.2.
+- In release 1.2 the ECO stage takes perform's reset term behind the
+  inverter pair after the test_mode select, about 100 ps later than in 2.1
+  and 4.1, because it walks back through buffers only. The threshold write
+  enables still have +134.3 ps of setup slack at SS on that path.
 - The crossing bench runs on the RTL only, in zero delay, so a response that
   changes while cfg_rdata loads it shows as a whole-word change and not as
   a word in transition, and the register reset's margin on the held data
@@ -234,14 +240,14 @@ Open:
   lowered the request and core_clk has run, which the rule for both resets
   together (interface description, section 6) covers and the four-state
   reset check passes.
-- The 2.1 and 4.1 stage repeats the register queries of the 3.1 stage and
+- The 1.2, 2.1 and 4.1 stage repeats the register queries of the 3.1 stage and
   the route, fill and save steps of the 1.1 stage, because those stages are
   inputs of released databases and stay as they are. The crossing bench
   repeats the port list and instance of the other benches, and its register
   reset and both-resets scenarios repeat the same set-up and request steps
   around their different reset stimulus.
 - No drawn mutant of the sign-off command touches the held-off perform of
-  2.1 and 4.1 (one, on the acknowledge's reset term, is caught by the locked
+  1.2, 2.1 and 4.1 (one, on the acknowledge's reset term, is caught by the locked
   bench); the crossing bench's faults stand for them.
 
 - Release 4.0's timing models are not drop-in equal to 3.1's: core_clk
@@ -408,9 +414,10 @@ passed in 1,013 s while the release run shared the machine (record
 2026-12-27-release-4.1).
 
 `make signoff` rebuilds the nine layouts to GDS from a clean checkout,
-checks the final files of 1.0 to 4.1 against the release 3.1, 4.0 and 4.1
-records, and then runs the own sign-off scripts and the whole sign-off
-command on each of the nine configurations side by side; a release run passes
+checks the final files of the eight earlier releases against the release
+3.1, 4.0 and 4.1 records, and then runs the own sign-off scripts and the
+whole sign-off command on each of the nine configurations, in eight lanes
+side by side with 1.2 after 1.0; a release run passes
 `SIGNOFF_FLAGS=--release`, and a run that records the figures
 `SIGNOFF_FLAGS=--record`. `make handoff` then writes the hand-off views.
 `make help` lists the other targets.
