@@ -169,9 +169,10 @@ trial-synth:
 # Release 1.0, the ECOs of releases 1.1 and 1.2, the 140 GBd speed grade, its
 # ECO of release 2.1, the compact derivative, its ECO of release 3.1, the
 # low-power layout of release 4.0 and its ECO of release 4.1 are each judged
-# by the own scripts and the sign-off command, side by side, and any of them
-# failing fails. Release 1.2 follows 1.0 in one lane, so that at most eight
-# runs share the machine's memory. A release run passes SIGNOFF_FLAGS=--release, a run that records
+# by the own scripts and the sign-off command, and any of them failing fails.
+# They run in five lanes side by side, two after each other in a lane, since
+# eight runs started together overran the machine's 47 GB with their bench
+# compiles. A release run passes SIGNOFF_FLAGS=--release, a run that records
 # figures --record.
 SIGNOFF_FLAGS ?=
 SIDE_JOBS     ?= 3
@@ -191,17 +192,16 @@ signoff: kit-gds views-check final signoff/$(DESIGN).power.toml eco-synth eco-fi
 	$(MAKE) --no-print-directory release-sums || status=1; \
 	$(MAKE) --no-print-directory release-sums-4-0 || status=1; \
 	$(MAKE) --no-print-directory release-sums-4-1 || status=1; \
-	( ( $(call side_signoff,signoff-scripts,$(CONFIG),$(SIDE_LOGS)/1.0.log) ); first_status=$$?; \
-	  ( $(call side_signoff,$(ECO3)-$(ONE_X)-checks,$(ECO3_CONFIG_$(ONE_X)),$(SIDE_LOGS)/1.2.log) ) || exit 1; \
-	  exit $$first_status ) & first=$$!; \
-	( $(call side_signoff,eco-checks,$(ECO_CONFIG),$(SIDE_LOGS)/1.1.log) ) & second=$$!; \
-	( $(call side_signoff,grade-checks,$(GRADE_CONFIG),$(SIDE_LOGS)/2.0.log) ) & third=$$!; \
-	( $(call side_signoff,compact-checks,$(COMPACT_CONFIG),$(SIDE_LOGS)/3.0.log) ) & fourth=$$!; \
-	( $(call side_signoff,eco2-checks,$(ECO2_CONFIG),$(SIDE_LOGS)/3.1.log) ) & fifth=$$!; \
-	( $(call side_signoff,lp-checks,$(LP_CONFIG),$(SIDE_LOGS)/4.0.log) ) & sixth=$$!; \
-	( $(call side_signoff,$(ECO3)-$(GRADE)-checks,$(ECO3_CONFIG_$(GRADE)),$(SIDE_LOGS)/2.1.log) ) & seventh=$$!; \
-	( $(call side_signoff,$(ECO3)-$(LP)-checks,$(ECO3_CONFIG_$(LP)),$(SIDE_LOGS)/4.1.log) ) & eighth=$$!; \
-	for job in $$first $$second $$third $$fourth $$fifth $$sixth $$seventh $$eighth; do wait $$job || status=1; done; \
+	( lane=0; ( $(call side_signoff,lp-checks,$(LP_CONFIG),$(SIDE_LOGS)/4.0.log) ) || lane=1; \
+	  ( $(call side_signoff,signoff-scripts,$(CONFIG),$(SIDE_LOGS)/1.0.log) ) || lane=1; exit $$lane ) & first=$$!; \
+	( lane=0; ( $(call side_signoff,$(ECO3)-$(GRADE)-checks,$(ECO3_CONFIG_$(GRADE)),$(SIDE_LOGS)/2.1.log) ) || lane=1; \
+	  ( $(call side_signoff,eco-checks,$(ECO_CONFIG),$(SIDE_LOGS)/1.1.log) ) || lane=1; exit $$lane ) & second=$$!; \
+	( lane=0; ( $(call side_signoff,$(ECO3)-$(LP)-checks,$(ECO3_CONFIG_$(LP)),$(SIDE_LOGS)/4.1.log) ) || lane=1; \
+	  ( $(call side_signoff,compact-checks,$(COMPACT_CONFIG),$(SIDE_LOGS)/3.0.log) ) || lane=1; exit $$lane ) & third=$$!; \
+	( lane=0; ( $(call side_signoff,grade-checks,$(GRADE_CONFIG),$(SIDE_LOGS)/2.0.log) ) || lane=1; \
+	  ( $(call side_signoff,eco2-checks,$(ECO2_CONFIG),$(SIDE_LOGS)/3.1.log) ) || lane=1; exit $$lane ) & fourth=$$!; \
+	( $(call side_signoff,$(ECO3)-$(ONE_X)-checks,$(ECO3_CONFIG_$(ONE_X)),$(SIDE_LOGS)/1.2.log) ) & fifth=$$!; \
+	for job in $$first $$second $$third $$fourth $$fifth; do wait $$job || status=1; done; \
 	for release in 1.0 1.1 1.2 2.0 2.1 3.0 3.1 4.0 4.1; do \
 	  echo "== $$release"; grep -h '^PASS\|^FAIL\|^SIGNOFF\|checks: \|scripts: ' $(SIDE_LOGS)/$$release.log; done; \
 	exit $$status

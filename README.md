@@ -416,8 +416,8 @@ passed in 1,013 s while the release run shared the machine (record
 `make signoff` rebuilds the nine layouts to GDS from a clean checkout,
 checks the final files of the eight earlier releases against the release
 3.1, 4.0 and 4.1 records, and then runs the own sign-off scripts and the
-whole sign-off command on each of the nine configurations, in eight lanes
-side by side with 1.2 after 1.0; a release run passes
+whole sign-off command on each of the nine configurations, in five lanes
+side by side with up to two runs after each other in a lane; a release run passes
 `SIGNOFF_FLAGS=--release`, and a run that records the figures
 `SIGNOFF_FLAGS=--record`. `make handoff` then writes the hand-off views.
 `make help` lists the other targets.
