@@ -233,12 +233,12 @@ argument, and layout runs by their record under runs/.
      - medium
      - With core_rst_n held for 4 core_clk cycles, a threshold write started on the second or third reg_clk edge after core_rst_n falls is accepted on the register domain's drained from before the reset, and its request reaches the core after the reset has ended, so it is written, while the draft of interface section 5 said it is dropped unless performed before the reset asserts.
      - The row says what the design does: drained reads 0 in reg_clk for only one or two edges after a reset of the minimum length, a write accepted while it reads 1 is written while the shaper is paused and empty, and only a threshold write whose request reaches the core in its reset or in the first core_clk cycle after it is dropped there with write_dropped set. No RTL change.
-     - Crossing bench, test table_write_after_core_reset (specification, section 18.3): passed on 2.1 (5,110 scenarios at each reg_clk period) and 4.1 (5,460) in run 2026-12-27-release-4.1, and failed on the 2.0 and 4.0 sources in a run on the working build at 5ef4662.
+     - Crossing bench, test table_write_after_core_reset (specification, section 18.3): passed on 2.1 (5,110 scenarios at each reg_clk period) and 4.1 (5,460) in run 2026-12-27-release-4.1 and on 1.2 (5,460) in run 2026-12-27-release-1.2, and failed on the 2.0 and 4.0 sources in a run on the working build at 5ef4662 and on the 1.1 sources in runs/2026-12-27-eco3-1x.
    * - X2
      - low
      - After a register reset lowers the request, a core-side synchronizer that resolves late keeps the request for one more edge, so the core's acknowledge falls on the fourth core_clk edge, not within three as the draft of specification section 5 said.
      - Section 5 says four edges, three when no synchronizer resolves late. A register reset of 4 reg_clk cycles still outlasts it by far.
-     - Crossing bench, test register_reset_in_access: passed on 2.1 (3,132 scenarios) and 4.1 (3,348) in run 2026-12-27-release-4.1.
+     - Crossing bench, test register_reset_in_access: passed on 2.1 (3,132 scenarios) and 4.1 (3,348) in run 2026-12-27-release-4.1, and on 1.2 (3,348) in run 2026-12-27-release-1.2.
    * - X3
      - low
      - The draft's argument that a threshold write lands before the register reset can clear its held data (3.94 ns against 3.96 ns) left out the request's path delay into core_clk and the macro's hold, so a request path of 100 ps would break it as written.
@@ -259,7 +259,7 @@ argument, and layout runs by their record under runs/.
      - medium
      - The README and integration section 16 offered 1.2 for new designs while its own checks, the faults planted only at a release, the hand-off and the comparison of its models with 1.1's had not run, and section 16.2 had no 1.2 rows. On the flow's extraction in_ready's latest arrival moves by 3.9 ps, over the section's 1.5 ps threshold.
      - The release run of 1.2 with the release bars, its hand-off and make eco3-1x-models-compare, with the 1.2 rows in section 16.2.
-     - Run 2026-12-27-release-1.2.
+     - Run 2026-12-27-release-1.2: SIGNOFF PASS with the release bars (faults 6 of 6), the own checks of 1.2, its hand-off and make eco3-1x-models-compare (integration notes, section 16.2).
    * - X7
      - low
      - Specification section 18.2 said the reset term is taken ahead of the reset's buffers, but the stage walks back through buffers only, and in 1.2 the term sits behind the inverter pair after the test_mode select, about 100 ps later. The run record named the inverter as the select.

@@ -809,20 +809,26 @@ Slot                     Without the repair      With the repair
 3.x outline, 1.016 GHz   3.0, 3.1, 4.0           4.1
 ======================== ======================= ============================
 
-16.2 Timing models against releases 2.0 and 4.0
------------------------------------------------
+16.2 Timing models against releases 1.1, 2.0 and 4.0
+----------------------------------------------------
 
-``make eco3-lp-models-compare`` and ``make eco3-140gbd-models-compare``
-compare the functional models of each ECO release with those of the
-release that it repairs, in the way of section 15.3. The figures that move
-by more than 1.5 ps are given in the following table, from the views of run
-2026-12-27-release-4.1. Every other figure, the clock insertion of both
-clocks included, is within 1.5 ps of the repaired release's at SS, TT and
-FF.
+``make eco3-1x-models-compare``, ``make eco3-140gbd-models-compare`` and
+``make eco3-lp-models-compare`` compare the functional models of each ECO
+release with those of the release that it repairs, in the way of section
+15.3. The figures that move by more than 1.5 ps are given in the following
+table, from the views of run 2026-12-27-release-1.2 for 1.2 and of run
+2026-12-27-release-4.1 for 2.1 and 4.1. Every other figure, the clock
+insertion of both clocks included, is within 1.5 ps of the repaired
+release's at SS, TT and FF.
 
 ======= =========================== ====== =========== =========== ========
 Release Figure                      Corner Repaired    ECO         Change
 ======= =========================== ====== =========== =========== ========
+1.2     in_ready, clock to output   SS     804.6 ps    801.4 ps    -3.2 ps
+1.2     in_ready, clock to output   TT     561.6 ps    559.4 ps    -2.3 ps
+1.2     in_ready, clock to output   FF     424.9 ps    422.9 ps    -2.0 ps
+1.2     test inputs, setup          SS     70.8 ps     68.8 ps     -2.0 ps
+1.2     test inputs, setup          TT     45.2 ps     43.6 ps     -1.6 ps
 2.1     out_valid, clock to output  SS     754.1 ps    768.0 ps    +13.9 ps
 2.1     out_valid, clock to output  TT     534.8 ps    543.9 ps    +9.1 ps
 2.1     out_valid, clock to output  FF     409.2 ps    415.1 ps    +5.9 ps
@@ -838,7 +844,9 @@ Release Figure                      Corner Repaired    ECO         Change
 The latest clock-to-output arcs of in_ready and out_valid run from the core
 reset's clock-aligned register through its test_mode select, and the net
 that the ECO taps for perform's reset term now also drives the new gate, so
-they are up to 13.9 ps later at SS. They stay within the port budgets,
-which the sign-off and the hand-off SDCs check. The test inputs' setup arc
-is 1.8 ps smaller. A top level closed with the models of 2.0 or 4.0 must time again
-with those of 2.1 or 4.1 for these arcs.
+they are up to 13.9 ps later at SS in 2.1 and 4.1. In 1.2 in_ready's arc
+is up to 3.2 ps earlier, where the stage removed two loads from the core
+reset's net and added one. They stay within the port budgets, which the sign-off and the
+hand-off SDCs check. The test inputs' setup arc is 1.8 ps (2.1) and 2.0 ps
+(1.2) smaller. A top level closed with the models of 1.1, 2.0 or 4.0 must
+time again with those of 1.2, 2.1 or 4.1 for these arcs.

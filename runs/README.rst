@@ -236,3 +236,12 @@ core_clk unless noted, and area is the die area.
      - 0
      - 0
      - 14,949 (3.x, 4.x), 18,291
+   * - 2026-12-27-release-1.2 (1.0 to 4.1)
+     - 56fcafb
+     - the nine layouts rebuilt (1.0 to 4.1 byte for byte), whole sign-off with release bars on each in five lanes, SIGNOFF PASS, hand-off of all nine, and the 1.2 models compared with 1.1's; a first run at 7207a41 ran the machine out of memory with eight sign-offs started together
+     - +12.4 (4.x), +38.4 (3.x), +27.4 (2.x), +33.6 (1.x)
+     - 0
+     - +6.1 (4.x), +7.9 (3.1), +8.0 (3.0), +6.7 (2.x), +6.4 (1.x) (FF)
+     - 0
+     - 0
+     - 14,949 (3.x, 4.x), 18,291

@@ -55,6 +55,7 @@ gives.
 | 4.0 | b5d06bd | 2026-12-26-release-4.0 | SIGNOFF PASS, release bars, all six configurations | low-power layout of the compact derivative with the 3.1 function: clock gates on the packer's word positions and the error counters, the counts register in its 1.x form, a slower clock tree edge, small macro clock trunks and RVT recovery after the route; 46.6 mW against 48.6 mW for 3.1 on the workload at SS; 1.0, 1.1, 2.0, 3.0 and 3.1 rebuilt byte for byte and signed off again. A first run at 1dbd2eb failed on one fault of the 4.0 configuration |
 | 2.1 | 8fc7528 | 2026-12-27-release-4.1 | SIGNOFF PASS, release bars, all eight configurations | ECO on the 2.0 routed layout: a core reset alone keeps the register handshake (no false STATUS.drained, every core access performed once, the response held until taken); seven gates added on filler sites, six cells removed |
 | 4.1 | 8fc7528 | 2026-12-27-release-4.1 | SIGNOFF PASS, release bars, all eight configurations | the same ECO on the 4.0 routed layout, seven gates added, four removed, the spares left tied; 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0 rebuilt byte for byte and signed off again |
+| 1.2 | 56fcafb | 2026-12-27-release-1.2 | SIGNOFF PASS, release bars, all nine configurations | the same ECO on the 1.1 routed layout, for the 1.x slot at 1.016 GHz: seven gates added, four removed; the eight earlier layouts rebuilt byte for byte and signed off again. A first run at 7207a41 ran the machine out of memory |
 
 rtl/, tb/, model/ and the constraints, sign-off includes and flow settings of
 the released layouts stay as released, so that make rebuilds the 1.0, 1.1,
@@ -144,7 +145,8 @@ a07e113, which rebuilt the four earlier layouts byte for byte. Those of
 release 4.0 come from run 2026-12-26-release-4.0 at commit b5d06bd, which
 rebuilt the five earlier layouts byte for byte and gave their figures
 again. Run 2026-12-27-release-4.1 at commit 8fc7528 rebuilt all six byte
-for byte and gave the same figures once more. Slack is the sign-off command's, with extracted parasitics.
+for byte and gave the same figures once more, and so did run
+2026-12-27-release-1.2 at commit 56fcafb with all eight earlier layouts. Slack is the sign-off command's, with extracted parasitics.
 
 | Target | Specification | Release 1.0: run 2026-12-25-release, 4de42a2 | Release 1.1: run 2026-12-25-release-1.1, f02b78a | Release 2.0, 140 GBd: run 2026-12-25-release-2.0, b9c6c85 | Release 3.0, compact: run 2026-12-26-release-3.0, fd24f72 | Release 3.1, compact ECO: run 2026-12-26-release-3.1, a07e113 | Release 4.0, low power: run 2026-12-26-release-4.0, b5d06bd | Source |
 |---|---|---|---|---|---|---|---|---|
@@ -167,21 +169,23 @@ for byte and gave the same figures once more. Slack is the sign-off command's, w
 | Hand-off timing models against the flat block | within 5 ps, 1% and 1 ps | within 1.3 ps, worst port only | within 1.3 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | within 1.6 ps, 0.02% and 0.001 ps, every port, arc, clock pin and input | within 1.9 ps, 0.011% and 0.001 ps, every port, arc, clock pin and input | within 2.04 ps, 0.011% and 0.001 ps, every port, arc, clock pin and input | within 3.03 ps, 0.018% and 0.001 ps, every port, arc, clock pin and input; against 3.1's models, core_clk insertion up to 25.5 ps and control outputs' clock-to-output up to 107.7 ps later at SS (integration notes, section 15.3) | make handoff |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 30 checks | SIGNOFF PASS, release bars, 31 checks | SIGNOFF PASS, release bars, 30 checks | sign-off |
 
-The ECO releases 2.1 and 4.1 keep every figure of the releases that they
-repair but those given in the following table, from run
-2026-12-27-release-4.1 at commit 8fc7528, which rebuilt the six earlier
-layouts byte for byte and signed off all eight configurations.
+The ECO releases 1.2, 2.1 and 4.1 keep every figure of the releases that
+they repair but those given in the following table. The figures of 1.1 and
+1.2 come from run 2026-12-27-release-1.2 at commit 56fcafb, which rebuilt
+the eight earlier layouts byte for byte and signed off all nine
+configurations, and those of 2.0 to 4.1 from run 2026-12-27-release-4.1 at
+commit 8fc7528, which run 2026-12-27-release-1.2 gave again.
 
-| Target | Specification or ECO target | Release 2.0 | Release 2.1 | Release 4.0 | Release 4.1 | Source |
-|---|---|---|---|---|---|---|
-| Core reset alone, STATUS and core accesses | interface description, sections 5 and 6 | defect, the crossing bench fails on its sources | crossing bench, 5 tests, every scenario passed | defect, the crossing bench fails on its sources | crossing bench, 5 tests, every scenario passed | own script |
-| core_clk setup at SS | slack >= 0 | +27.4 ps | +27.4 ps | +12.4 ps | +12.4 ps | sign-off |
-| Hold, SS and FF, both modes | slack >= 0 | +6.7 ps (FF) | +6.7 ps (FF) | +6.1 ps (FF) | +6.1 ps (FF) | sign-off |
-| Power, workload at SS | 4.0: at most 46.8 mW | 53.1 mW | 53.1 mW | 46.58 mW | 46.58 mW | sign-off |
-| ECO: cells added, removed, resized, moved; nets rerouted | at most 7, 6, 0, 0; 30 (2.1) and 7, 4, 0, 0; 30 (4.1) | not applicable | 7, 6, 0, 0; 27 | not applicable | 7, 4, 0, 0; 25 | sign-off, frozen |
-| Equivalence of the ECO netlist with the patched RTL | proved | not applicable | proved | not applicable | proved | sign-off, own script |
-| Hand-off timing models against the flat block | within 5 ps, 1% and 1 ps | within 1.6 ps, 0.02% and 0.001 ps | within 1.53 ps, 0.014% and 0.001 ps; against 2.0's, out_valid's latest clock-to-output up to 13.9 ps later at SS | within 3.03 ps, 0.018% and 0.001 ps | within 3.03 ps, 0.018% and 0.001 ps; against 4.0's, in_ready's and out_valid's latest clock-to-output up to 9.9 ps later at SS, core_clk insertion unchanged (integration notes, section 16.2) | make handoff |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars, 31 checks | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars, 31 checks | sign-off |
+| Target | Specification or ECO target | Release 1.1 | Release 1.2 | Release 2.0 | Release 2.1 | Release 4.0 | Release 4.1 | Source |
+|---|---|---|---|---|---|---|---|---|
+| Core reset alone, STATUS and core accesses | interface description, sections 5 and 6 | defect, the crossing bench fails 12 of its 15 runs on its sources | crossing bench, 5 tests, every scenario passed | defect, the crossing bench fails on its sources | crossing bench, 5 tests, every scenario passed | defect, the crossing bench fails on its sources | crossing bench, 5 tests, every scenario passed | own script |
+| core_clk setup at SS | slack >= 0 | +33.6 ps | +33.6 ps | +27.4 ps | +27.4 ps | +12.4 ps | +12.4 ps | sign-off |
+| Hold, SS and FF, both modes | slack >= 0 | +6.4 ps (FF) | +6.4 ps (FF) | +6.7 ps (FF) | +6.7 ps (FF) | +6.1 ps (FF) | +6.1 ps (FF) | sign-off |
+| Power, workload at SS | 4.0: at most 46.8 mW | 49.29 mW | 49.29 mW | 53.1 mW | 53.1 mW | 46.58 mW | 46.58 mW | sign-off |
+| ECO: cells added, removed, resized, moved; nets rerouted | at most 7, 4, 0, 0; 30 (1.2), 7, 6, 0, 0; 30 (2.1) and 7, 4, 0, 0; 30 (4.1) | not applicable (1.1 on 1.0: 2, 0; 8) | 7, 4, 0, 0; 24 | not applicable | 7, 6, 0, 0; 27 | not applicable | 7, 4, 0, 0; 25 | sign-off, frozen |
+| Equivalence of the ECO netlist with the patched RTL | proved | not applicable | proved | not applicable | proved | not applicable | proved | sign-off, own script |
+| Hand-off timing models against the flat block | within 5 ps, 1% and 1 ps | within 1.3 ps, 0.02% and 0.001 ps | within 1.29 ps, 0.016% and 0.000 ps; against 1.1's, in_ready's latest clock-to-output up to 3.2 ps earlier at SS, core_clk insertion unchanged (integration notes, section 16.2) | within 1.6 ps, 0.02% and 0.001 ps | within 1.53 ps, 0.014% and 0.001 ps; against 2.0's, out_valid's latest clock-to-output up to 13.9 ps later at SS | within 3.03 ps, 0.018% and 0.001 ps | within 3.03 ps, 0.018% and 0.001 ps; against 4.0's, in_ready's and out_valid's latest clock-to-output up to 9.9 ps later at SS, core_clk insertion unchanged (integration notes, section 16.2) | make handoff |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, release bars, 31 checks | SIGNOFF PASS, release bars, 31 checks | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars, 31 checks | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars, 31 checks | sign-off |
 
 Power, drop and macro timing rest on the project's generated macro views
 (scaled from the kit's fakeram7 figures) and the specification's macro power,
@@ -211,7 +215,11 @@ core reset repair as one RTL patch and one ECO stage on the 2.0 and 4.0
 routed layouts, the crossing bench with its faults, an independent review
 of the plan (review rows X1 to X4), the whole sign-off with the release
 bars, the hand-off views and the comparison of their timing models with
-those of 2.0 and 4.0.
+those of 2.0 and 4.0. Release 1.2: the same patch and stage on the 1.1
+routed layout for the 1.x slot at 1.016 GHz, the crossing bench failing on
+the 1.1 sources and passing on the patched copy, a review of its plan and
+documents (rows X5 to X8), the whole sign-off with the release bars, the
+hand-off views and the comparison of its timing models with 1.1's.
 
 Open:
 
@@ -406,12 +414,12 @@ unconstrained endpoint or an SDC name that matches nothing fails the early
 sign-off, an illegal macro fails the floorplan check, and a supply pin off
 its net stops the flow. Release 3.1's ECO stage and its proof need the
 compact route, so they run in `make signoff`, and so do the ECO stages of
-1.2, 2.1 and 4.1 and their proofs. From a clean clone at b22a0b6, whose changes
-after the release commit 8fc7528 are documents only, with an empty HOME it
-passed in 12 minutes (697 s), its lanes taking 327 to 686 s with the 2.1 and
-4.1 lane the longest, under the 20 minutes that CI aims at. At 8fc7528 it
-passed in 1,013 s while the release run shared the machine (record
-2026-12-27-release-4.1).
+1.2, 2.1 and 4.1 and their proofs. From a clean clone at the release commit
+56fcafb with an empty HOME, CI passed in 1,173 s while the release run's
+last sign-offs and hand-offs shared the machine, its lanes taking 647 to
+1,161 s with the 2.1 and 4.1 lane the longest, just under the 20 minutes
+that CI aims at (record 2026-12-27-release-1.2). With seven lanes on a
+quiet machine, at b22a0b6, it had taken 697 s.
 
 `make signoff` rebuilds the nine layouts to GDS from a clean checkout,
 checks the final files of the eight earlier releases against the release
