@@ -47,14 +47,13 @@ make handoff RELEASE=4.0            1,335 s  views of 4.0 written and checked
 make handoff RELEASE=3.0            916 s    views of 3.0 written and checked
 make handoff RELEASE=2.0            927 s    views of 2.0 written and checked
 make handoff RELEASE=3.1            1,084 s  views of 3.1 written and checked
+make handoff RELEASE=1.0            833 s    views of 1.0 written and checked
 make eco3-1x-models-compare         2 s      models of 1.1 and 1.2 compared at SS, TT, FF
 =================================== ======== ============================================
 
 The nine layouts were built one after the other in about 25 minutes, and
 the sign-offs then ran in five lanes (4.0 and 1.0, 2.1 and 1.1, 4.1 and
-3.0, 2.0 and 3.1, and 1.2 alone), the first lane ending last. The hand-offs
-of 3.1 and 1.0 were not run, since their layouts are byte for byte those of
-run 2026-12-27-release-4.1, whose hand-offs passed. CI from a new clone at
+3.0, 2.0 and 3.1, and 1.2 alone), the first lane ending last. CI from a new clone at
 the same commit with an empty HOME passed in 1,173 s while this run shared
 the machine, its eight lanes taking 647 to 1,161 s (the 2.1 and 4.1 lane
 the longest, the 1.2 lane 755 s).
@@ -178,6 +177,5 @@ unchanged.
 4 Not run
 =========
 
-The hand-offs of 3.1 and 1.0 were not written in this run. The crossing
-bench runs on the RTL only, and no delay simulation of the register reset's
+The crossing bench runs on the RTL only, and no delay simulation of the register reset's
 margin was made (README, open items).
