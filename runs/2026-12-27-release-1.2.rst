@@ -56,7 +56,9 @@ the sign-offs then ran in five lanes (4.0 and 1.0, 2.1 and 1.1, 4.1 and
 3.0, 2.0 and 3.1, and 1.2 alone), the first lane ending last. CI from a new clone at
 the same commit with an empty HOME passed in 1,173 s while this run shared
 the machine, its eight lanes taking 647 to 1,161 s (the 2.1 and 4.1 lane
-the longest, the 1.2 lane 755 s).
+the longest, the 1.2 lane 755 s). From a new clone at d3a6b74, whose
+changes after 56fcafb are this record and documents only, CI passed in
+806 s on a quiet machine, its lanes taking 363 to 793 s.
 
 The verdicts of the nine configurations were:
 

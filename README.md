@@ -418,8 +418,9 @@ compact route, so they run in `make signoff`, and so do the ECO stages of
 56fcafb with an empty HOME, CI passed in 1,173 s while the release run's
 last sign-offs and hand-offs shared the machine, its lanes taking 647 to
 1,161 s with the 2.1 and 4.1 lane the longest, just under the 20 minutes
-that CI aims at (record 2026-12-27-release-1.2). With seven lanes on a
-quiet machine, at b22a0b6, it had taken 697 s.
+that CI aims at (record 2026-12-27-release-1.2). From a clean clone at
+d3a6b74, whose changes after 56fcafb are documents only, on a quiet machine
+it passed in 806 s, its lanes taking 363 to 793 s.
 
 `make signoff` rebuilds the nine layouts to GDS from a clean checkout,
 checks the final files of the eight earlier releases against the release
