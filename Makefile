@@ -182,6 +182,10 @@ SIDE_LOGS     := build/signoff_logs
 side_signoff = { $(MAKE) --no-print-directory $(1) && status=0 || status=1; \
                  $(SIGNOFF) run $(2) -j $(SIDE_JOBS) $(SIGNOFF_FLAGS) || status=1; exit $$status; } > $(3) 2>&1
 
+# One lane: $(1) to $(3) as above for the first run, $(4) to $(6) for the second
+side_lane = ( lane=0; ( $(call side_signoff,$(1),$(2),$(3)) ) || lane=1; \
+              ( $(call side_signoff,$(4),$(5),$(6)) ) || lane=1; exit $$lane )
+
 signoff: kit-gds views-check final signoff/$(DESIGN).power.toml eco-synth eco-final \
          grade-synth grade-final signoff/$(GRADE)/power.toml compact-synth compact-final signoff/$(COMPACT)/power.toml \
          eco2-synth eco2-final lp-synth lp-final signoff/$(LP)/power.toml \
@@ -192,14 +196,14 @@ signoff: kit-gds views-check final signoff/$(DESIGN).power.toml eco-synth eco-fi
 	$(MAKE) --no-print-directory release-sums || status=1; \
 	$(MAKE) --no-print-directory release-sums-4-0 || status=1; \
 	$(MAKE) --no-print-directory release-sums-4-1 || status=1; \
-	( lane=0; ( $(call side_signoff,lp-checks,$(LP_CONFIG),$(SIDE_LOGS)/4.0.log) ) || lane=1; \
-	  ( $(call side_signoff,signoff-scripts,$(CONFIG),$(SIDE_LOGS)/1.0.log) ) || lane=1; exit $$lane ) & first=$$!; \
-	( lane=0; ( $(call side_signoff,$(ECO3)-$(GRADE)-checks,$(ECO3_CONFIG_$(GRADE)),$(SIDE_LOGS)/2.1.log) ) || lane=1; \
-	  ( $(call side_signoff,eco-checks,$(ECO_CONFIG),$(SIDE_LOGS)/1.1.log) ) || lane=1; exit $$lane ) & second=$$!; \
-	( lane=0; ( $(call side_signoff,$(ECO3)-$(LP)-checks,$(ECO3_CONFIG_$(LP)),$(SIDE_LOGS)/4.1.log) ) || lane=1; \
-	  ( $(call side_signoff,compact-checks,$(COMPACT_CONFIG),$(SIDE_LOGS)/3.0.log) ) || lane=1; exit $$lane ) & third=$$!; \
-	( lane=0; ( $(call side_signoff,grade-checks,$(GRADE_CONFIG),$(SIDE_LOGS)/2.0.log) ) || lane=1; \
-	  ( $(call side_signoff,eco2-checks,$(ECO2_CONFIG),$(SIDE_LOGS)/3.1.log) ) || lane=1; exit $$lane ) & fourth=$$!; \
+	$(call side_lane,lp-checks,$(LP_CONFIG),$(SIDE_LOGS)/4.0.log,signoff-scripts,$(CONFIG),$(SIDE_LOGS)/1.0.log) \
+	  & first=$$!; \
+	$(call side_lane,$(ECO3)-$(GRADE)-checks,$(ECO3_CONFIG_$(GRADE)),$(SIDE_LOGS)/2.1.log,eco-checks,$(ECO_CONFIG),$(SIDE_LOGS)/1.1.log) \
+	  & second=$$!; \
+	$(call side_lane,$(ECO3)-$(LP)-checks,$(ECO3_CONFIG_$(LP)),$(SIDE_LOGS)/4.1.log,compact-checks,$(COMPACT_CONFIG),$(SIDE_LOGS)/3.0.log) \
+	  & third=$$!; \
+	$(call side_lane,grade-checks,$(GRADE_CONFIG),$(SIDE_LOGS)/2.0.log,eco2-checks,$(ECO2_CONFIG),$(SIDE_LOGS)/3.1.log) \
+	  & fourth=$$!; \
 	( $(call side_signoff,$(ECO3)-$(ONE_X)-checks,$(ECO3_CONFIG_$(ONE_X)),$(SIDE_LOGS)/1.2.log) ) & fifth=$$!; \
 	for job in $$first $$second $$third $$fourth $$fifth; do wait $$job || status=1; done; \
 	for release in 1.0 1.1 1.2 2.0 2.1 3.0 3.1 4.0 4.1; do \
