@@ -845,8 +845,8 @@ The latest clock-to-output arcs of in_ready and out_valid run from the core
 reset's clock-aligned register through its test_mode select, and the net
 that the ECO taps for perform's reset term now also drives the new gate, so
 they are up to 13.9 ps later at SS in 2.1 and 4.1. In 1.2 in_ready's arc
-is up to 3.2 ps earlier, where the stage removed two loads from the core
-reset's net and added one. They stay within the port budgets, which the sign-off and the
-hand-off SDCs check. The test inputs' setup arc is 1.8 ps (2.1) and 2.0 ps
+is up to 3.2 ps earlier. Its path was not traced, and the loads that the
+stage changed on the core reset's net are the likely cause. Every arc stays
+within the port budgets, which the sign-off and the hand-off SDCs check. The test inputs' setup arc is 1.8 ps (2.1) and 2.0 ps
 (1.2) smaller. A top level closed with the models of 1.1, 2.0 or 4.0 must
 time again with those of 1.2, 2.1 or 4.1 for these arcs.

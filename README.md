@@ -146,7 +146,8 @@ release 4.0 come from run 2026-12-26-release-4.0 at commit b5d06bd, which
 rebuilt the five earlier layouts byte for byte and gave their figures
 again. Run 2026-12-27-release-4.1 at commit 8fc7528 rebuilt all six byte
 for byte and gave the same figures once more, and so did run
-2026-12-27-release-1.2 at commit 56fcafb with all eight earlier layouts. Slack is the sign-off command's, with extracted parasitics.
+2026-12-27-release-1.2 at commit 56fcafb with all eight earlier layouts.
+Slack is the sign-off command's, with extracted parasitics.
 
 | Target | Specification | Release 1.0: run 2026-12-25-release, 4de42a2 | Release 1.1: run 2026-12-25-release-1.1, f02b78a | Release 2.0, 140 GBd: run 2026-12-25-release-2.0, b9c6c85 | Release 3.0, compact: run 2026-12-26-release-3.0, fd24f72 | Release 3.1, compact ECO: run 2026-12-26-release-3.1, a07e113 | Release 4.0, low power: run 2026-12-26-release-4.0, b5d06bd | Source |
 |---|---|---|---|---|---|---|---|---|
@@ -178,7 +179,7 @@ commit 8fc7528, which run 2026-12-27-release-1.2 gave again.
 
 | Target | Specification or ECO target | Release 1.1 | Release 1.2 | Release 2.0 | Release 2.1 | Release 4.0 | Release 4.1 | Source |
 |---|---|---|---|---|---|---|---|---|
-| Core reset alone, STATUS and core accesses | interface description, sections 5 and 6 | defect, the crossing bench fails 12 of its 15 runs on its sources | crossing bench, 5 tests, every scenario passed | defect, the crossing bench fails on its sources | crossing bench, 5 tests, every scenario passed | defect, the crossing bench fails on its sources | crossing bench, 5 tests, every scenario passed | own script |
+| Core reset alone, STATUS and core accesses | interface description, sections 5 and 6 | defect, the crossing bench fails 12 of its 15 runs on its sources (run 2026-12-27-eco3-1x, 2d21cf2) | crossing bench, 5 tests, every scenario passed | defect, the crossing bench fails on its sources | crossing bench, 5 tests, every scenario passed | defect, the crossing bench fails on its sources | crossing bench, 5 tests, every scenario passed | own script |
 | core_clk setup at SS | slack >= 0 | +33.6 ps | +33.6 ps | +27.4 ps | +27.4 ps | +12.4 ps | +12.4 ps | sign-off |
 | Hold, SS and FF, both modes | slack >= 0 | +6.4 ps (FF) | +6.4 ps (FF) | +6.7 ps (FF) | +6.7 ps (FF) | +6.1 ps (FF) | +6.1 ps (FF) | sign-off |
 | Power, workload at SS | 4.0: at most 46.8 mW | 49.29 mW | 49.29 mW | 53.1 mW | 53.1 mW | 46.58 mW | 46.58 mW | sign-off |
@@ -426,8 +427,8 @@ it passed in 806 s, its lanes taking 363 to 793 s.
 checks the final files of the eight earlier releases against the release
 3.1, 4.0 and 4.1 records, and then runs the own sign-off scripts and the
 whole sign-off command on each of the nine configurations, in five lanes
-side by side with up to two runs after each other in a lane; a release run passes
-`SIGNOFF_FLAGS=--release`, and a run that records the figures
+side by side with up to two runs after each other in a lane; a release run
+passes `SIGNOFF_FLAGS=--release`, and a run that records the figures
 `SIGNOFF_FLAGS=--record`. `make handoff` then writes the hand-off views.
 `make help` lists the other targets.
 
