@@ -420,7 +420,7 @@ compact route, so they run in `make signoff`, and so do the ECO stages of
 last sign-offs and hand-offs shared the machine, its lanes taking 647 to
 1,161 s with the 2.1 and 4.1 lane the longest, just under the 20 minutes
 that CI aims at (record 2026-12-27-release-1.2). From a clean clone at
-c851782 on a quiet machine it passed in 822 s, its lanes taking 363 to
+c851782 on a quiet machine it passed in 822 s, its lanes taking 369 to
 808 s. The changes after 56fcafb are documents and one rewrite of the
 `make signoff` recipe into a lane macro, whose expanded commands `make -n`
 shows to be the same text. No sign-off run was made after it.
